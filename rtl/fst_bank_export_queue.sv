@@ -51,9 +51,18 @@ module fst_bank_export_queue
     end
   end
 
+  // Checks start with the first reset, since every register holds a random value before it in simulation
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The issue logic reserves room before an operation starts, so a push never overflows.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (({1'b0, count} + ($bits(count) + 1)'(push_count)) <= ($bits(count) + 1)'(DEPTH));
       assert (!pop || count != '0);
     end

@@ -62,9 +62,18 @@ module fst_link_rx
 
   assign pop = out_valid && out_ready;
 
+  // Checks start with the first reset, since every register holds a random value before it in simulation
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Words held plus credits not yet returned never exceed the FIFO depth.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!pin_valid || fifo_ready);
       assert ({1'b0, owed} + {1'b0, fifo_count} + {{COUNT_W{1'b0}}, pin_valid} <= (COUNT_W + 1)'(LINK_FIFO_DEPTH));
     end

@@ -282,9 +282,18 @@ module fst_top_control
     .count     (status_count)
   );
 
+  // Checks start with the first reset, since every register holds a random value before it in simulation
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // status queue overflow check
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!status_push || status_room);
     end
   end
