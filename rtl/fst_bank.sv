@@ -137,7 +137,7 @@ module fst_bank
   logic [15:0]         a_shash;
   logic [15:0]         a_length;
   logic [11:0]         a_stamp;
-  logic                a_forward;
+  logic [WAYS-1:0]     a_forward;
 
   assign a_valid = a_descriptor || a_purge || a_clear;
 
@@ -192,9 +192,13 @@ module fst_bank
   assign b_valid = b_descriptor || b_purge || b_clear;
 
   // cycle 0: set compare with the operation ahead
-  always_ff @(posedge clk) begin
-    if (!write_phase) begin
-      a_forward <= b_valid && (a_set == b_set);
+  // Each way keeps its own copy of the forward select, because one register driving all 512 mux inputs
+  // missed the forwarding loop by 11 ps at SS. Synthesis is told to keep the copies apart.
+  for (genvar way = 0; way < WAYS; way++) begin : g_forward
+    always_ff @(posedge clk) begin
+      if (!write_phase) begin
+        a_forward[way] <= b_valid && (a_set == b_set);
+      end
     end
   end
 
@@ -247,7 +251,9 @@ module fst_bank
   logic [WAYS-1:0]            target;
   logic [WAYS-1:0]            purge_ways;
 
-  assign read_records = a_forward ? w_data : ram_read;
+  for (genvar way = 0; way < WAYS; way++) begin : g_read
+    assign read_records[way] = a_forward[way] ? w_data[way] : ram_read[way];
+  end
 
   fst_bank_compare u_compare (
     .set_data   (read_records),

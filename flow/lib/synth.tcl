@@ -29,6 +29,15 @@ proc synthesize {top files netlist} {
   read_slang --top $top --ignore-assertions {*}$files
   hierarchy -check -top $top
 
+  # Registers copied on purpose to split a fanout keep their copies, which opt_merge would fold into one
+  global keep_registers
+  if {[info exists keep_registers]} {
+    yosys proc
+    foreach name $keep_registers {
+      setattr -set keep 1 w:$name %ci1 t:\$dff %i
+    }
+  }
+
   synth -top $top -flatten -noabc -run :fine
   synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check
 

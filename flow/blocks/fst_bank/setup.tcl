@@ -9,6 +9,8 @@ set clock_period_ps 952
 set synth_vts {LVT RVT}
 set flop_vt LVT
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL*}
+# One forward select a way, each driving its own 128 mux inputs
+set keep_registers {a_forward}
 
 # Physical stages
 set flow_corners {ss ff}
