@@ -21,6 +21,8 @@ set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
 # pins south
 set utilization 0.52
 set sram_channel 12.0
+# Rows between the two middle channels, so that they don't join into one plain area
+set sram_strip 4.32
 set sram_halo 1.0
 set core_margin 1.08
 set pin_sides {* bottom}
