@@ -156,8 +156,12 @@ A second reading of the plan gave four more cases.
 Implementation findings
 -----------------------
 
-Work after the review changed the plan once. The change has not been read by
-an independent reviewer yet, so it is listed here with the run that found it.
+Work after the review changed the bank floorplan (I1). That change was then
+read by a reviewer who had no part in it, from the requirements, the plan and
+the change alone, and the review gave rows I2 to I4. The reviewer found no fault
+in the channel tracks (333 M3 and 250 M5 vertical tracks a mouth for 267 nets),
+the SRAM pin access, the top's outline or the read and update paths (about 30 um
+more wire to the outer ways, some 10 to 15 ps at SS by estimate).
 
 .. list-table::
    :header-rows: 1
@@ -180,4 +184,32 @@ an independent reviewer yet, so it is listed here with the run that found it.
        90.9 x 134.2 um to 114.9 x 128.3 um.
      - Bank global route without overflow and the floorplan check (channels
        within 12 um), recorded in the bank floorplan run record.
+   * - I2
+     - With I1's order (channel, R0, channel, R0, MY, channel, MY, channel)
+       each bank has a 12 um plain channel on its west and east edges. In the
+       flat layout the bank's 1.08 um die margin and any empty top area beside
+       it add to that, so the strip without cells is at least 13.1 um against
+       the 12 um limit, on all eight bank edges.
+     - high
+     - Order MY, channel, MY, channel, strip, channel, R0, channel, R0: the
+       outer SRAMs' pinless backs form the bank edges and a 4.3 um strip of
+       rows keeps the middle channels apart. Core 119.2 x 123.9 um.
+     - Bank floorplan check (plain channels within 12 um) and the top's check
+       of the widest area without logic.
+   * - I3
+     - The bank's 52% holds at sizing from the synthesized cell area. Placed,
+       with scan flops, taps and repair buffers, it reads 54.6%, and the plan
+       did not say at which stage the target applies.
+     - low
+     - The plan states that the target sizes the band from the synthesized
+       netlist, and the floorplan check allows placement and taps up to
+       8 points over it. The placed figure is recorded beside it.
+     - Bank floorplan check.
+   * - I4
+     - The plan counted 266 signal pins on the SRAM. Its LEF has 267
+       (``rd_out`` 128, ``wd_in`` 128, ``addr_in`` 8, ``we_in``, ``ce_in``,
+       ``clk``).
+     - low
+     - The plan now gives 267. The channel's track share is unchanged.
+     - None needed.
 

@@ -170,12 +170,16 @@ VDDA on M8 and M9. The top mesh runs on M6 to M9 with bumps on M9.
    +-----+------------------+-----------+------------------+------+
 
 Each bank has its four SRAMs in a row under its far edge, each with a plain
-12 um channel of its own on its pin edge, the two middle SRAMs back to back.
-All logic sits in a band along the spine edge, because compare, update and
-export each gather all four ways. An SRAM's 266 nets then use about 60% of its
-channel's vertical tracks. The plan's first drawing, two pairs pin to pin
-across one channel, put 540 nets through each mouth and overflowed global
-routing (row I1 of the Design review document).
+12 um channel of its own on its pin edge. From west to east they stand MY,
+channel, MY, channel, a 4.3 um strip of rows, channel, R0, channel, R0, so the
+outer SRAMs turn their pinless backs to the bank's edges and no plain channel of
+a bank meets an empty area of the top. The strip keeps the two middle channels
+apart and holds cells of ways 1 and 2. All other logic sits in a band along the
+spine edge, because compare, update and export each gather all four ways. An
+SRAM's 267 signal nets then use about 60% of its channel's vertical tracks. The
+plan's first drawing, two pairs pin to pin across one channel, put 540 nets
+through each mouth and overflowed global routing (rows I1 and I2 of the Design
+review document).
 
 Sizes
 -----
