@@ -5,11 +5,12 @@ LEVELS := fst_bank fst_front fst_top
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-.PHONY: all place check ci model signoff generated clean
+.PHONY: all place check ci model signoff signoff-levels generated clean
 all: place
 
 include flow/flow.mk
 include flow/blocks/fst_top/top.mk
+include flow/blocks/fst_top/gds.mk
 -include model/model.mk
 -include tb/tb.mk
 include scripts/checks.mk
@@ -33,11 +34,21 @@ check: $(addsuffix -check,$(LEVELS))
 ci:
 	bash .ci/checks
 
-# the whole sign-off of every level, from a clean checkout: hours
-signoff: $(addsuffix -signoff,$(LEVELS))
+# The whole sign-off from a clean checkout, in hours: every level to GDS and views, the command on each level, then
+# the project's own checks. The top's run comes last, since its levels check reads the partitions' runs. With
+# make -k a failing level does not stop the others.
+signoff: signoff-levels
+	$(MAKE) script-checks script-checks-bad
+
+signoff-levels: fst_top-signoff
+
+fst_bank-signoff: fst_bank-gds fst_bank-abstract
+fst_front-signoff: fst_front-gds fst_front-abstract
+fst_top-signoff: fst_top-gds | fst_bank-signoff fst_front-signoff
 
 $(addsuffix -signoff,$(LEVELS)): %-signoff:
-	$(SIGNOFF) run signoff/$*.toml
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$*.toml 2>&1 | tee build/signoff/$*.log; exit $${PIPESTATUS[0]}
 
 clean:
 	rm -rf build/*

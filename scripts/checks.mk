@@ -10,10 +10,10 @@ KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECKS_MAKE = $(MAKE) --no-print-directory -f scripts/checks.mk
 
 .PHONY: script-checks script-checks-bad xcheck xcheck-bad scan-check scan-check-bad flat-timing flat-timing-bad \
-	vt-share vt-share-bad clock-report clock-report-bad
+	vt-share vt-share-bad clock-report clock-report-bad fst_top-bumps bump-map ir-shares ir-split ir-split-bad
 
 # Every check to its end, each with its own log
-CHECK_RUNS := xcheck scan-check:fst_bank scan-check:fst_front scan-check:fst_top flat-timing vt-share clock-report
+CHECK_RUNS := xcheck scan-check:fst_bank scan-check:fst_front scan-check:fst_top flat-timing vt-share clock-report ir-split
 
 script-checks:
 	@mkdir -p $(CHECKS)
@@ -23,7 +23,7 @@ script-checks:
 		else echo "FAIL  $$run, see $$log"; status=1; fi; \
 	done; exit $$status
 
-script-checks-bad: xcheck-bad scan-check-bad flat-timing-bad vt-share-bad clock-report-bad
+script-checks-bad: xcheck-bad scan-check-bad flat-timing-bad vt-share-bad clock-report-bad ir-split-bad
 
 # Expect a check to fail on a bad input, and for the reason given: make target, log, pattern
 define expect_failure
@@ -200,3 +200,48 @@ clock-report-bad:
 	@grep -q 'CLOCK 1 clock pins with no clock arrival' $(CHECKS)/bad/clock.log \
 		|| { tail -20 $(CHECKS)/bad/clock.log; echo "clock-report failed, but not on the open clock pin"; exit 1; }
 	@echo "clock-report failed on its bad input as expected: $$(grep -m1 'no clock arrival' $(CHECKS)/bad/clock.log)"
+
+# Bump map of the top's IR drop, written into signoff/ from the top database, and held to the latest database
+BUMP_DATABASE ?= $(lastword $(sort $(wildcard build/fst_top/[2-6]_*.odb)))
+BUMP_MAP ?= signoff/fst_top_bumps.toml
+BUMP_OUT ?= $(CHECKS)/ir
+
+fst_top-bumps:
+	@test -n "$(BUMP_DATABASE)" || { echo "BUMPS missing file: no top database"; exit 1; }
+	DATABASE=$(BUMP_DATABASE) OUT=signoff/fst_top_bumps.toml $(OPENROAD_CHECK) scripts/bump_sources.tcl
+
+bump-map:
+	@mkdir -p $(BUMP_OUT)
+	@test -n "$(BUMP_DATABASE)" || { echo "BUMPS missing file: no top database"; exit 1; }
+	@test -f $(BUMP_MAP) || { echo "BUMPS missing file $(BUMP_MAP)"; exit 1; }
+	@DATABASE=$(BUMP_DATABASE) OUT=$(BUMP_OUT)/bumps.toml $(OPENROAD_CHECK) scripts/bump_sources.tcl \
+		> $(BUMP_OUT)/bumps.log 2>&1 || { grep -e '^BUMPS' -e ERROR $(BUMP_OUT)/bumps.log; tail -3 $(BUMP_OUT)/bumps.log; exit 1; }
+	@grep '^BUMPS' $(BUMP_OUT)/bumps.log
+	@diff $(BUMP_OUT)/bumps.toml $(BUMP_MAP) > $(BUMP_OUT)/bumps.diff \
+		|| { echo "BUMPS FAIL $(BUMP_MAP) differs from the bumps of $(BUMP_DATABASE) (left):"; head -20 $(BUMP_OUT)/bumps.diff; exit 1; }
+	@echo "BUMPS PASS $(BUMP_MAP) equals the bumps of $(BUMP_DATABASE)"
+
+# IR drop shared out between the levels: each level within its own limit, and on every supply the top with its
+# worst partition within the specification's 2%. The figures come from each level's own sign-off run.
+IR_TOTAL := 2
+IR_ROOT ?= build/signoff
+IR_RUN_fst_top ?= $(IR_ROOT)/fst_top
+IR_RUN_fst_bank ?= $(IR_ROOT)/fst_bank
+IR_RUN_fst_front ?= $(IR_ROOT)/fst_front
+IR_LEVELS ?= fst_top:VDD,VSS,VDDA=$(IR_RUN_fst_top)/report.json fst_bank:VDD,VSS=$(IR_RUN_fst_bank)/report.json \
+	fst_front:VDD,VSS=$(IR_RUN_fst_front)/report.json
+
+ir-shares:
+	$(PYTHON) scripts/ir_split.py --total $(IR_TOTAL) $(IR_LEVELS)
+
+ir-split: bump-map ir-shares
+
+IR_BAD := tests/cases/checks/ir_split
+IR_BAD_LEVELS := fst_top:VDD,VSS,VDDA=$(IR_BAD)/fst_top.json fst_bank:VDD,VSS=$(IR_BAD)/fst_bank.json \
+	fst_front:VDD,VSS=$(IR_BAD)/fst_front.json
+
+ir-split-bad:
+	$(call expect_failure,ir-shares IR_LEVELS="$(IR_BAD_LEVELS)",$(CHECKS)/bad/ir_top_share.log,IR FAIL fst_top VDD: 1.620)
+	$(call expect_failure,ir-shares IR_LEVELS="$(IR_BAD_LEVELS)",$(CHECKS)/bad/ir_missing.log,IR FAIL fst_top VDDA: no drop figure)
+	$(call expect_failure,ir-shares IR_LEVELS="$(IR_BAD_LEVELS)",$(CHECKS)/bad/ir_sum.log,IR FAIL sum VSS: 2.020)
+	$(call expect_failure,bump-map BUMP_MAP=tests/cases/checks/ir_split_bumps_moved.toml BUMP_OUT=$(CHECKS)/bad/bumps,$(CHECKS)/bad/ir_bumps.log,150.440)

@@ -1,10 +1,12 @@
-include = "signoff/fst_top.limits.toml"
+# The bump map is generated from the top database by make fst_top-bumps
+include = ["signoff/fst_top.limits.toml", "signoff/fst_top_bumps.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/fst_top/1_synth.v"
 odb = "build/fst_top/6_final.odb"
+def = "build/fst_top/6_final.def"
 gds = "build/fst_top/6_final.gds"
 
 [[mode]]
@@ -28,7 +30,8 @@ lef = "build/fst_front/abstract/fst_front.lef"
 gds = "build/fst_front/6_final.gds"
 lib = { slow = "build/fst_front/abstract/fst_front_ss.lib", typical = "build/fst_front/abstract/fst_front_tt.lib", fast = "build/fst_front/abstract/fst_front_ff.lib" }
 
-# The sensor is a black box with views written from the requirements' figures
+# The sensor is a black box with views written from the requirements' figures. Its GDS (outline and pins) goes
+# into the top's GDS, but is not named here, since a macro with a gds is no longer judged as a black box.
 [[macro]]
 name = "fst_sensor"
 lef = "views/fst_sensor.lef"
