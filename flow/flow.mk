@@ -1,5 +1,5 @@
-# Partition flow: make LEVEL-STAGE, for example fst_bank-place. Stages after global route: detail, eco (6_final.odb),
-# gds, abstract (LEF and Liberty for the top) and picture.
+# Partition flow: make LEVEL-STAGE, for example fst_bank-place. Stages after global route: detail, extract (SPEF of
+# the routed database), eco (6_final.odb), gds, abstract (LEF and Liberty for the top) and picture.
 # A stage runs again when the content of its own inputs changes or an earlier stage was rebuilt. File dates of the
 # checkout are not used, because the checkout is laid down anew while build/ persists.
 
@@ -9,7 +9,9 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_splash -threads 4
 
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
-FLOW_LIBRARY := $(sort $(filter-out flow/lib/check_floorplan.tcl flow/lib/abstract.tcl,$(wildcard flow/lib/*.tcl)))
+# The extract and eco stages alone read their own library files, so a change there reruns only those stages
+STAGE_LIBRARY := flow/lib/check_floorplan.tcl flow/lib/abstract.tcl flow/lib/extract.tcl flow/lib/eco.tcl
+FLOW_LIBRARY := $(sort $(filter-out $(STAGE_LIBRARY),$(wildcard flow/lib/*.tcl)))
 
 # Inputs of each stage, beside the previous stage's output
 flow_inputs_synth = flow/blocks/$(1)/synth.tcl flow/blocks/$(1)/files.f $(shell cat flow/blocks/$(1)/files.f 2>/dev/null)
@@ -18,7 +20,8 @@ flow_inputs_place = flow/blocks/$(1)/place.tcl constraints/$(1).sdc
 flow_inputs_cts = flow/blocks/$(1)/clock.tcl constraints/$(1).sdc
 flow_inputs_route = flow/blocks/$(1)/route.tcl constraints/$(1).sdc
 flow_inputs_detail = flow/blocks/$(1)/detail.tcl constraints/$(1).sdc
-flow_inputs_eco = flow/blocks/$(1)/eco.tcl constraints/$(1).sdc
+flow_inputs_extract = flow/lib/extract.tcl flow/lib/eco.tcl constraints/$(1).sdc
+flow_inputs_eco = flow/blocks/$(1)/eco.tcl flow/lib/eco.tcl constraints/$(1).sdc
 
 .PHONY: flow-force
 flow-force:
@@ -47,7 +50,8 @@ $(eval $(call flow_stage,$(1),place,3_place.odb,build/$(1)/2_floorplan.odb,$(OPE
 $(eval $(call flow_stage,$(1),cts,4_cts.odb,build/$(1)/3_place.odb,$(OPENROAD) flow/blocks/$(1)/clock.tcl))
 $(eval $(call flow_stage,$(1),route,5_route.odb,build/$(1)/4_cts.odb,$(OPENROAD) flow/blocks/$(1)/route.tcl))
 $(eval $(call flow_stage,$(1),detail,5_detail.odb,build/$(1)/5_route.odb,$(OPENROAD) flow/blocks/$(1)/detail.tcl))
-$(eval $(call flow_stage,$(1),eco,6_final.odb,build/$(1)/5_detail.odb,$(OPENROAD) flow/blocks/$(1)/eco.tcl))
+$(eval $(call flow_stage,$(1),extract,5_extract.spef,build/$(1)/5_detail.odb,LEVEL=$(1) $(OPENROAD) flow/lib/extract.tcl))
+$(eval $(call flow_stage,$(1),eco,6_final.odb,build/$(1)/5_extract.spef,$(OPENROAD) flow/blocks/$(1)/eco.tcl))
 
 # GDS: the final DEF with the kit's cell layouts
 build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/lib/gds.py

@@ -217,3 +217,46 @@ proc balance_clock_gates {root_net buffer_master {tolerance 7.0} {rounds 8}} {
     puts [format "clock: %s with %d delay buffers, registers at %.1f ps" [$gate getName] $buffers $mean]
   }
 }
+
+# Move register clock pins that lie farther than max_distance (um) from their leaf buffer onto a buffer of their own:
+# the leaf's cell, driven from the leaf's input and placed at their centre, so that they stay at the leaf's depth. The
+# tree builder hangs a few stray registers on a distant leaf; on the first routed bank one of them lay 52 um from its
+# buffer and had 69 ps of clock slew at TT, against 60.
+proc split_far_clock_sinks {max_distance} {
+  set block [ord::get_db_block]
+  set limit [expr {$max_distance * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach leaf [clock_leaf_buffers] {
+    lassign $leaf leaf_x leaf_y leaf_inst
+    set far {}
+    foreach iterm [[[$leaf_inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set box [$iterm getBBox]
+      if {abs([$box xMin] - $leaf_x) + abs([$box yMin] - $leaf_y) > $limit} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} continue
+
+    set name [$leaf_inst getName]_far
+    set buffer [odb::dbInst_create $block [$leaf_inst getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach iterm $far {
+      set box [$iterm getBBox]
+      incr x [$box xMin]
+      incr y [$box yMin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    incr moved [llength $far]
+    puts "clock: [llength $far] registers of [$leaf_inst getName] moved to $name"
+  }
+  puts "clock: $moved registers lay over $max_distance um from their leaf buffer"
+}

@@ -3,6 +3,7 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/clock.tcl
+source flow/lib/repair.tcl
 source flow/blocks/fst_bank/setup.tcl
 
 open_stage $::env(BUILD)/3_place.odb
@@ -14,6 +15,7 @@ set sram_clocks [detach_macro_clocks fakeram_256x128 clk]
 # Tree
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable
+split_far_clock_sinks $clock_sink_reach
 attach_macro_clocks $sram_clocks $sram_clock_levels_up
 
 # Clock gates in line with the ungated registers
@@ -32,10 +34,8 @@ repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 # The platform bars the HB delay cells along with the other *xp* sizes. Hold repair gets them back, because one
 # delay cell does the work of several buffers where the SRAM inputs need 50 ps of hold.
 unset_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
-# The first pass leaves input pins short (RSZ-0064) where it keeps the setup margin. A second pass without that
-# margin mends most of them, and the ECO stage takes the rest.
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+add_hold_delay_cells $hold_margin $hold_delay_cell $hold_setup_reserve
 detailed_placement
 check_placement -verbose
 

@@ -40,16 +40,35 @@ set place_density 0.62
 # into a 25 fF pin takes about 85 ps, so from the root they still arrive about 15 ps before the registers at FF
 # and 80 ps before them at SS. That eases their 50 ps input hold, and the read path gets the lead at SS.
 set sram_clock_levels_up root
-# Hold is repaired to 10 ps beyond zero because flat timing across the levels reads hold inside a block a few ps worse.
-set hold_margin 10
+# Hold is repaired to 15 ps beyond zero here and at global route. The routed and extracted hold read up to 10 ps
+# worse than the global-route estimate, and flat timing across the levels reads hold inside a block 4 to 6 ps worse.
+set hold_margin 15
 # Setup read about 20 ps worse at global route than at placement parasitics, so repair after the tree keeps that much.
 set route_setup_margin 20
 # Clock gates are delayed by this buffer, the tree's leaf cell, until their registers meet the ungated ones.
 set gate_delay_buffer BUFx4f_ASAP7_75t_L
-set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Hold repair takes the two smallest delay cells only. Given HB4 it puts 85 ps of SS delay on an input pin that
+# needed 15 ps at FF, which broke setup there.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
+# repair_timing weighs the setup cost of a hold cell at the hold corner, where the cell is 2 to 2.5 times faster
+# than at SS: on the bank it put two HB2 cells (142 ps at SS) on an input pin with 96 ps of setup slack. Its hold
+# repair therefore keeps this much setup slack (ps).
+set hold_setup_margin 60
+# A hold endpoint that repair leaves gets this delay cell if its setup slack is at least the reserve (ps), which
+# covers the cell at SS
+set hold_delay_cell HB1xp67_ASAP7_75t_R
+set hold_setup_reserve 55
+
+# Registers farther than this from their leaf buffer (um) get a leaf buffer of their own
+set clock_sink_reach 25
 
 # Global route
 set route_adjustment 0.25
+# Routed and extracted setup read 9 to 11 ps worse than the global-route estimate on the first routed partitions
+set global_route_setup_margin 12
+# repair_design keeps slew this far (%) under the Liberty limit of 320 ps, because routed wires read slower than
+# their estimate (9% over the limit on the bank's SRAM data inputs)
+set slew_margin 20
 
 # Fill, in each Vt flavour of the placement, since the filler must match the implant of its neighbours
 set fill_cells [concat {*}[lmap vt $place_vts {
@@ -57,9 +76,7 @@ set fill_cells [concat {*}[lmap vt $place_vts {
 }]]
 
 # ECO
-# Hold is left with this margin on extracted parasitics, since flat timing reads hold inside a block 4 to 6 ps worse.
-set eco_hold_margin 6
-# A hold endpoint that repair leaves gets this delay cell if its setup slack is at least the reserve (ps), which
-# covers the cell at SS.
-set eco_hold_cell HB1xp67_ASAP7_75t_R
-set eco_setup_reserve 60
+# Hold and setup are left with these margins on extracted parasitics, since flat timing reads hold inside a block
+# 4 to 6 ps worse.
+set eco_hold_margin 8
+set eco_setup_margin 4

@@ -18,7 +18,7 @@ scan_stitch_chains $scan_chains scan_in scan_out $scan_edge
 # thousands of loads. Its case analysis is lifted while they run, and the constraints are read again after.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $slew_margin
 read_constraints
 
 # Setup repair and legal placement
