@@ -13,6 +13,15 @@ proc capture_half {prefix upper} {
   return $ports
 }
 
+# Export link outputs, whose flops stand beside their pins like capture stage 2
+proc export_ports {} {
+  set ports [list exp_valid]
+  foreach port [get_ports exp_data[*]] {
+    lappend ports [get_property $port name]
+  }
+  return $ports
+}
+
 # The flop that an input port loads or that drives an output port, through buffers and inverters
 proc capture_flop {port_name} {
   set port [[ord::get_db_block] findBTerm $port_name]
@@ -42,7 +51,7 @@ proc capture_flop {port_name} {
 # runs straight east between them. The flops go in before global placement, which then builds the rest round them.
 # With lanes above one, successive flops start at evenly spaced points across reach_um, so that the stage covers
 # the whole width of its area rather than a strip at the edge.
-proc place_capture_flops {ports edge_x side reach_um {lanes 1}} {
+proc place_capture_flops {ports edge_x side reach_um {lanes 1} {partner {}}} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -71,8 +80,16 @@ proc place_capture_flops {ports edge_x side reach_um {lanes 1}} {
   }
 
   set count 0
+  set flops {}
   foreach port_name $ports {
     set flop [capture_flop $port_name]
+    lappend flops [list $port_name $flop]
+    if {$partner ne ""} {
+      lappend flops [list $port_name [{*}$partner $flop]]
+    }
+  }
+  foreach entry $flops {
+    lassign $entry port_name flop
     set width [[$flop getMaster] getWidth]
     set pin [[$block findBTerm $port_name] getBBox]
     set wanted [expr {(([$pin yMin] + [$pin yMax]) / 2 - [$core yMin]) / $row_height}]
@@ -107,33 +124,69 @@ proc place_capture_flops {ports edge_x side reach_um {lanes 1}} {
       error "capture: no free site near the pin of $port_name"
     }
   }
-  puts [format "capture: %d flops fixed beside their pins on the %s edge, in %d lanes over %.1f um" [llength $ports] $side $lanes $reach_um]
+  puts [format "capture: %d flops fixed beside their pins on the %s edge, in %d lanes over %.1f um" [llength $flops] $side $lanes $reach_um]
+}
+
+# The skid entry that feeds an export output flop, found through the output flop's D input
+proc export_skid_flop {flop} {
+  set name [$flop getName]
+  if {![regexp {^(.*)\.out_(data|valid)(.*)$} $name -> prefix field rest]} {
+    error "capture: $name is not an output flop of the export skid buffer"
+  }
+  set block [ord::get_db_block]
+  regsub {\$.*} $rest {} index
+  foreach inst [$block getInsts] {
+    set other [$inst getName]
+    if {[string first "$prefix.skid_$field$index" $other] == 0 && [string match *DF* [[$inst getMaster] getName]]} {
+      set tail [string range $other [string length "$prefix.skid_$field$index"] end]
+      if {$tail eq "" || [string index $tail 0] eq "\$"} {
+        return $inst
+      }
+    }
+  }
+  error "capture: no skid entry for $name"
 }
 
 # One repeater for each bit at the sensor gap, where the bus crosses the only free rows between the banks. It
-# drives the stage 2 flop's D and stands in that flop's row, in one of lanes columns between x0 and x1 (um).
-# Rows in the keep-out get none: those bits pass round it. The repeaters go in before global placement, fixed.
+# drives the stage 2 flop's D and stands in that flop's row, in one of lanes columns between x0 and x1 (um). A bit
+# whose row lies in the keep-out or north of it gets its repeater in the nearest rows below it, so that no bit
+# passes the keep-out on its north side. The repeaters go in before global placement, fixed.
 proc place_capture_repeaters {ports x0 x1 lanes keepout_south keepout_north} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set width [$master getWidth]
+  set height [$master getHeight]
   set site [expr {round(0.054 * $unit)}]
   set lane_step [expr {($x1 - $x0 - $width / double($unit)) / ($lanes - 1)}]
+  set west [expr {round($x0 * $unit)}]
+  set east [expr {round($x1 * $unit)}]
 
-  # taps and anything else already in the gap, by row
+  # rows of the gap with their orientation, and taps and anything else already in it
+  set orients [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $west && [$box xMax] >= $east} {
+      dict set orients [$box yMin] [$row getOrient]
+    }
+  }
   set taken [dict create]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {[$box xMax] <= round($x0 * $unit) || [$box xMin] >= round($x1 * $unit)} continue
+    if {[$box xMax] <= $west || [$box xMin] >= $east} continue
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
   }
+  set below [lindex [lsort -integer [lmap y [dict keys $orients] {
+    expr {$y + $height <= round($keepout_south * $unit) ? $y : -1}
+  }]] end]
 
   set placed 0
   foreach port_name $ports {
     set flop [capture_flop $port_name]
     set y [[$flop getBBox] yMin]
-    if {$y + [$master getHeight] > round($keepout_south * $unit) && $y < round($keepout_north * $unit)} continue
+    if {$y + $height > round($keepout_south * $unit)} {
+      set y $below
+    }
     set data [$flop findITerm D]
     set net [$data getNet]
     regsub -all {[^A-Za-z0-9_]+} $port_name _ name
@@ -143,21 +196,35 @@ proc place_capture_repeaters {ports x0 x1 lanes keepout_south keepout_north} {
     $data connect $repeated
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $repeated
-    set x [expr {round(($x0 + ($placed % $lanes) * $lane_step) * $unit / $site) * $site}]
-    set used [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
-    set clear 0
-    while {!$clear} {
-      set clear 1
-      foreach span $used {
-        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
-          set clear 0
-          set x [expr {$x + $site}]
+
+    # the first free site from the bit's lane eastward, in its row or the next ones down
+    set start [expr {min(round(($x0 + ($placed % $lanes) * $lane_step) * $unit / $site) * $site, \
+      ($east - $width) / $site * $site)}]
+    set x ""
+    while {$x eq ""} {
+      if {![dict exists $orients $y]} {
+        error "capture: no row in the gap for the repeater of $port_name"
+      }
+      set used [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+      for {set try $start} {$try + $width <= $east} {incr try $site} {
+        set clear 1
+        foreach span $used {
+          if {$try < [lindex $span 1] && $try + $width > [lindex $span 0]} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set x $try
           break
         }
       }
+      if {$x eq ""} {
+        set y [expr {$y - $height}]
+      }
     }
     dict lappend taken $y [list $x [expr {$x + $width}]]
-    $repeater setOrient [$flop getOrient]
+    $repeater setOrient [dict get $orients $y]
     $repeater setLocation $x $y
     $repeater setPlacementStatus FIRM
     incr placed
@@ -165,14 +232,19 @@ proc place_capture_repeaters {ports x0 x1 lanes keepout_south keepout_north} {
   puts "capture: $placed repeaters in the gap"
 }
 
-# Free the capture flops and repeaters again after global placement, so that repair can size them
-proc release_capture_flops {} {
+# Free the capture and export flops, the skid entries and the repeaters again after global placement, so that repair can size them
+proc release_edge_flops {} {
   foreach prefix {cap_in cap_out} {
     foreach upper {1 0} {
       foreach port_name [capture_half $prefix $upper] {
         [capture_flop $port_name] setPlacementStatus PLACED
       }
     }
+  }
+  foreach port_name [export_ports] {
+    set flop [capture_flop $port_name]
+    $flop setPlacementStatus PLACED
+    [export_skid_flop $flop] setPlacementStatus PLACED
   }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match capture_repeater_* [$inst getName]]} {

@@ -92,10 +92,16 @@ set dbu_keepout [lmap value $keepout {expr {round($value * $unit)}}]
 odb::dbBlockage_create $block {*}$dbu_keepout
 
 # Rows out of the keep-out
-# tapcell cuts rows round the macros with one halo for all of them, so the keep-out is cut out first.
+# tapcell cuts rows round the macros with one halo for all of them, so the keep-out is cut out first. Rows left
+# between the keep-out and the core's north edge go too when they are thinner than a macro grid step: the mesh
+# puts no M5 strap in so short a strip, and their rails would float.
+set cut_north [lindex $dbu_keepout 3]
+if {$north - $keepout_north < $macro_grid_y} {
+  set cut_north [expr {round($north * $unit)}]
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [lindex $dbu_keepout 1] || [$box yMin] >= [lindex $dbu_keepout 3]} continue
+  if {[$box yMax] <= [lindex $dbu_keepout 1] || [$box yMin] >= $cut_north} continue
   set name [$row getName]
   set site [$row getSite]
   set orient [$row getOrient]
@@ -140,7 +146,7 @@ foreach iterm [$front getITerms] {
   place_pin -pin_name $name -layer M4 -location [list 0 [on_m4_track $y]] -pin_size $pin_size -force_to_die_boundary
 }
 
-# Exports take the east edge within 4 um of the spine, and capture stage 2 the rest of it.
+# Exports take the east edge within 4 um of the spine, and capture stage 2 the rest of it
 set pin_margin 2.0
 set export_span 4.0
 foreach upper {1 0} {
@@ -184,6 +190,10 @@ set stage1_x [expr {$west + $port_buffer_column}]
 set stage2_x [expr {$east - $port_buffer_column}]
 set corner_width [expr {$bank_west - $partition_halo - $stage1_x}]
 set strip_width [expr {$stage2_x - $column_west + $plain_channel - $partition_halo}]
+# The export link's output register and its skid entries stand at the pins too. Placed freely, the output
+# register sat with the merge in the sensor gap, 140 um from its pins, and its wires and those of the skid
+# entries, spread between the two, ran along the spine.
+place_capture_flops [export_ports] $stage2_x east $strip_width 2 export_skid_flop
 foreach upper {1 0} {
   place_capture_flops [capture_half cap_in $upper] $stage1_x west $corner_width [expr {int(ceil($corner_width / 10.0))}]
   place_capture_flops [capture_half cap_out $upper] $stage2_x east $strip_width 2

@@ -288,7 +288,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     if {$kind eq "flop"} {
       set length [expr {$length + 1}]
     } else {
-      set length [expr {$length + [segment_length [dict get $segments $element]]}]
+      set length [expr {$length + [segment_length [dict get $segments $element] [lindex [split $element /] end]]}]
     }
   }
   if {$end ne "scan_out\[$chain\]"} {

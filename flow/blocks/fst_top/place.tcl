@@ -14,8 +14,8 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Capture flops, fixed at floorplan, may now be resized
-release_capture_flops
+# Capture and export flops, fixed at floorplan, may now be resized
+release_edge_flops
 
 # Scan chains by location
 stitch_top_scan

@@ -7,20 +7,20 @@
 # and segments from west to east, so it starts at its scan_in on the west edge and ends at its scan_out on
 # the east edge.
 
-# Flops of one partition chain segment: the partition's own flop count, shared equally over its chains
-proc segment_length {master} {
-  global scan_segments_per_partition
-  set report build/$master/reports/1_synth.rpt
-  if {![file exists $report]} {
-    error "scan: no $report, so the length of the $master segments is unknown"
+# Flops in one chain segment of a partition, as the partition's own placement stitched it
+proc segment_length {master index} {
+  global partition_root
+  set path $partition_root/$master/logs/place.log
+  if {![file exists $path]} {
+    error "scan: no $path, so the length of the $master segments is unknown"
   }
-  set channel [open $report]
+  set channel [open $path]
   set text [read $channel]
   close $channel
-  if {![regexp {(\d+) flops} $text -> flops]} {
-    error "scan: no flop count in $report"
+  if {![regexp -line "^scan: chain $index of (\\d+) flops" $text -> flops]} {
+    error "scan: no length of chain $index in $path"
   }
-  return [expr {double($flops) / $scan_segments_per_partition}]
+  return $flops
 }
 
 # Chain elements as {x y kind object}: a top flop by its centre, a segment by its scan_in pin
@@ -54,17 +54,40 @@ proc order_west_to_east {elements column_um} {
   return $order
 }
 
+# A flop whose data input comes straight from a top input port (through buffers) is the first stage behind that
+# port, such as the reset's input register. No chain may end on one, so it swaps places with the element before.
+proc samples_input_port {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    if {[$net getBTermCount] > 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+proc keep_off_chain_end {elements} {
+  set last [lindex $elements end]
+  if {[llength $elements] > 1 && [lindex $last 2] eq "flop" && [samples_input_port [lindex $last 3]]} {
+    set elements [lreplace $elements end-1 end $last [lindex $elements end-1]]
+  }
+  return $elements
+}
+
 # Connect the elements in order from scan_in[chain] to scan_out[chain]
 proc stitch_top_chain {chain elements} {
   set block [ord::get_db_block]
   set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set flops 0
   foreach element $elements {
     lassign $element x y kind object
     if {$kind eq "flop"} {
       [$object findITerm SI] connect $source
       set source [[$object findITerm QN] getNet]
-      incr flops
       continue
     }
     lassign $object inst index
@@ -90,7 +113,37 @@ proc stitch_top_chain {chain elements} {
   $buffer_input disconnect
   $buffer_input connect $source
   remove_idle_tie $tie
-  return $flops
+}
+
+# Chain order for the scan shift simulation: one line per chain, then one per element in shift order
+proc write_chain_report {path chains} {
+  file mkdir [file dirname $path]
+  set channel [open $path w]
+  puts $channel "# fst_top scan chains in shift order, from scan_in\[K\] to scan_out\[K\]"
+  puts $channel "# chain K LENGTH: flops on the chain, the partitions' segments included"
+  puts $channel "# K POSITION flop INSTANCE: a top flop; its SI takes the previous element's output and its QN drives the next"
+  puts $channel "# K POSITION segment INSTANCE SEGMENT LENGTH: from INSTANCE/scan_in\[SEGMENT\] to INSTANCE/scan_out\[SEGMENT\]"
+  puts $channel "# INSTANCE is the database name, with its brackets escaped; the netlist writes it as an escaped identifier"
+  dict for {chain elements} $chains {
+    set length 0
+    foreach element $elements {
+      lassign $element x y kind object
+      incr length [expr {$kind eq "flop" ? 1 : [lindex $object 2]}]
+    }
+    puts $channel "chain $chain $length"
+    set position 0
+    foreach element $elements {
+      lassign $element x y kind object
+      incr position
+      if {$kind eq "flop"} {
+        puts $channel "$chain $position flop [$object getName]"
+      } else {
+        lassign $object inst index flops
+        puts $channel "$chain $position segment [$inst getName] $index $flops"
+      }
+    }
+  }
+  close $channel
 }
 
 proc stitch_top_scan {} {
@@ -105,30 +158,72 @@ proc stitch_top_scan {} {
       lappend top_flops [flop_element $inst]
     }
   }
-  set bank_length [segment_length fst_bank]
-  set front_length [segment_length fst_front]
-  set total [expr {[llength $top_flops] + 16 * $bank_length + 4 * $front_length}]
-  set mean [expr {$total / $scan_chains}]
 
-  # Segments and the top flops that each chain takes
-  set north_share [expr {round($mean - $front_length - 2 * $bank_length)}]
+  # Segments of each chain, with their lengths
+  set segments [dict create]
+  for {set index 0} {$index < 4} {incr index} {
+    dict set segments $index [list [list $front $index] [list $bank0 $index] [list $bank1 $index]]
+    dict set segments [expr {$index + 4}] [list [list $bank2 $index] [list $bank3 $index]]
+  }
+  set total [llength $top_flops]
+  set segment_flops [dict create]
+  dict for {chain list} $segments {
+    set flops 0
+    foreach segment $list {
+      lassign $segment inst index
+      incr flops [segment_length [[$inst getMaster] getName] $index]
+    }
+    dict set segment_flops $chain $flops
+    incr total $flops
+  }
+
+  # The top's flops bring every chain to within one flop of the mean
+  set shares [dict create]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set share [expr {($chain + 1) * $total / $scan_chains - $chain * $total / $scan_chains - [dict get $segment_flops $chain]}]
+    if {$share < 0} {
+      error "scan: the segments of chain $chain alone are longer than the mean chain"
+    }
+    dict set shares $chain $share
+  }
+
   set by_x [lsort -integer -index 0 $top_flops]
-  set west [lsort -integer -decreasing -index 1 [lrange $by_x 0 [expr {4 * $north_share - 1}]]]
-  set rest [lsort -integer -decreasing -index 1 [lrange $by_x [expr {4 * $north_share}] end]]
+  set west_count [expr {[dict get $shares 0] + [dict get $shares 1] + [dict get $shares 2] + [dict get $shares 3]}]
+  set west [lsort -integer -decreasing -index 1 [lrange $by_x 0 [expr {$west_count - 1}]]]
+  set rest [lsort -integer -decreasing -index 1 [lrange $by_x $west_count end]]
+  set chains [dict create]
   set lengths {}
-  for {set index 0} {$index < 4} {incr index} {
-    set share [lrange $west [expr {$index * $north_share}] [expr {($index + 1) * $north_share - 1}]]
-    lappend share [segment_element $front $index] [segment_element $bank0 $index] [segment_element $bank1 $index]
-    set flops [stitch_top_chain $index [order_west_to_east $share 10.0]]
-    lappend lengths [expr {round($flops + $front_length + 2 * $bank_length)}]
+  set first 0
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set share [dict get $shares $chain]
+    if {$chain < 4} {
+      set flops [lrange $west $first [expr {$first + $share - 1}]]
+    } else {
+      set flops [lrange $rest [expr {$first - $west_count}] [expr {$first - $west_count + $share - 1}]]
+    }
+    incr first $share
+    set elements $flops
+    foreach segment [dict get $segments $chain] {
+      lassign $segment inst index
+      lappend elements [segment_element $inst $index]
+    }
+    set order [keep_off_chain_end [order_west_to_east $elements 10.0]]
+    stitch_top_chain $chain $order
+    set listed {}
+    foreach element $order {
+      if {[lindex $element 2] eq "segment"} {
+        lassign [lindex $element 3] inst index
+        lset element 3 [list $inst $index [segment_length [[$inst getMaster] getName] $index]]
+      }
+      lappend listed $element
+    }
+    dict set chains $chain $listed
+    lappend lengths [expr {$share + [dict get $segment_flops $chain]}]
   }
-  set rest_count [llength $rest]
-  for {set index 0} {$index < 4} {incr index} {
-    set share [lrange $rest [expr {$index * $rest_count / 4}] [expr {($index + 1) * $rest_count / 4 - 1}]]
-    lappend share [segment_element $bank2 $index] [segment_element $bank3 $index]
-    set flops [stitch_top_chain [expr {$index + 4}] [order_west_to_east $share 10.0]]
-    lappend lengths [expr {round($flops + 2 * $bank_length)}]
+  if {$first != [llength $top_flops]} {
+    error "scan: $first of [llength $top_flops] top flops stitched"
   }
+  write_chain_report $::env(BUILD)/reports/scan_chains.txt $chains
   puts "scan: 8 top chains of [join $lengths {, }] flops, [llength $top_flops] of them the top's own"
   return $lengths
 }

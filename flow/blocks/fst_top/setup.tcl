@@ -64,8 +64,57 @@ set scan_segments_per_partition 4
 set place_density 0.60
 set widest_empty 12.0
 
+# Clock tree and repair
+# Legalisation after the tree and after repair may move a cell this far (um), from over a bank to its edge
+set legal_reach 70
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Registers farther than this from their leaf buffer (um) get a leaf buffer of their own
+set clock_sink_reach 25
+# Clock gates, the register tree's root and early partition pins are delayed by the tree's leaf cell
+set gate_delay_buffer BUFx4f_ASAP7_75t_L
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+set clock_leaf_buffer BUFx6f_ASAP7_75t_L
+# Setup read about 20 ps worse at global route than at placement parasitics on the partitions
+set route_setup_margin 20
+# Hold is repaired to 15 ps beyond zero, as in the partitions: the routed hold reads up to 10 ps worse than the
+# global-route estimate, and flat timing reads hold inside a block 4 to 6 ps worse than its timing model.
+set hold_margin 15
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
+set hold_setup_margin 60
+set hold_delay_cell HB1xp67_ASAP7_75t_R
+set hold_setup_reserve 55
+
 # Global route
+# Nets between partitions have pins on M4 and M5 only, so the global router keeps them on M4 and above, while
+# FastRoute's first, two-dimensional pass counts M2 and M3 as well. The spine then looked routable in two
+# dimensions and overflowed on M4 and M6 once layers were assigned. CUGR routes in three dimensions and moves
+# those nets onto M6 over the banks. M2 and M3 are held to what the dense top rows leave after pin access: at
+# 0.65 and 0.4 CUGR left 250 to 350 of overflow on M4 along the spine, at 0.9 and 0.6 about 20, but then with
+# detours of about 1 mm on the merge's nets where the spine enters under the east banks. M4 to M7 carry long
+# straight wires without pins.
+# The first routed top takes 0.65 and 0.4, whose few hundred overflows along the spine the detailed router can
+# resolve locally, over the detours that cost the merge about 1 ns.
+set route_adjustments {M2 0.65 M3 0.4 M4 0.15 M5 0.15 M6 0.1 M7 0.1}
 set route_adjustment 0.25
+# Detailed routing starts from a global route with at most this overflow. The spine's overflow under the east
+# banks (the merge's traffic) is not solved yet, and the top is routed on it so that the whole sign-off can judge
+# a routed top.
+set route_overflow_limit 600
+# repair_design keeps slew this far (%) under the Liberty limit, because routed wires read slower than their estimate
+set slew_margin 20
+# Routed and extracted setup read 9 to 11 ps worse than the global-route estimate on the partitions
+set global_route_setup_margin 12
+
+# Fill, in each Vt flavour of the placement, since the filler must match the implant of its neighbours
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+
+# ECO: margins left on extracted parasitics
+# The ECO mends the last violations only. With setup missed by more than this (ps) the repair round is left out,
+# since the miss belongs to placement and routing.
+set eco_setup_floor -100
+set eco_hold_margin 8
+set eco_setup_margin 4
 
 # Floorplan targets for the floorplan check
 # The utilization range keeps the die from growing round its partitions, since the top's cells are a small

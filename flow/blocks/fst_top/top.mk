@@ -1,24 +1,63 @@
-# Top level: make fst_top-synth, fst_top-floorplan, fst_top-place, fst_top-sizes, fst_top-global-route,
-# fst_top-check and fst_top-floorplan-check
+# Top level: make fst_top-synth, fst_top-floorplan, fst_top-place, fst_top-cts, fst_top-repair (on global-route
+# estimates), fst_top-route (global route), fst_top-detail, fst_top-extract, fst_top-eco (6_final.odb, .def, .spef
+# and .v), fst_top-picture, fst_top-sizes, fst_top-global-route, fst_top-check and fst_top-floorplan-check
 # Needs flow/flow.mk first. PARTITION_ROOT is where the partitions' abstract/ folders are found.
 
 PARTITION_ROOT ?= build
 export PARTITION_ROOT
 
-# The top's own scripts and the views below it count as inputs of every physical stage
+# The views below the top count as inputs of every physical stage, and the top's own procs of the stages
+# that source them
 TOP_VIEWS = $(sort $(wildcard $(PARTITION_ROOT)/fst_bank/abstract/* $(PARTITION_ROOT)/fst_front/abstract/* \
 	views/fst_sensor.lef views/fst_sensor_*.lib))
+TOP_STAGES := floorplan place cts repair route detail extract eco
+TOP_SCRIPTS_floorplan := views.tcl capture.tcl keepout.tcl sensor_supply.tcl bumps.tcl
+TOP_SCRIPTS_place := views.tcl capture.tcl scan_top.tcl
+TOP_SCRIPTS_cts := views.tcl capture.tcl clock_top.tcl
+TOP_SCRIPTS_repair := views.tcl routing.tcl repair.tcl
+TOP_SCRIPTS_route := views.tcl routing.tcl
+TOP_SCRIPTS_detail := views.tcl
+TOP_SCRIPTS_extract := views.tcl extract.tcl
+TOP_SCRIPTS_eco := views.tcl
 
 build/fst_top/views.inputs: flow-force
 	@mkdir -p build/fst_top
 	@test -f $(PARTITION_ROOT)/fst_bank/abstract/fst_bank.lef -a -f $(PARTITION_ROOT)/fst_front/abstract/fst_front.lef \
 		|| { echo "fst_top: no partition abstracts under $(PARTITION_ROOT)"; exit 1; }
-	@sha256sum $(sort $(wildcard flow/blocks/fst_top/*.tcl)) $(TOP_VIEWS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "fst_top: scripts or views changed"; fi
+	@sha256sum $(TOP_VIEWS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "fst_top: views changed"; fi
+
+define top_scripts
+build/fst_top/$(1).scripts: flow-force
+	@mkdir -p build/fst_top
+	@sha256sum $(addprefix flow/blocks/fst_top/,$(TOP_SCRIPTS_$(1))) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "fst_top $(1): procs changed"; fi
+endef
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_scripts,$(stage))))
+top_inputs = build/fst_top/views.inputs build/fst_top/$(1).scripts
 
 $(eval $(call flow_stage,fst_top,synth,1_synth.v,,$(YOSYS) -c flow/blocks/fst_top/synth.tcl))
-$(eval $(call flow_stage,fst_top,floorplan,2_floorplan.odb,build/fst_top/1_synth.v build/fst_top/views.inputs,$(OPENROAD) flow/blocks/fst_top/floorplan.tcl))
-$(eval $(call flow_stage,fst_top,place,3_place.odb,build/fst_top/2_floorplan.odb build/fst_top/views.inputs,$(OPENROAD) flow/blocks/fst_top/place.tcl))
+$(eval $(call flow_stage,fst_top,floorplan,2_floorplan.odb,build/fst_top/1_synth.v $(call top_inputs,floorplan),$(OPENROAD) flow/blocks/fst_top/floorplan.tcl))
+$(eval $(call flow_stage,fst_top,place,3_place.odb,build/fst_top/2_floorplan.odb $(call top_inputs,place),$(OPENROAD) flow/blocks/fst_top/place.tcl))
+$(eval $(call flow_stage,fst_top,cts,4_cts.odb,build/fst_top/3_place.odb $(call top_inputs,cts),$(OPENROAD) flow/blocks/fst_top/clock.tcl))
+$(eval $(call flow_stage,fst_top,repair,5_repair.odb,build/fst_top/4_cts.odb $(call top_inputs,repair),$(OPENROAD) flow/blocks/fst_top/repair.tcl))
+$(eval $(call flow_stage,fst_top,route,5_route.odb,build/fst_top/5_repair.odb $(call top_inputs,route),$(OPENROAD) flow/blocks/fst_top/route.tcl))
+$(eval $(call flow_stage,fst_top,detail,5_detail.odb,build/fst_top/5_route.odb $(call top_inputs,detail),$(OPENROAD) flow/blocks/fst_top/detail.tcl))
+$(eval $(call flow_stage,fst_top,extract,5_extract.spef,build/fst_top/5_detail.odb $(call top_inputs,extract),$(OPENROAD) flow/blocks/fst_top/extract.tcl))
+$(eval $(call flow_stage,fst_top,eco,6_final.odb,build/fst_top/5_extract.spef $(call top_inputs,eco),$(OPENROAD) flow/blocks/fst_top/eco.tcl))
+
+# Layout picture of the latest stage database for the run records
+.PHONY: fst_top-picture
+fst_top-picture:
+	@database=$$(ls -t build/fst_top/[2-6]_*.odb | head -1); \
+	  echo "read_db $$database" > build/fst_top/reports/picture.tcl; \
+	  echo "write_def build/fst_top/reports/picture.def" >> build/fst_top/reports/picture.tcl; \
+	  $(OPENROAD) build/fst_top/reports/picture.tcl > build/fst_top/logs/picture.log 2>&1 \
+	  && PICTURE_LEFS="$(PARTITION_ROOT)/fst_bank/abstract/fst_bank.lef $(PARTITION_ROOT)/fst_front/abstract/fst_front.lef \
+	    views/fst_sensor.lef" QT_QPA_PLATFORM=offscreen $(PYTHON_KLAYOUT) flow/lib/picture.py \
+	    build/fst_top/reports/picture.def build/fst_top/reports/fst_top.png >> build/fst_top/logs/picture.log 2>&1 \
+	  || { tail -20 build/fst_top/logs/picture.log; exit 1; }; \
+	  echo "fst_top: picture of $$database in build/fst_top/reports/fst_top.png"
 
 # Outline, areas, utilization, pin sides and the widest area without top logic, of the placed top
 .PHONY: fst_top-sizes

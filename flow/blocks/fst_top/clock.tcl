@@ -1,0 +1,84 @@
+# Top clock tree
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/clock.tcl
+source flow/lib/repair.tcl
+source flow/blocks/fst_top/setup.tcl
+source flow/blocks/fst_top/views.tcl
+source flow/blocks/fst_top/capture.tcl
+source flow/blocks/fst_top/clock_top.tcl
+
+open_top_stage $::env(BUILD)/3_place.odb
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+
+# Partition and sensor clock pins stay off the clock net while the tree is built. Left on, the tree builder
+# puts them on a macro tree of its own and balances it against the registers only roughly.
+set partition_clocks [concat [detach_macro_clocks fst_bank clk] [detach_macro_clocks fst_front clk]]
+set sensor_clock [detach_macro_clocks fst_sensor clk]
+
+# Flops at the west and east edges get small trees of their own: the capture bus's first stage in the corners
+# west of the banks, and its second stage with the export link's output register in the strip east of them. In
+# the tree builder's one tree for all registers they came 75 to 100 ps after the mean, and they are port
+# registers.
+set west_flops {}
+set east_flops {}
+foreach upper {1 0} {
+  foreach port_name [capture_half cap_in $upper] {
+    lappend west_flops [capture_flop $port_name]
+  }
+  foreach port_name [capture_half cap_out $upper] {
+    lappend east_flops [capture_flop $port_name]
+  }
+}
+foreach port_name [export_ports] {
+  set flop [capture_flop $port_name]
+  lappend east_flops $flop [export_skid_flop $flop]
+}
+foreach flop [concat $west_flops $east_flops] {
+  [$flop findITerm CLK] disconnect
+}
+
+# Register tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+split_far_clock_sinks $clock_sink_reach
+set_propagated_clock [all_clocks]
+set core [[ord::get_db_block] getCoreArea]
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
+set west_root [build_edge_tree $west_flops clock_west [expr {[$core xMin] / double($unit)}] $clock_root_buffer \
+  $clock_leaf_buffer]
+set east_root [build_edge_tree $east_flops clock_east [expr {[$core xMax] / double($unit) - $east_column}] \
+  $clock_root_buffer $clock_leaf_buffer]
+align_clock_trees $west_root $clock_root_buffer $clock_delay_buffer
+align_clock_trees $east_root $clock_root_buffer $clock_delay_buffer
+
+# The sensor's port is timed like a register, so its clock pin hangs at register depth
+attach_macro_clocks $sensor_clock
+
+# Clock gates in line with the ungated registers
+balance_clock_gates clk $gate_delay_buffer
+
+# Partition registers meet the top's registers
+time_partition_clocks $partition_clocks $clock_root_buffer $clock_delay_buffer
+
+# The tree builder can put a leaf buffer in the 2 um strip north of the keep-out, which has no rows, so the
+# legaliser may carry a cell to the nearest row
+detailed_placement -max_displacement [list $legal_reach $legal_reach]
+
+# Port budgets count from the registers' mean clock arrival, so the SDC is read again once the tree exists
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup and hold repair
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+add_hold_delay_cells $hold_margin $hold_delay_cell $hold_setup_reserve
+detailed_placement
+check_placement -verbose
+
+save_stage 4_cts
+report_stage 4_cts
+report_clock_tree 4_cts

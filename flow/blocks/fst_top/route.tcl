@@ -1,0 +1,19 @@
+# Top global route of the repaired database
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/blocks/fst_top/setup.tcl
+source flow/blocks/fst_top/views.tcl
+source flow/blocks/fst_top/routing.tcl
+
+set ::clock_tree_built 1
+open_top_stage $::env(BUILD)/5_repair.odb
+set_propagated_clock [all_clocks]
+
+# Detailed routing starts only from a route within the limit
+set overflow [route_globally 5_route]
+if {$overflow > $route_overflow_limit} {
+  save_stage 5_route_overflow
+  error "route: global route overflow $overflow over the limit of $route_overflow_limit, database in 5_route_overflow.odb"
+}
+save_stage 5_route
+report_stage 5_route global_routing
