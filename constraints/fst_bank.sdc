@@ -42,6 +42,10 @@ set outside [at_mean_arrival clk]
 set budget [expr {$mode eq "shift" ? 0.40 * $period : 0.70 * $period}]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# Every input but the clock comes straight from a register of the sending level, so it cannot change before that
+# register's clock-to-output after the mean arrival (26.8 ps for SDFHx1 at FF, 25.4 ps derated). The budget keeps
+# 2% of the functional period of it in both modes, and flat timing across the levels checks the real paths.
+set hold_budget [expr {0.02 * 952}]
+set_input_delay {*}$outside -min $hold_budget $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

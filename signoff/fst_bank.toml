@@ -14,11 +14,12 @@ sdc = ["constraints/fst_bank.sdc"]
 name = "shift"
 sdc = ["constraints/fst_bank.sdc"]
 
-# Port budgets: 70% of the period outside at both ends, so 30% inside
+# Port budgets: 70% of the period outside at both ends, so 30% inside. Inputs come from registers of the sending
+# level, so none changes within 2% of the period after the clock (the sender's clock-to-output at FF).
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_pct = [0, 70]
+input_pct = [2, 70]
 output_pct = [0, 70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -26,7 +27,7 @@ load_ff = 5
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.01904, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
