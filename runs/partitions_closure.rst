@@ -223,3 +223,42 @@ recorded figures, which were not recorded again here.
 Not checked: flat timing across the levels, the top on the new views, and
 the views against their layouts (sign-off's ``rebuilt``). The floorplan and
 scan checks pass on both placed databases.
+
+Hold budget of the inputs and the recorded runs
+-----------------------------------------------
+
+The bank's last misses (hold -5.0 ps at FF on 20 ``req_data`` and
+``ctl_threshold`` pins, in both modes) came from a minimum input delay of zero
+against port registers clocked 34 ps after the mean at FF. Every partition
+input comes straight from a register of the sending level, whose
+clock-to-output at FF is at least 25.4 ps (SDFHx1, derated), so the
+partitions' inputs now carry a minimum delay of 2% of the period (19 ps) in
+the SDC and in sign-off's port budgets. The databases were not rebuilt for
+it, since they had been built against the stricter zero budget. Flat timing
+across the levels is the check of the real paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off run (recorded, commit 4a45fed)
+     - ``fst_bank``
+     - ``fst_front``
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup at SS
+     - +5.6 ps
+     - +2.2 ps
+   * - Hold at FF
+     - +7.4 ps
+     - +9.9 ps
+   * - Power at TT
+     - 31.5 mW
+     - 15.9 mW
+   * - Cell area
+     - 3,080 um2
+     - 4,162 um2
+
+Both are estimates where they rest on the SRAM's typical-only model (the
+bank). Not run here: flat timing, and sign-off's ``rebuilt`` check, which no
+committed view names yet.

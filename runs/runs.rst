@@ -163,6 +163,126 @@ global route), with ideal-clock timing models.
      - 19,649
      - 
      - 18.9%
+   * - place-3
+     - ec850ae
+     - ``fst_bank`` (strip between the middle channels)
+     - placement
+     - 0 (+24.0)
+     - 0
+     - -6.6
+     - 
+     - 
+     - 55.0%
+   * - cts-3
+     - ec850ae
+     - ``fst_bank`` (strip)
+     - clock tree
+     - -2.3
+     - -2.3
+     - -21.1
+     - 
+     - 
+     - 62.2%
+   * - route-3
+     - ec850ae
+     - ``fst_bank`` (strip)
+     - global route
+     - -1.3
+     - -1.3
+     - -20.8
+     - 0
+     - 
+     - 63.2%
+   * - final-2
+     - ec850ae
+     - ``fst_bank`` (strip)
+     - ECO, flow extraction
+     - -7.5
+     - -29.8
+     - -2.1
+     - 0
+     - 0 router markers
+     - 63.3%
+   * - final-2
+     - ec850ae
+     - ``fst_bank`` (strip)
+     - sign-off, zero hold budget
+     - 0 (+5.6)
+     - 0
+     - -5.0
+     - 0
+     - 0 markers
+     - 63.3%
+   * - place-3
+     - ec850ae
+     - ``fst_front`` (column)
+     - placement
+     - 0 (+20.2)
+     - 0
+     - +2.5
+     - 
+     - 
+     - 51.5%
+   * - cts-3
+     - ec850ae
+     - ``fst_front`` (column)
+     - clock tree
+     - 0 (+19.4)
+     - 0
+     - +14.6
+     - 
+     - 
+     - 54.0%
+   * - route-3
+     - ec850ae
+     - ``fst_front`` (column)
+     - global route
+     - 0 (+13.4)
+     - 0
+     - +15.0
+     - 0
+     - 
+     - 54.1%
+   * - final-2
+     - ec850ae
+     - ``fst_front`` (column)
+     - ECO, flow extraction
+     - 0 (+5.4)
+     - 0
+     - +8.1
+     - 0
+     - 0 router markers
+     - 54.1%
+   * - final-2
+     - ec850ae
+     - ``fst_front`` (column)
+     - sign-off
+     - 0 (+2.2)
+     - 0
+     - +9.7
+     - 0
+     - 0 markers
+     - 54.1%
+   * - cts-1
+     - 1c8f27c
+     - ``fst_top`` (previous partition views)
+     - clock tree
+     - 0 (+21.9)
+     - 0
+     - +15.0
+     - 
+     - 
+     - 20.3%
+   * - route-1
+     - 1c8f27c
+     - ``fst_top`` (previous partition views)
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 40 (CUGR, by detours); 10,484 (FastRoute)
+     - 
+     - 
 
 Records of the runs that decided something:
 
@@ -174,3 +294,5 @@ Records of the runs that decided something:
 - First sign-off run of the front end.
 - Final stage order: the database before extraction.
 - Top floorplan: tall front end, narrow spine and logic in every gap.
+- Closure of the routed partitions.
+- Top route: partition nets in the spine, and the top's clock tree.
