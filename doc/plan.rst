@@ -92,10 +92,19 @@ its first request credits.
 The top's clock tree is balanced to the partitions' registers, not to their
 clock pins. Each partition's clock pin is a sink whose insertion delay is the
 latency that the partition's own timing model gives. The partitions' mean
-register arrivals after their trees are about 160 ps (front end) and 260 ps
+register arrivals after their trees are about 160 ps (front end) and 280 ps
 (bank) at SS. The top's tree must therefore bring its own registers to
-about 260 ps after the banks' clock pins, and reach the front end's clock pin
-about 100 ps later than the banks' pins. The top's tree is not built yet.
+about 280 ps after the banks' clock pins, and reach the front end's clock pin
+about 120 ps later than the banks' pins.
+
+The tree builder makes one tree for the top's registers and clock gates. The
+capture stages and the export register get small trees of their own from the
+clock port, because in the single tree they came 75 to 100 ps after the mean.
+The partitions hang on a branch of their own, with trunk buffers along the
+spine and one buffer for each column of clock pins. Each partition's registers
+count as its pin arrival plus its timing model's latency. The register tree
+waits for the latest partition, and early partition pins get delay buffers.
+The sensor's clock pin hangs at register depth.
 
 Data path
 ---------
@@ -185,38 +194,42 @@ Sizes
 -----
 
 Utilization is standard-cell area, taps included, over the core less macros,
-halos, keep-outs and the plain channels, which hold no rows. The figures are
-from the latest placed databases (run records Bank floorplan and Top
-placement).
+halos, keep-outs and the plain channels, which hold no rows. Each level's core
+is sized at the floorplan from its synthesized cell area at the target
+utilization. Scan flops and taps add to the figure at the floorplan, and
+placement, the clock tree and hold repair add more, so the later figures are
+given beside it. These outlines are fixed as targets from the RTL freeze on.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Die (um)
      - Core (um)
-     - Cells placed
-     - Utilization
+     - Utilization: floorplan, placed, routed
      - Signal pins by edge
    * - ``fst_bank``
-     - 114.9 x 128.3
-     - 18,811
-     - 54.6% (target 52%)
+     - 121.392 x 126.090
+     - 119.232 x 123.930
+     - 53.6%, 55.0%, 63.3% (target 52%)
      - 299 south
    * - ``fst_front``
-     - 36.5 x 213.8
-     - 27,420
-     - 51.4% (target 50%)
+     - 38.610 x 216.000
+     - 36.450 x 213.840
+     - 50.7%, 51.5%, 54.1% (target 50%)
      - 386 west, 617 east
    * - ``fst_top``
-     - 337.8 x 275.1 (die 342.1 x 279.5, aspect 1.22)
-     - 24,403 own
-     - 18.9% of the area left by the partitions
+     - 350.784 x 270.810 (aspect 1.30)
+     - 346.464 x 266.490
+     - 18.2%, 19.7% of the area that the partitions leave
      - 925 west, 666 east
 
-The bank's band is sized from its synthesized cell area at 52% and grows to
-54.6% with placement buffers and to about 62% with the clock tree and hold
-buffers. The widest area of the top without top logic is 12 um, the limit for a
-plain channel.
+The partition figures are from the runs in the record Closure of the routed
+partitions, and the top's from its placement on those partitions' views. The
+top is 1.30 times as wide as tall, against about 1.2 before the bank's SRAMs
+were turned (review row I2): the bank became 4.4 um wider and 4.3 um shorter.
+The widest area of the top without top logic is 12 um, the limit for a plain
+channel.
 
 Partition links
 ---------------
