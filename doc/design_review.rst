@@ -36,8 +36,9 @@ Plan review
      - high
      - Tag compare, victim choice and the forward mux run on the SRAM output
        and are registered. The next cycle holds only the update.
-     - Placed timing of ``fst_bank`` at SS. Bench run ``table`` with
-       back-to-back descriptors to one set.
+     - Placed timing of ``fst_bank`` at SS, and the bank's sign-off run
+       (setup +5.6 ps at SS, with one forward select register per way). Bench
+       run ``table`` with back-to-back descriptors to one set.
    * - R3
      - A 128-bit record cannot hold a 54-bit tag, the sampling hash, two full
        timestamps and counts. The export word had no kind and no set or bank.
@@ -61,8 +62,9 @@ Plan review
      - high
      - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered
        at partition pins.
-     - Scan shift simulation through every chain of the top netlist (not built
-       yet).
+     - Scan shift simulation through every chain of the top netlist
+       (``scan-check`` at the top, on its clock-tree netlist with the
+       partitions' signed-off netlists).
    * - R6
      - Purge done as a level lets one crossing raise the threshold two or three
        times.
@@ -96,14 +98,17 @@ Plan review
        about 320 x 265 um. Utilization defined over the core less macros,
        halos and keep-outs.
      - Top floorplan and the floorplan check (keep-out, utilization). Top
-       global route (not run yet).
+       global route: open, 693 overflows on the signed-off partition views
+       (record Top route).
    * - R10
      - A top tree that ends at partition clock pins leaves partition registers
        220 to 300 ps late, eating bank-to-merge budgets and needing hold delay.
      - medium
      - The top tree balances to the partitions' registers with each
        partition's model latency as sink delay.
-     - Flat timing across both levels at SS and FF (not built yet).
+     - The top's clock report after the tree (bank registers within 31 ps of
+       the top's mean at SS, 19 ps at FF). Flat timing across both levels at
+       SS and FF: not run, the top is not routed.
 
 Second review
 -------------
@@ -126,7 +131,8 @@ A second reading of the plan gave four more cases.
      - high
      - The top's analysis takes each partition's power from that partition's
        own sign-off run on the workload, spread over its supply pins.
-     - Top IR drop run (not built yet).
+     - Top IR drop run and ``ir-split``: not run, the top is not routed.
+       Partition runs: bank 31.5 mW, front end 15.9 mW.
    * - S2
      - With the export link stalled and three read answers queued, a second
        raise after a quick purge finds the report entry taken and loses its

@@ -63,8 +63,8 @@ document.
 Coverage and mutants
 --------------------
 
-Figures from sign-off (``--only bench,coverage,mutants``) at commit d073a1c and
-after.
+Figures from sign-off (``--only lock,design,bench,mutants,coverage``) in CI at
+commit 4a45fed, on a fresh clone.
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +87,8 @@ after.
    * - ``fst_top``
      - 27 of 30
      - 18 of 20
-     - 99.57%
-     - 99.47%
+     - 100%
+     - 100%
 
 One branch is excluded from coverage, the receiver's ``pop && !send_credit``
 in ``fst_link_rx``, because no entry can be freed while the link is closed.
@@ -105,14 +105,15 @@ as a weakness of the benches, not of the design.
    * - Place
      - Change
      - Why no test reaches it
-   * - ``fst_link_rx.sv`` line 85, bank 0's evx receiver
-     - A credit owed is lost in the excluded branch.
-     - The branch cannot be entered by a legal sender.
+   * - ``fst_link_rx.sv`` line 94, bank 0's request receiver
+     - Bit 2 of the owed-credit increment stuck at 0.
+     - The increment runs only in the excluded branch, which a legal sender
+       cannot enter.
    * - ``fst_link_tx.sv`` line 44, the front end's sender to bank 3
      - Bit 2 of the credit count stuck at 0 in the increment.
      - That bit is set only with all four credits held, and then no further
        pulse can arrive.
-   * - ``fst_bank.sv`` line 413, bank 1
+   * - ``fst_bank.sv`` line 419, bank 1
      - Request credits open at the first clear step instead of the last.
      - The bank still issues nothing until the clear ends, so only buffering
        during the clear changes at the top's pins. The bank bench catches it.
@@ -146,18 +147,32 @@ Own checks
      - Passes on the RTL, 1,500 cycles. Fails on a sender without reset.
    * - ``scan-check``
      - Shifts a pattern through every chain of a level's netlist.
-     - Passes on both routed partitions (four chains each, every flop on a
-       chain). The top's chains are stitched but not simulated yet.
+     - Passes on both signed-off partition netlists (four chains each, every
+       flop on a chain). At the top, eight chains of 2,830
+       and 2,831 flops through the partitions' segments shift intact on the
+       top's clock-tree netlist with the partitions' signed-off netlists; the
+       top's final netlist does not exist yet.
    * - ``flat-timing``
      - Both levels' final netlists and SPEF in one STA session, SS and FF,
        both modes.
-     - Fails, because no level is routed yet.
+     - Fails, because the top has no final netlist or SPEF. Fails as expected
+       on its bad case (an unannotated net).
    * - ``vt-share``
      - SLVT share of cells at most 25%.
-     - 0% on both partitions.
+     - 0% on both signed-off partitions and on the top's clock-tree netlist.
    * - ``clock-report``
      - Insertion delay and skew of each level.
-     - Reported for both partitions after the clock tree.
+     - Reported on both signed-off partitions: bank 288.7 / 175.4 ps mean
+       insertion at SS / FF, skew 80.7 / 69.6 ps; front end 163.7 / 98.3 ps,
+       skew 22.6 / 17.0 ps. The top's own clock report after its tree is in
+       the record Top route.
+   * - ``ir-split``
+     - Each level's static IR drop within its share (0.5% per partition, 1.5%
+       at the top) and their sum within 2%, on VDD, VSS and VDDA, and the
+       bump map equal to the top database's bumps.
+     - Fails, because the top has no IR figure. Fails as expected on its bad
+       cases (a share exceeded, a figure missing, a sum over 2%, a moved
+       bump).
    * - Stage gate (``flow/stage_gate.tcl``)
      - Unmatched constraint queries, check_timing findings, illegal macros,
        open supplies.
@@ -172,9 +187,10 @@ Own checks
 Not checked yet
 ---------------
 
-Gate-level runs of the bench (sign-off ``gatesim``), counter wrap at
-2\ :sup:`32`, sensor readings across a reset, the top's scan chains, and the
-throughput of the front end alone. The bench scoreboard purges atomically at
+Gate-level runs of the top's final netlist (it does not exist yet; the
+partitions' final netlists and the top's synthesized netlist pass), counter
+wrap at 2\ :sup:`32`, sensor readings across a reset, and the throughput of
+the front end alone. The bench scoreboard purges atomically at
 the raise, so the runs avoid descriptors that meet records below the new
 threshold during a purge. Counter reads taken during traffic are checked as a
 range.

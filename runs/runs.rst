@@ -283,6 +283,36 @@ global route), with ideal-clock timing models.
      - 40 (CUGR, by detours); 10,484 (FastRoute)
      - 
      - 
+   * - place-3
+     - 1c8f27c
+     - ``fst_top`` (signed-off partition views)
+     - placement
+     - -34.2
+     - -87.6
+     - +2.6
+     - 
+     - 
+     - 19.7%
+   * - cts-3
+     - 1c8f27c
+     - ``fst_top`` (signed-off partition views)
+     - clock tree
+     - 0 (+15.6)
+     - 0
+     - -6.4
+     - 
+     - 
+     - 21.1%
+   * - route-3
+     - b40ed6e
+     - ``fst_top`` (signed-off partition views)
+     - global route, stopped
+     - -850.7
+     - -61,609
+     - -142.1
+     - 693 (CUGR)
+     - 
+     - 22.3%
 
 Records of the runs that decided something:
 

@@ -246,3 +246,61 @@ Not run or not checked
   pass on the final scripts' placement: widest empty area 12 um, aspect
   1.22, eight chains of 2,829 and 2,830 flops, keep-out clear. At 17.28 um
   the floorplan check failed on a 14 um empty square in the spine.
+
+On the partitions' signed-off views
+-----------------------------------
+
+The top was then rebuilt from synthesis on the views of the partitions that
+pass sign-off (the bank now 121.4 x 126.1 um with its SRAMs turned, review row
+I2), copied aside as a second snapshot. The die became 350.8 x 270.8 um
+(aspect 1.30), and the floorplan and sensor checks pass on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (commits 1c8f27c to b40ed6e)
+     - Setup at SS
+     - Hold at FF
+     - Overflow
+     - Mean register clock arrival SS / FF
+   * - Placement
+     - -34.2 ps
+     - +2.6 ps
+     -
+     -
+   * - Clock tree
+     - 0 (+15.6 ps)
+     - -6.4 ps
+     -
+     - 516.6 / 319.5 ps
+   * - Repair at global route (CUGR, 0.65 and 0.4 on M2 and M3)
+     - -850.7 ps
+     - -142.1 ps
+     - 973
+     - 641.9 / 422.2 ps
+   * - Global route of the repaired database
+     -
+     -
+     - 693
+     -
+
+After the tree the bank registers sat 14 to 31 ps before the top's mean at
+SS and 15 to 19 ps after it at FF, the front end's within 5 ps, and the
+sensor's clock pin 24 ps after. On the global route the same detours as
+before appear: the worst setup path runs into the merge's output register
+(``u_merge.u_output.out_data[86]``), and hold misses at the merge's receive
+registers from the banks' ``evx`` pins, where the detoured clock trunk now
+reaches the top's registers later than the partitions' (mean arrival up by
+125 ps at SS between placement and global-route estimates).
+
+Setup repair at global route made no pass in ten minutes on 735 endpoints,
+and hold repair none in fifteen on 1,369, so both now run only while setup is
+within -100 ps (the ECO's floor). The route stage stopped at an overflow of
+693 against its limit of 600, so detailed routing, extraction, the ECO, the
+top's GDS and its sign-off run were not reached in this session.
+
+What limits the top is the merge's traffic where the spine enters under the
+east banks. The next attempt places the merge's selection at the export
+register and each bank's receive FIFO at that bank's ``evx`` pins, so that
+only the FIFO outputs of banks 0 and 2 cross the east banks' entry, and
+counts the spine's demand by layer before routing.

@@ -11,79 +11,91 @@ and a temperature and voltage sensor sits among the banks on its own supply.
 It is built in ASAP7 at 1.05 GHz as a top level (`fst_top`) with a front-end
 partition (`fst_front`) and four instances of a bank partition (`fst_bank`).
 
-![Placed top level, partitions as abstracts](runs/fst_top_place.png)
+![Routed bank partition](runs/fst_bank_route.png)
 
-**The design is not signed off.** Every level is synthesized and placed at
-full size and the testbench passes. Both partitions are routed to GDS and have
-had one full sign-off run each (SIGNOFF FAIL, every failure listed in
-`signoff/pending`); their routing, DRC and LVS checks pass since the final
-stage writes the database before extraction. The top is placed on partition abstracts, and its global
-route still overflows.
+**The design is not signed off.** Both partitions pass the whole sign-off at
+their own level (`fst_bank` and `fst_front`: SIGNOFF PASS, recorded in
+`runs/signoff.csv`). The top is placed on the partitions' routed views and has
+its clock tree, but its global route leaves the export merge's traffic
+congested where the spine enters under the east banks, so its timing and
+layout are open. The RTL is frozen at commit 8fc868a.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/`, on the RTL of commit 71429f2
-and the flow of commit cf69a3c, with the final stage of commit 49560a0 for
-the partitions' routing, DRC and LVS. Every SRAM figure rests on the kit's
-typical-only SRAM model (derated 10%), and the top ran on partition abstracts
-with ideal-clock models, so those figures are estimates.
+Partition figures come from the recorded sign-off runs in `runs/signoff.csv`
+(commit 137da5d, on the RTL frozen at 8fc868a and the flow of ec850ae); top
+figures from the runs in `runs/runs.rst`. The bank's timing and power rest on
+the kit's typical-only SRAM model (derated 10%), and the top's on the
+partitions' timing models, so those figures are estimates.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
 | Descriptors per cycle, flows spread over the banks | at least 0.99 | 1.000 | bench `workload` |
 | Descriptors per cycle into one bank, purge running | at least 0.495 | 0.4961 | bench `workload` |
-| Cells, whole block | about 120,000 | 123,136 at synthesis (WAYS = 4) | first synthesis |
-| Setup at SS, placed, every level | within 48 ps until routing | bank -15.2 ps, front end 0 (+20.2), top 0 (+2.7) | placement |
-| Setup and hold, `fst_front` routed | no negative slack | setup -1.4 ps at SS, hold -6.5 ps at FF | front-end sign-off |
-| Setup and hold, `fst_bank` routed | no negative slack | setup -10.7 ps at SS, hold -17.5 ps at FF | bank sign-off |
-| Flat timing, both levels | no negative slack | not run (top not routed) | |
-| Utilization, banks | 52% | 52% at sizing, 54.6% placed, 61.9% routed with clock and hold buffers | bank floorplan |
-| Utilization, front end | 50% | 50.7% at sizing, 52.8% routed | front-end sign-off |
-| Plain channels | at most 12 um | bank channels 12 um, top's widest empty area 12 um | floorplan checks |
-| Top outline | about 1.2 wide to tall | 342.1 x 279.5 um, 1.22 | top floorplan |
-| SLVT share | at most 25% | 0% at every level | placement |
-| Routing layers | partitions M5, top M7 | partitions held to M5 in sign-off | routing |
-| Static IR drop | 0.5% per partition, 1.5% top | bank 0.23%, front end 0.19%; top not run | partition sign-off |
-| Sensor keep-out, VDDA apart | clear, clean in LVS | keep-out and VDDA checked on the placed top; LVS not run | top sensor check |
-| Sensor port timing | closed | +463 ps on outputs and +635 ps on inputs at the first top placement (082083e); not timed on the routed top | top placement |
-| Bench coverage | 90% lines and branches | 99.57% and 99.47% at the top, 100% in the partitions | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | bank 30, 20; front end 29, 19; top 27, 18 | sign-off `mutants` |
-| Scan | full scan, clock gating | four chains per partition (857 or 858 flops in the bank, 1,003 or 1,004 in the front end), every flop on a chain, shifted intact in simulation of the routed netlists; the top's eight chains stitched, not simulated | scan check |
+| Cells, whole block | about 120,000 | 123,763 at synthesis (bank 18,710 x 4, front end 27,248, top 21,675), WAYS = 4 | synthesis |
+| Setup at SS, hold at FF, `fst_bank` | no negative slack | +5.6 ps, +7.4 ps | bank sign-off (PASS) |
+| Setup at SS, hold at FF, `fst_front` | no negative slack | +2.2 ps, +9.9 ps | front-end sign-off (PASS) |
+| Setup at SS, `fst_top` | no negative slack | 0 (+15.6 ps) after the clock tree; -850.7 ps on the global-route estimate, not routed | top route record |
+| Flat timing, both levels | no negative slack | not run: the top has no final netlist or SPEF | `flat-timing` |
+| Utilization, banks | 52% | 53.6% at the floorplan, 55.0% placed, 63.3% routed | bank closure |
+| Utilization, front end | 50% | 50.7% at the floorplan, 51.5% placed, 54.1% routed | front-end closure |
+| Plain channels | at most 12 um | bank channels 12 um with the SRAMs' backs at the bank edges; top's widest empty area 12 um | floorplan checks |
+| Top outline | about 1.2 wide to tall | 350.8 x 270.8 um, 1.30 | top floorplan |
+| SLVT share | at most 25% | 0% at every level | `vt-share` |
+| Routing layers | partitions M5, top M7 | partitions held to M5 in sign-off | sign-off `routing` |
+| Static IR drop | 0.5% per partition, 1.5% top, 2% in all | bank 0.27%, front end 0.17%; top not run (no routed top) | sign-off `ir`, `ir-split` |
+| Sensor keep-out, VDDA apart | clear, clean in LVS | keep-out clear and VDDA apart on the placed top; in a trial LVS of the placed top's GDS VDDA is one net joined to nothing else; not judged on a routed top | `fst_top-check`, sign-off `lvs` |
+| Sensor port timing | closed | inputs +469.8 ps setup, +15.6 ps hold; outputs +397.4 ps, +38.7 ps after the top's clock tree on the previous views | top route record |
+| Bench coverage | 90% lines and branches | 100% and 100% at every level | sign-off `coverage` in CI |
+| Mutants | 85% of 30, 70% of 20 in control | bank 30, 20; front end 29, 19; top 27, 18 | sign-off `mutants` in CI |
+| Scan | full scan, clock gating | four chains per partition (858 flops a chain in the bank, 1,003 or 1,004 in the front end) shifted intact on the signed-off netlists; top: eight chains of 2,830 and 2,831 flops through the partitions' segments, every one of 22,647 flops on a chain, shifted intact on the top's clock-tree netlist with the partitions' signed-off netlists | `scan-check` |
+| Clock tree | insertion and skew recorded | bank 288.7 / 175.4 ps mean insertion at SS / FF, skew 80.7 / 69.6 ps; front end 163.7 / 98.3 ps, skew 22.6 / 17.0 ps | `clock-report` |
 
 ## What is closed and what is open
 
 Closed at this commit:
 
 - The specification ([doc/interface.rst](doc/interface.rst)), the plan with
-  its sizes ([doc/plan.rst](doc/plan.rst)) and the review table
-  ([doc/design_review.rst](doc/design_review.rst)).
-- Rumur models of the raise and purge handshake and of the bank pipeline, which
-  hold at their cut-down sizes ([model/murphi/findings.rst](model/murphi/findings.rst)).
-- The RTL of every level, a reference model and a testbench whose eight runs
-  pass in sign-off at every level.
-- Constraints by mode and the flow through placement at every level, with scan
-  chains stitched in the partitions, and both partitions routed to GDS with
-  sign-off's routing, DRC and LVS checks passing.
+  its sizes and outlines ([doc/plan.rst](doc/plan.rst)) and the review table
+  ([doc/design_review.rst](doc/design_review.rst)), including the independent
+  review of the bank floorplan change (rows I1 to I4).
+- Rumur models of the raise and purge handshake and of the bank pipeline
+  ([model/murphi/findings.rst](model/murphi/findings.rst)).
+- The RTL of every level, frozen at commit 8fc868a, a reference model and a
+  testbench whose eight runs pass in sign-off at every level, with coverage
+  and mutants in CI.
+- Both partitions: routed, filled, GDS and views, and SIGNOFF PASS at their
+  own level. Their scan chains shift intact, and their Vt share and clock
+  figures are measured by the project's scripts.
+- The four-state reset run (`xcheck`) passes on the RTL.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- Timing of the routed partitions (bank setup -10.7 ps, hold -17.5 ps, front
-  end setup -1.4 ps, hold -6.5 ps). The scripted ECO stage exists, but its
-  incremental detailed route crashed, so its repair round is off.
-- Gate-level runs, stopped by an RTL assertion of the credit receiver that is
-  judged before reset has reached it.
-- Slew in the bank: 8 pins over the 320 ps limit at SS (worst 349 ps), and one
-  clock pin at 68.8 ps at TT against 60 ps.
-- The top's global route overflows (19,649 at the 13 um spine), so its clock
-  tree, routing, IR drop, GDS and the flat timing across both levels are not
-  built.
-- The top's eight scan chains are stitched by count but not simulated.
-- The bank floorplan changed from the plan's SRAM pairs to one channel per SRAM
-  (review row I1), and the change has not had an independent review.
-- Hand-off views (partition LEF and Liberty) are built by make but not held to
-  their layouts by sign-off's `rebuilt` check yet.
+- The top's route. On the signed-off partition views its global route
+  stops at an overflow of 693 (CUGR) with setup at -850.7 ps on the estimate,
+  because the export merge's traffic detours where the spine enters under the
+  east banks. So the top has no detailed route, GDS, extraction, IR drop or
+  timing on its own layout, and flat timing across the levels cannot run
+  (record Top route, 24 pending rows of `fst_top`). The top's sign-off run on
+  what exists passes lock, design, bench, coverage, mutants, size and goals.
+- The top's aspect is 1.30 against about 1.2, since the bank's turned SRAMs
+  (review row I2) made the bank wider and shorter.
 - Mutant survivors that no test at the pins reaches, listed in
   [doc/verification.rst](doc/verification.rst).
+- Hand-off views (partition LEF and Liberty, sensor views) are built by make
+  but not held to their sources by sign-off's `rebuilt` check yet.
+- `make signoff` has not been run from a clean checkout end to end, so it is
+  not timed. Its parts ran stage by stage: a partition's sign-off run takes 7
+  (front end) to 13 minutes (bank) on this machine.
+
+## RTL freeze
+
+The RTL is frozen at commit 8fc868a. Its last changes were one forward-select
+register per bank way (setup at SS missed by 10.7 ps on a single register
+driving 512 mux inputs) and assertions that wait for the first reset
+(gate-level runs from random starts failed before reset). A later RTL change
+needs a reason from a report, a review or a failing test. The outlines in the
+plan's Sizes section are fixed as targets from here on.
 
 ## Building
 
@@ -94,14 +106,13 @@ Debian's packages for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | What every landing runs (9 min 55 s on a fresh clone): generated files, sign-off `lock,design,bench,mutants` on every level, the bank's flow through placement with its stage gate and floorplan check, and `signoff --early` on every level. `.ci/run` installs what it needs and calls it. |
-| `make LEVEL-STAGE` | One flow stage of a level (`synth`, `floorplan`, `place`, `cts`, `route`), restarting from the stage whose inputs changed. |
-| `make place` | Every level through placement. |
+| `make ci` | What every landing runs (11 min on a fresh clone with 4 threads beside other runs): generated files, sign-off `lock,design,bench,mutants,coverage` on every level, the bank's flow through placement with its stage gate and floorplan check, and `signoff --early` on every level. `.ci/run` installs what it needs and calls it. |
+| `make LEVEL-STAGE` | One flow stage of a partition (`synth`, `floorplan`, `place`, `cts`, `route`, `detail`, `extract`, `eco`, `gds`, `abstract`, `picture`), restarting from the stage whose inputs changed. |
+| `make fst_top-STAGE` | The top's stages (`synth` to `eco` as above, with `repair` before `route`), `fst_top-gds` with the partitions' and the sensor's GDS, and `fst_top-bumps`, which writes the bump map that the top's sign-off reads. |
 | `make model` | The rumur models, outside CI. |
 | `make bench` | The testbench with Verilator, every run. |
-| `make script-checks` | The project's own checks: four-state reset run, scan shift, flat timing, Vt share and clock report. |
-| `make LEVEL-gds`, `make LEVEL-abstract` | A partition's GDS, and its LEF abstract and Liberty at SS, TT and FF for the top. |
-| `make signoff` | Sign-off of every level. |
+| `make script-checks` | The project's own checks: four-state reset run, scan shift at every level, flat timing, Vt share, clock report and the IR split between levels. `make script-checks-bad` shows each failing on its bad input. |
+| `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last), then the project's own checks. Hours; `make -k signoff` goes on past a failing level. |
 
 `build/` holds every database, netlist and log. It is never committed.
 
@@ -113,9 +124,9 @@ Debian's packages for `make model`.
 | `tb/` | The top-level testbench and the simulation models of the SRAM and the sensor. |
 | `model/` | The reference model and the rumur models. |
 | `constraints/` | One SDC per level, with `func` and `shift` by case analysis on `scan_en`. |
-| `flow/` | The Tcl flow library and the setup, floorplan, power, place, clock and route files of each level. |
-| `views/` | The sensor's LEF and Liberty, generated by `views/fst_sensor_views.py`. |
-| `signoff/` | The sign-off configuration of each level, the specification's limits and the pending list. |
+| `flow/` | The Tcl flow library and the setup, floorplan, power, place, clock, route and ECO files of each level. |
+| `views/` | The sensor's LEF, Liberty and black-box GDS, generated by `views/fst_sensor_views.py`. |
+| `signoff/` | The sign-off configuration of each level, the specification's limits, the top's bump map and the pending list. |
 | `scripts/` | The project's own checks of what sign-off does not measure. |
 | `runs/` | The table of runs, run records and layout pictures. |
 | `tests/cases/` | Test inputs the project writes, bad inputs of its own checks among them. |
