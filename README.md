@@ -78,6 +78,11 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   timing on its own layout, and flat timing across the levels cannot run
   (record Top route, 24 pending rows of `fst_top`). The top's sign-off run on
   what exists passes lock, design, bench, coverage, mutants, size and goals.
+- With the signed-off bank views present, the top's early run finds 20 merge
+  receive registers unconstrained: they capture the bank's reserved
+  `evx_data[61:57]`, tied to zero, on which the bank's timing model has no
+  arc. CI's clean checkout has no partition views, so its early run does not
+  see this.
 - The top's aspect is 1.30 against about 1.2, since the bank's turned SRAMs
   (review row I2) made the bank wider and shorter.
 - Mutant survivors that no test at the pins reaches, listed in
