@@ -29,6 +29,17 @@ if {$mode eq "shift"} { set_case_analysis 1 [get_ports scan_en] }
 # only make repair string buffers along the net. Its hold check stays, which is what this mode is for.
 if {$mode eq "flow"} { set_false_path -setup -from [get_ports scan_en] }
 
+# Reserved export bits
+# Every bank drives evx_data[61:57] from tie cells, so its timing model has no arc to those pins, and the merge's
+# receive registers behind them would have no arrival. The constant is declared instead. The bank pins exist only
+# once the banks' timing models are read.
+set reserved_export_pins [get_pins -quiet {u_bank*/evx_data[57] u_bank*/evx_data[58] u_bank*/evx_data[59]
+  u_bank*/evx_data[60] u_bank*/evx_data[61]}]
+if {[llength $reserved_export_pins] > 0} {
+  # tie cells in every bank, in every mode
+  set_case_analysis 0 $reserved_export_pins
+}
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
