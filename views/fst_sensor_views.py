@@ -101,10 +101,12 @@ def write_lef():
 
     # obstructions
     lines.append("  OBS")
-    for layer in ("M1", "M2", "M3", "M4", "M6"):
+    for layer in ("M1", "M2", "M3", "M4"):
         lines += [f"    LAYER {layer} ;", f"      {rect((0.0, 0.0, SIZE, SIZE))}"]
     gap = 0.024
     edge = PIN_LENGTH + 0.048
+    # The router reaches a macro pin through a via, so M6 stays open over the pin strip for one on each pin.
+    lines += ["    LAYER M6 ;", f"      {rect((0.0, edge, SIZE, SIZE))}"]
     lines += ["    LAYER M5 ;", f"      {rect((0.0, edge, SIZE, SIZE))}"]
     left = 0.0
     for box in pin_boxes:
