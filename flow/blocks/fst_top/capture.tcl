@@ -149,8 +149,8 @@ proc export_skid_flop {flop} {
 
 # One repeater for each bit at the sensor gap, where the bus crosses the only free rows between the banks. It
 # drives the stage 2 flop's D and stands in that flop's row, in one of lanes columns between x0 and x1 (um). A bit
-# whose row lies in the keep-out or north of it gets its repeater in the nearest rows below it, so that no bit
-# passes the keep-out on its north side. The repeaters go in before global placement, fixed.
+# whose row lies in the keep-out's band gets its repeater in the nearest rows on the nearer side of the keep-out.
+# The repeaters go in before global placement, fixed.
 proc place_capture_repeaters {ports x0 x1 lanes keepout_south keepout_north} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -176,16 +176,29 @@ proc place_capture_repeaters {ports x0 x1 lanes keepout_south keepout_north} {
     if {[$box xMax] <= $west || [$box xMin] >= $east} continue
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
   }
+  set band_south [expr {round($keepout_south * $unit)}]
+  set band_north [expr {round($keepout_north * $unit)}]
   set below [lindex [lsort -integer [lmap y [dict keys $orients] {
-    expr {$y + $height <= round($keepout_south * $unit) ? $y : -1}
+    expr {$y + $height <= $band_south ? $y : -1}
   }]] end]
+  set above [lindex [lsort -integer [lmap y [dict keys $orients] {
+    expr {$y >= $band_north ? $y : 1 << 40}
+  }]] 0]
 
   set placed 0
   foreach port_name $ports {
     set flop [capture_flop $port_name]
     set y [[$flop getBBox] yMin]
-    if {$y + $height > round($keepout_south * $unit)} {
-      set y $below
+    set step [expr {-$height}]
+    if {$y + $height > $band_south && $y < $band_north} {
+      if {$y - $band_south > $band_north - $y && $above < (1 << 40)} {
+        set y $above
+        set step $height
+      } else {
+        set y $below
+      }
+    } elseif {$y >= $band_north} {
+      set step $height
     }
     set data [$flop findITerm D]
     set net [$data getNet]
@@ -197,7 +210,7 @@ proc place_capture_repeaters {ports x0 x1 lanes keepout_south keepout_north} {
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $repeated
 
-    # the first free site from the bit's lane eastward, in its row or the next ones down
+    # the first free site from the bit's lane eastward, in its row or the next ones away from the keep-out
     set start [expr {min(round(($x0 + ($placed % $lanes) * $lane_step) * $unit / $site) * $site, \
       ($east - $width) / $site * $site)}]
     set x ""
@@ -220,7 +233,7 @@ proc place_capture_repeaters {ports x0 x1 lanes keepout_south keepout_north} {
         }
       }
       if {$x eq ""} {
-        set y [expr {$y - $height}]
+        set y [expr {$y + $step}]
       }
     }
     dict lappend taken $y [list $x [expr {$x + $width}]]

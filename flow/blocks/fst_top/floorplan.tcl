@@ -32,6 +32,7 @@ lassign [master_size fst_sensor] sensor_width sensor_height
 # Columns from west to east: port buffers, front end, plain channel, bank, sensor gap, bank, plain channel,
 # export column.
 # Rows from south to north: mirrored banks, spine, banks. The sensor gap is exactly as wide as the keep-out.
+# The east banks stand farther from the spine than the west ones, so the spine is wider east of the gap.
 set west $core_margin
 set south $core_margin
 set front_west [snap_up [expr {$west + $port_buffer_column}] $macro_grid_x]
@@ -41,9 +42,11 @@ set sensor_west [snap_up [expr {$gap_west + $sensor_keepout}] 0.048]
 set bank_east [snap_up [expr {$sensor_west + $sensor_width + $sensor_keepout}] $macro_grid_x]
 set column_west [expr {$bank_east + $bank_width + $plain_channel}]
 set east [snap_up [expr {$column_west + $east_column}] 0.054]
-set spine_south [snap_up [expr {$south + $bank_height}] $macro_grid_y]
+set east_spine_south [snap_up [expr {$south + $bank_height}] $macro_grid_y]
+set spine_south [expr {$east_spine_south + $east_spine_offset}]
 set spine_north [snap_up [expr {$spine_south + $spine_height}] $macro_grid_y]
-set north [snap_up [expr {$spine_north + $bank_height}] 0.27]
+set east_spine_north [expr {$spine_north + $east_spine_offset}]
+set north [snap_up [expr {$east_spine_north + $bank_height}] 0.27]
 set die_east [expr {$east + $core_margin}]
 set die_north [expr {$north + $core_margin}]
 
@@ -64,15 +67,15 @@ place_macro_at $front $front_west $front_south R0
 # Banks
 # The south row is mirrored (MX), so every bank has its pin edge on the spine.
 place_macro_at [lindex $banks 0] $bank_west $spine_north R0
-place_macro_at [lindex $banks 1] $bank_east $spine_north R0
-place_macro_at [lindex $banks 2] $bank_west $south MX
+place_macro_at [lindex $banks 1] $bank_east $east_spine_north R0
+place_macro_at [lindex $banks 2] $bank_west [expr {$south + $east_spine_offset}] MX
 place_macro_at [lindex $banks 3] $bank_east $south MX
 
 # Sensor in the north gap, pins south toward its interface logic
-# The keep-out reaches the core's north edge unless that leaves no M6 VSS strap of the mesh in its south
-# ring. The sensor then moves down until one crosses the ring with a micron to spare, so that its VSS bars
-# can be joined there.
-set sensor_south [snap_down [expr {$north - $sensor_keepout - $sensor_height}] 0.048]
+# The keep-out stops a strip of rows short of the core's north edge. It moves further down when that leaves no
+# M6 VSS strap of the mesh in its south ring, until one crosses the ring with a micron to spare, so that its
+# VSS bars can be joined there.
+set sensor_south [snap_down [expr {$north - $sensor_north_strip - $sensor_keepout - $sensor_height}] 0.048]
 set vss_m6_first [expr {$south + $mesh_m6_offset + $mesh_m6_width + $mesh_m6_spacing}]
 set strap [expr {floor(($sensor_south - 1.0 - $mesh_m6_width - $vss_m6_first) / $mesh_m6_pitch)}]
 set vss_m6_bottom [expr {$vss_m6_first + $strap * $mesh_m6_pitch}]
@@ -154,10 +157,10 @@ foreach upper {1 0} {
   set outs [capture_half cap_out $upper]
   if {$upper} {
     set in_span [list [expr {$front_north + $pin_margin}] [expr {$north - $pin_margin}]]
-    set out_span [list [expr {$spine_north + $export_span + $pin_margin}] [expr {$north - $pin_margin}]]
+    set out_span [list [expr {$east_spine_north + $export_span + $pin_margin}] [expr {$north - $pin_margin}]]
   } else {
     set in_span [list [expr {$south + $pin_margin}] [expr {$front_south - $pin_margin}]]
-    set out_span [list [expr {$south + $pin_margin}] [expr {$spine_south - $export_span - $pin_margin}]]
+    set out_span [list [expr {$south + $pin_margin}] [expr {$east_spine_south - $export_span - $pin_margin}]]
   }
   foreach port_names [list $ins $outs] span [list $in_span $out_span] x [list 0 $die_east] {
     lassign $span low high
@@ -176,7 +179,7 @@ proc edge_range {side from to} {
 set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en scan_in[*]}] \
   -region [edge_range left [expr {$spine_south - 10}] [expr {$spine_north + 10}]]
 set_io_pin_constraint -pin_names [get_ports {exp_* scan_out[*]}] \
-  -region [edge_range right [expr {$spine_south - $export_span}] [expr {$spine_north + $export_span}]]
+  -region [edge_range right [expr {$east_spine_south - $export_span}] [expr {$east_spine_north + $export_span}]]
 # The descriptor pins take every fourth or fifth M4 track beside the front end, so the clock and control
 # pins between them need a minimum distance of one track.
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks

@@ -26,6 +26,10 @@ set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
 set core_margin 2.16
 set port_buffer_column 3.024
 set spine_height 12.96
+# The spine under the east banks carries the receive FIFOs of banks 1 and 3 beside the requests to those banks and
+# the FIFO outputs of banks 0 and 2 on their way to the merge. At 12.96 um its cells filled it and the global
+# route overflowed on M4 and M6 along it, with detours round the die. The east banks move out by this much each.
+set east_spine_offset 8.64
 set plain_channel 4.32
 # The east column holds the port buffers, capture stage 2 and the export merge's output buffer. At 7.56 um the
 # merge's select paths failed setup by up to 69 ps, so the column keeps 12.96 um and stage 2 spreads across
@@ -33,6 +37,10 @@ set plain_channel 4.32
 set east_column 12.96
 set partition_halo 1.08
 set sensor_keepout 10.0
+# The capture bus passes the keep-out on both sides. With the keep-out against the core's north edge every bit of
+# the bus's north half went south of it, and the bits whose second stage lies further north climbed back in the
+# east column or went round the die, some 500 um out of their way.
+set sensor_north_strip 12.96
 set sensor_corridor_layer M5
 set top_routing_layer M7
 
