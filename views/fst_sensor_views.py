@@ -85,9 +85,7 @@ def write_lef():
              f"  SIZE {number(SIZE)} BY {number(SIZE)} ;", "  SYMMETRY X Y ;"]
 
     # signal pins, south edge
-    pin_boxes = []
     for name, direction, use, box in signal_pins():
-        pin_boxes.append(box)
         lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", f"    USE {use} ;", "    PORT",
                   "      LAYER M5 ;", f"        {rect(box)}", "    END", f"  END {name}"]
 
@@ -103,16 +101,11 @@ def write_lef():
     lines.append("  OBS")
     for layer in ("M1", "M2", "M3", "M4"):
         lines += [f"    LAYER {layer} ;", f"      {rect((0.0, 0.0, SIZE, SIZE))}"]
-    gap = 0.024
+    # M5 and M6 stay open over the pin strip. The router reaches a macro pin through a via, and obstructions
+    # beside the pins broke the spacing to the via's landing.
     edge = PIN_LENGTH + 0.048
-    # The router reaches a macro pin through a via, so M6 stays open over the pin strip for one on each pin.
-    lines += ["    LAYER M6 ;", f"      {rect((0.0, edge, SIZE, SIZE))}"]
-    lines += ["    LAYER M5 ;", f"      {rect((0.0, edge, SIZE, SIZE))}"]
-    left = 0.0
-    for box in pin_boxes:
-        lines.append(f"      {rect((left, 0.0, box[0] - gap, edge))}")
-        left = box[2] + gap
-    lines.append(f"      {rect((left, 0.0, SIZE, edge))}")
+    for layer in ("M5", "M6"):
+        lines += [f"    LAYER {layer} ;", f"      {rect((0.0, edge, SIZE, SIZE))}"]
     lines.append("    LAYER M7 ;")
     left = 0.0
     for centre in VSS_BARS_X:
