@@ -164,10 +164,15 @@ Implementation findings
 
 Work after the review changed the bank floorplan (I1). That change was then
 read by a reviewer who had no part in it, from the requirements, the plan and
-the change alone, and the review gave rows I2 to I4. The reviewer found no fault
-in the channel tracks (333 M3 and 250 M5 vertical tracks a mouth for 267 nets),
-the SRAM pin access, the top's outline or the read and update paths (about 30 um
-more wire to the outer ways, some 10 to 15 ps at SS by estimate).
+the change alone, and the review gave rows I2 to I4. The top floorplan's
+change (I5, I6) had the same review, which gave rows I7 to I11. The first
+reviewer found no fault in the channel tracks (333 M3 and 250 M5 vertical
+tracks a mouth for 267 nets), the SRAM pin access, the top's outline or the
+read and update paths (about 30 um more wire to the outer ways, some 10 to
+15 ps at SS by estimate). The second found the outline (aspect 1.22), the pin
+spans, the capture bus's split round the keep-out and its two register
+stages, the sensor's position and keep-out, and the partition distances
+sound.
 
 .. list-table::
    :header-rows: 1
@@ -218,4 +223,75 @@ more wire to the outer ways, some 10 to 15 ps at SS by estimate).
      - low
      - The plan now gives 267. The channel's track share is unchanged.
      - None needed.
+   * - I5
+     - The spine under the east banks, 14.31 um tall, holds the receive FIFOs
+       of banks 1 and 3 and carries the FIFO outputs of banks 0 and 2 and
+       the requests to banks 1 and 3, 405 nets at x = 250 um against 444 M4
+       and M6 tracks. Global route overflow 973, 345 nets more than 100 um
+       out of their way.
+     - high
+     - The east banks stand 8.64 um farther out, so the spine is 31.59 um
+       under them (559 M4 and 413 M6 tracks). M6 and M7 keep their whole
+       capacity in the global route.
+     - Top global route on the clock-tree database: overflow 64, 69 nets
+       more than 100 um out of their way (record Top layout).
+   * - I6
+     - With the keep-out against the core's north edge, all 264 capture bits
+       of the north half pass south of it and climb back in the east column
+       or round the die.
+     - medium
+     - The keep-out stops 16 um short of the edge, and a bit whose second
+       stage lies in the keep-out's band passes on the nearer side (195
+       south, 69 north).
+     - Same global route. Buffers that placement put north of the keep-out
+       for bits passing south still detour (open, record Top layout).
+   * - I7
+     - Review of I5 and I6: the FIFOs of banks 1 and 3 would sit at their
+       own banks' pins and leave a band of about 17 um in the wide spine
+       without top cells.
+     - medium
+     - None in the spine: the placed top fills it. The FIFOs of banks 0 and
+       2 moved into it from the south gap, which now holds a 16 um square
+       without top logic (north-east corner at (186.2, 134.2)).
+     - Top floorplan check, which fails on the south gap (open, in the
+       pending list).
+   * - I8
+     - Review: the M8 and M9 straps start 4 um into the core at a 40 um
+       pitch, so the north 38.2 um of the die, with bank 1's four SRAMs, has
+       no VDD strap on M8 and no VDD bump (20.9 um before I5).
+     - medium
+     - Proposed: an offset of 1.5 um, which brings both rails within 22 um
+       of each core edge. Not made yet.
+     - The top's IR drop in sign-off.
+   * - I9
+     - Review: the top's utilization falls to 14.1% at the floorplan and
+       15.1% placed, against the floorplan check's lower bound of 15.0%.
+     - low
+     - The check reads the placed figure, which passes. The bound guards
+       against a die grown round its partitions, and the wide spine is area
+       for routing, so the bound is kept and watched.
+     - Top floorplan check.
+   * - I10
+     - Review: the plan gave the spine as 12.96 and 30.24 um, while the
+       scripts build 14.31 and 31.59 um, because the south banks' pin edge
+       lies 1.35 um below the macro grid.
+     - low
+     - The plan gives the built heights.
+     - None needed.
+   * - I11
+     - Review: the 8.64 um strips north of bank 0 and south of bank 2 hold no
+       top logic, so the bank's SRAM channels end in empty rows, exactly
+       12 um across.
+     - low
+     - The plan says what the strips hold. The channels stay within 12 um.
+     - Top floorplan check (widest area without top logic).
+   * - I12
+     - The VSS bump at (166.16, 246.16) has a 16 um pad that reaches 4.35 um
+       into the keep-out and overlaps the VDDA bump at (174.81, 249.81).
+       Found after the review, from its note on bump pads.
+     - high
+     - Proposed: the bump script leaves out a VDD or VSS site whose pad meets
+       the keep-out. Not made yet, since the routed top was built on the
+       present bump map.
+     - The top's bump map check, to be extended to pad overlaps (open).
 

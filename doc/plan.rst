@@ -171,12 +171,28 @@ VDDA on M8 and M9. The top mesh runs on M6 to M9 with bumps on M9.
 
    west                                                         east
    +-----+------------------+-----------+------------------+------+
-   |cap1 |  bank0 (pins S)  |  sensor   |  bank1 (pins S)  | cap2 |
+   |cap1 |                  | repeaters |                  | cap2 |
+   |     |  bank0 (pins S)  |  sensor   |  bank1 (pins S)  |      |
    |     |                  | keep-out  |                  |      |
-   |front|------------- spine: top control, links ---------| merge|
+   |front|----- spine ------|    top    |---- wide spine --| merge|
    |     |                  |           |                  |      |
    |cap1 |  bank2 (MX)      |  top      |  bank3 (MX)      | cap2 |
    +-----+------------------+-----------+------------------+------+
+
+The spine is 14.31 um tall between the west banks and 31.59 um between the
+east banks, which stand 8.64 um farther out (the south banks' pin edge is
+1.35 um off the 2.16 um macro grid, which adds to both). Under the east banks
+the spine holds the receive FIFOs beside the requests to banks 1 and 3 and the
+FIFO outputs on their way to the merge, about 540 nets across a cut. When it
+was 14.31 um all along, its cells filled it and the global route overflowed on
+M4 and M6 there (record Top layout). The west banks leave a strip of 8.64 um
+rows at the north and south edges, which holds taps, rails and passing wires.
+
+The sensor's keep-out stops 16 um short of the core's north edge, so the 264
+capture bits of the north half pass it on both sides. Each capture bit has a
+repeater in the sensor gap, in its second stage's row, or on the nearer side
+of the keep-out when that row lies in the keep-out's band (195 bits pass south
+of it and 69 north).
 
 Each bank has its four SRAMs in a row under its far edge, each with a plain
 12 um channel of its own on its pin edge. From west to east they stand MY,
@@ -219,17 +235,17 @@ given beside it. These outlines are fixed as targets from the RTL freeze on.
      - 50.7%, 51.5%, 54.1% (target 50%)
      - 386 west, 617 east
    * - ``fst_top``
-     - 350.784 x 270.810 (aspect 1.30)
-     - 346.464 x 266.490
-     - 18.2%, 19.7% of the area that the partitions leave
+     - 350.784 x 288.090 (aspect 1.22)
+     - 346.464 x 283.770
+     - 14.1%, 15.1% of the area that the partitions leave
      - 925 west, 666 east
 
 The partition figures are from the runs in the record Closure of the routed
 partitions, and the top's from its placement on those partitions' views. The
-top is 1.30 times as wide as tall, against about 1.2 before the bank's SRAMs
-were turned (review row I2): the bank became 4.4 um wider and 4.3 um shorter.
-The widest area of the top without top logic is 12 um, the limit for a plain
-channel.
+top's utilization is low because its cells are few beside the partitions, and
+the wide east spine adds area that its FIFOs need for routing rather than for
+cells. The widest area of the top without top logic must stay within 12 um,
+the limit for a plain channel.
 
 Partition links
 ---------------

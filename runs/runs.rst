@@ -5,9 +5,10 @@ One row for each run that reached a stage worth keeping. Timing is at SS
 (setup) and FF (hold) with 5% derates and 30 ps of setup uncertainty, on
 placement or global-route parasitics and the SRAM's typical-only model, so
 every figure is an estimate. Area is standard-cell area by the plan's
-definition of utilization. The top ran on partition abstracts written from
-the partitions' latest databases (bank after its clock tree, front end after
-global route), with ideal-clock timing models.
+definition of utilization. The top's first runs used partition abstracts
+written from the partitions' latest databases (bank after its clock tree,
+front end after global route), with ideal-clock timing models, and the rows
+marked so use the views of the signed-off partitions.
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +314,56 @@ global route), with ideal-clock timing models.
      - 693 (CUGR)
      - 
      - 22.3%
+   * - cts-4
+     - 730ffe8 (east spine 22.95 um)
+     - ``fst_top`` (signed-off partition views)
+     - clock tree, global route tried
+     - 0 (+15.8); -949.3 on the global-route estimate
+     - 0; -45,817 on the estimate
+     - +10.2
+     - 286 (CUGR)
+     - 
+     - 18.6%
+   * - route-4
+     - 730ffe8
+     - ``fst_top`` (signed-off partition views)
+     - global route, detailed route stopped
+     - -500.1
+     - -9,694.5
+     - -16.5
+     - 70 (CUGR)
+     - 59 after 5 iterations, all at the sensor's pins
+     - 16.6%
+   * - place-5
+     - 730ffe8 with a blockage north of the keep-out
+     - ``fst_top`` (signed-off partition views)
+     - legal placement failed (DPL-0036, 30 cells)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - route-5
+     - fc1018b
+     - ``fst_top`` (signed-off partition views)
+     - global route
+     - -667.0
+     - -15,879.0
+     - -60.5
+     - 51 (CUGR)
+     - 
+     - 16.7%
+   * - final-5
+     - fc1018b
+     - ``fst_top`` (signed-off partition views)
+     - detailed route, ECO, fill (extracted)
+     - -397.5
+     - -4,746.9
+     - -13.8
+     - 
+     - 0 (router)
+     - 17.0%
 
 Records of the runs that decided something:
 
@@ -326,3 +377,5 @@ Records of the runs that decided something:
 - Top floorplan: tall front end, narrow spine and logic in every gap.
 - Closure of the routed partitions.
 - Top route: partition nets in the spine, and the top's clock tree.
+- Top layout: a wider spine under the east banks, and the first routed top.
+- Clean rebuild: make signoff from a fresh clone.

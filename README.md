@@ -11,14 +11,15 @@ and a temperature and voltage sensor sits among the banks on its own supply.
 It is built in ASAP7 at 1.05 GHz as a top level (`fst_top`) with a front-end
 partition (`fst_front`) and four instances of a bank partition (`fst_bank`).
 
-![Routed bank partition](runs/fst_bank_route.png)
+![Routed top level](runs/fst_top_route.png)
 
 **The design is not signed off.** Both partitions pass the whole sign-off at
 their own level (`fst_bank` and `fst_front`: SIGNOFF PASS, recorded in
-`runs/signoff.csv`). The top is placed on the partitions' routed views and has
-its clock tree, but its global route leaves the export merge's traffic
-congested where the spine enters under the east banks, so its timing and
-layout are open. The RTL is frozen at commit 8fc868a.
+`runs/signoff.csv`, and again when rebuilt from a clean clone). The top is
+routed on the partitions' signed-off views to a filled final database and
+GDS, with no marker left by the detailed router, but its setup misses by up
+to 397.5 ps on its own extraction and its floorplan check fails on a 16 um
+area without top logic. The RTL is frozen at commit 8fc868a.
 
 ## Targets and results
 
@@ -35,12 +36,12 @@ partitions' timing models, so those figures are estimates.
 | Cells, whole block | about 120,000 | 123,763 at synthesis (bank 18,710 x 4, front end 27,248, top 21,675), WAYS = 4 | synthesis |
 | Setup at SS, hold at FF, `fst_bank` | no negative slack | +5.6 ps, +7.4 ps | bank sign-off (PASS) |
 | Setup at SS, hold at FF, `fst_front` | no negative slack | +2.2 ps, +9.9 ps | front-end sign-off (PASS) |
-| Setup at SS, `fst_top` | no negative slack | 0 (+15.6 ps) after the clock tree; -850.7 ps on the global-route estimate, not routed | top route record |
+| Setup at SS, hold at FF, `fst_top` | no negative slack | -397.5 ps (TNS -4,746.9 ps), -13.8 ps on the final database's extraction (flow report, commit fc1018b) | top layout record |
 | Flat timing, both levels | no negative slack | not run: the top has no final netlist or SPEF | `flat-timing` |
 | Utilization, banks | 52% | 53.6% at the floorplan, 55.0% placed, 63.3% routed | bank closure |
 | Utilization, front end | 50% | 50.7% at the floorplan, 51.5% placed, 54.1% routed | front-end closure |
-| Plain channels | at most 12 um | bank channels 12 um with the SRAMs' backs at the bank edges; top's widest empty area 12 um | floorplan checks |
-| Top outline | about 1.2 wide to tall | 350.8 x 270.8 um, 1.30 | top floorplan |
+| Plain channels | at most 12 um | bank channels 12 um with the SRAMs' backs at the bank edges; top: a 16 um square without top logic in the south gap (fails) | floorplan checks |
+| Top outline | about 1.2 wide to tall | 350.8 x 288.1 um, 1.22 | top floorplan |
 | SLVT share | at most 25% | 0% at every level | `vt-share` |
 | Routing layers | partitions M5, top M7 | partitions held to M5 in sign-off | sign-off `routing` |
 | Static IR drop | 0.5% per partition, 1.5% top, 2% in all | bank 0.27%, front end 0.17%; top not run (no routed top) | sign-off `ir`, `ir-split` |
