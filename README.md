@@ -72,27 +72,23 @@ Closed at this commit:
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- The top's route. On the signed-off partition views its global route
-  stops at an overflow of 693 (CUGR) with setup at -850.7 ps on the estimate,
-  because the export merge's traffic detours where the spine enters under the
-  east banks. So the top has no detailed route, GDS, extraction, IR drop or
-  timing on its own layout, and flat timing across the levels cannot run
-  (record Top route, 24 pending rows of `fst_top`). The top's sign-off run on
-  what exists passes lock, design, bench, coverage, mutants, size and goals.
-- With the signed-off bank views present, the top's early run finds 20 merge
-  receive registers unconstrained: they capture the bank's reserved
-  `evx_data[61:57]`, tied to zero, on which the bank's timing model has no
-  arc. CI's clean checkout has no partition views, so its early run does not
-  see this.
-- The top's aspect is 1.30 against about 1.2, since the bank's turned SRAMs
-  (review row I2) made the bank wider and shorter.
+- The top's timing. On its final database it misses setup by up to 397.5 ps
+  (a capture bit routed round the sensor's keep-out, the front end's request
+  outputs to the east banks, the export merge's round-robin select) and hold
+  by 13.8 ps, on the flow's own extraction (record Top layout). Flat timing
+  across the levels and the top's IR drop come from its sign-off run.
+- The top's floorplan check fails on a 16 um square without top logic in the
+  south gap, since the wide east spine drew the FIFOs of banks 0 and 2 out of
+  it. The review of the new floorplan left two more findings open: the north
+  38 um of the die has no VDD strap on M8 (row I8), and the VSS bump at
+  (166.16, 246.16) has a pad reaching into the keep-out (row I12).
 - Mutant survivors that no test at the pins reaches, listed in
   [doc/verification.rst](doc/verification.rst).
 - Hand-off views (partition LEF and Liberty, sensor views) are built by make
   but not held to their sources by sign-off's `rebuilt` check yet.
-- `make signoff` has not been run from a clean checkout end to end, so it is
-  not timed. Its parts ran stage by stage: a partition's sign-off run takes 7
-  (front end) to 13 minutes (bank) on this machine.
+- `make signoff` from a clean clone of 07c25e0 rebuilt both partitions to
+  SIGNOFF PASS and stopped at the top's old floorplan, after 3 h 25 min
+  (record Clean rebuild). It has not yet run through the top.
 
 ## RTL freeze
 
