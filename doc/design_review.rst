@@ -97,9 +97,9 @@ Plan review
      - Sensor between the two banks of one row, away from the spine. Die
        about 320 x 265 um. Utilization defined over the core less macros,
        halos and keep-outs.
-     - Top floorplan and the floorplan check (keep-out, utilization). Top
-       global route: open, 693 overflows on the signed-off partition views
-       (record Top route).
+     - Top floorplan and the floorplan check (keep-out, utilization). The
+       top routed with the wider east spine (rows I5, I6), with no marker
+       left, in the record Top layout.
    * - R10
      - A top tree that ends at partition clock pins leaves partition registers
        220 to 300 ps late, eating bank-to-merge budgets and needing hold delay.
@@ -107,8 +107,10 @@ Plan review
      - The top tree balances to the partitions' registers with each
        partition's model latency as sink delay.
      - The top's clock report after the tree (bank registers within 31 ps of
-       the top's mean at SS, 19 ps at FF). Flat timing across both levels at
-       SS and FF: not run, the top is not routed.
+       the top's mean at SS, 19 ps at FF). Flat timing across both levels on
+       the routed top: bank registers' mean arrival 471 ps against the top's
+       523 ps at SS, 291 to 312 ps against 320 ps at FF. It fails on setup
+       (-605.0 ps, long request wires) and hold (-14.3 ps), both open.
 
 Second review
 -------------
@@ -131,8 +133,9 @@ A second reading of the plan gave four more cases.
      - high
      - The top's analysis takes each partition's power from that partition's
        own sign-off run on the workload, spread over its supply pins.
-     - Top IR drop run and ``ir-split``: not run, the top is not routed.
-       Partition runs: bank 31.5 mW, front end 15.9 mW.
+     - Top IR drop in its sign-off run, with each partition at its own run's
+       power (bank 31.5 mW, front end 15.9 mW, 160 mW in all): 6.90% on VDD
+       and 7.84% on VSS against 1.5%, open. ``ir-split`` fails on it.
    * - S2
      - With the export link stalled and three read answers queued, a second
        raise after a quick purge finds the report entry taken and loses its

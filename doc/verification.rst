@@ -132,6 +132,10 @@ as a weakness of the benches, not of the design.
 Clock-gate test enables are set aside by sign-off, because ``scan_en`` is held
 at 0 there. Only the scan shift simulation of a netlist exercises them.
 
+Sign-off also runs the bench on each level's final netlist. At the top it
+passes on the routed top's netlist (16 items), with the partitions simulated
+from their RTL beneath it. The partitions' own runs simulate their netlists.
+
 Own checks
 ----------
 
@@ -155,8 +159,10 @@ Own checks
    * - ``flat-timing``
      - Both levels' final netlists and SPEF in one STA session, SS and FF,
        both modes.
-     - Fails, because the top has no final netlist or SPEF. Fails as expected
-       on its bad case (an unannotated net).
+     - Runs on the sign-off outputs of all three levels. Fails: setup
+       -605.0 ps at SS in ``func`` (the front end's request wires to the east
+       banks), hold -14.3 ps at FF in both modes; ``shift`` setup passes.
+       Fails as expected on its bad case (an unannotated net).
    * - ``vt-share``
      - SLVT share of cells at most 25%.
      - 0% on both signed-off partitions and on the top's clock-tree netlist.
@@ -170,9 +176,10 @@ Own checks
      - Each level's static IR drop within its share (0.5% per partition, 1.5%
        at the top) and their sum within 2%, on VDD, VSS and VDDA, and the
        bump map equal to the top database's bumps.
-     - Fails, because the top has no IR figure. Fails as expected on its bad
-       cases (a share exceeded, a figure missing, a sum over 2%, a moved
-       bump).
+     - Fails: the top's drop is 6.90% on VDD and 7.84% on VSS against its
+       1.5%; the partitions are within their 0.5%, and the bump map equals the
+       final top's bumps. Fails as expected on its bad cases (a share
+       exceeded, a figure missing, a sum over 2%, a moved bump).
    * - Stage gate (``flow/stage_gate.tcl``)
      - Unmatched constraint queries, check_timing findings, illegal macros,
        open supplies.
@@ -182,14 +189,12 @@ Own checks
      - Passes on both partitions. Fails on a bad DEF.
    * - Sensor check (``make fst_top-check``)
      - Keep-out free of cells and foreign wiring, VDDA apart from VDD.
-     - Passes on the placed top. Fails on a bad DEF.
+     - Passes on the final top. Fails on a bad DEF.
 
 Not checked yet
 ---------------
 
-Gate-level runs of the top's final netlist (it does not exist yet; the
-partitions' final netlists and the top's synthesized netlist pass), counter
-wrap at 2\ :sup:`32`, sensor readings across a reset, and the throughput of
+Counter wrap at 2\ :sup:`32`, sensor readings across a reset, and the throughput of
 the front end alone. The bench scoreboard purges atomically at
 the raise, so the runs avoid descriptors that meet records below the new
 threshold during a purge. Counter reads taken during traffic are checked as a

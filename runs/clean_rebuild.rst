@@ -44,4 +44,5 @@ The top's part of this run used the floorplan of 07c25e0, which the record
 Top layout replaced. The project's own checks did not run, since make stops
 before them when a level fails. The whole ``make signoff`` therefore still has
 to pass once from a clean clone, and its time with a routed top is about 3 h
-25 min plus the top's route, ECO and sign-off (about 2 h on this machine).
+25 min plus the top's floorplan to sign-off (about 2 h 40 min on this machine,
+record Top layout).

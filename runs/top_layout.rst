@@ -158,6 +158,32 @@ left these nets between two partition pins unbuffered, and we have not yet
 found why. The merge's round-robin select fans out to 128 multiplexers spread
 over the east spine.
 
+Sign-off of the routed top
+--------------------------
+
+The whole sign-off ran on the final database in 21 minutes. Placement, macros,
+grid, routing, antenna, power, DRC (no violation beyond the kit's stock
+markers), LVS, parasitics, corners, SDC, constraints, exceptions, structure,
+crossings, bench, gate-level simulation, coverage and mutants pass. What fails::
+
+  slack       setup -397.5 ps at SS (85 endpoints), hold -13.8 ps at FF (2)
+  electrical  slew over 320 ps at 19 pins, worst 1.173 ns (capture bit 407)
+  clocks      port skew 62.0 ps against 47.6 ps (5 of 1194 port registers)
+              clock-pin slew 75.5 ps at TT against 60 ps (8 of 4905 pins)
+  ir          VDD 6.90%, VSS 7.84% against the top's 1.5%
+  equiv, rtl  the partitions' scan_in pins, rewired by the top's stitching
+  rtl         642 registers not matched: 12 registers lost their names
+
+Flat timing of both levels on every level's own netlist and parasitics reads
+setup at -605.0 ps, on the front end's request bit 99 to bank 1 over its
+unbuffered wire, where the bank's timing model read -223.8 ps, and hold at
+-14.3 ps at FF.
+
+The IR drop is the largest miss. The top's mesh was drawn before the top
+carried 160 mW, 142 mW of it for the partitions, and the keep-out cuts M6 to
+M9 over a 40 um square. VDD drops most just south of the keep-out, VSS in the
+west spine by bank 0's pins.
+
 What is left
 ------------
 

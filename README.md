@@ -17,17 +17,21 @@ partition (`fst_front`) and four instances of a bank partition (`fst_bank`).
 their own level (`fst_bank` and `fst_front`: SIGNOFF PASS, recorded in
 `runs/signoff.csv`, and again when rebuilt from a clean clone). The top is
 routed on the partitions' signed-off views to a filled final database and
-GDS, with no marker left by the detailed router, but its setup misses by up
-to 397.5 ps on its own extraction and its floorplan check fails on a 16 um
-area without top logic. The RTL is frozen at commit 8fc868a.
+GDS, with no marker left by the detailed router, and its sign-off run is
+recorded. It misses setup by up to 397.5 ps, hold by 13.8 ps and its IR drop
+share by a factor of five, and its floorplan check fails on a 16 um area
+without top logic. The RTL is frozen at commit 8fc868a.
 
 ## Targets and results
 
 Partition figures come from the recorded sign-off runs in `runs/signoff.csv`
-(commit 137da5d, on the RTL frozen at 8fc868a and the flow of ec850ae); top
-figures from the runs in `runs/runs.rst`. The bank's timing and power rest on
-the kit's typical-only SRAM model (derated 10%), and the top's on the
-partitions' timing models, so those figures are estimates.
+(commit 137da5d, on the RTL frozen at 8fc868a and the flow of ec850ae). Top
+figures come from the top's recorded sign-off run on its final database,
+built at commit fc1018b on those partitions' views, and from the project's
+own checks on it. The bank's timing and power rest on the kit's typical-only
+SRAM model (derated 10%), and the top's sign-off timing on the partitions'
+timing models, so those figures are estimates; flat timing reads every level's
+own netlist and parasitics.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
@@ -36,17 +40,17 @@ partitions' timing models, so those figures are estimates.
 | Cells, whole block | about 120,000 | 123,763 at synthesis (bank 18,710 x 4, front end 27,248, top 21,675), WAYS = 4 | synthesis |
 | Setup at SS, hold at FF, `fst_bank` | no negative slack | +5.6 ps, +7.4 ps | bank sign-off (PASS) |
 | Setup at SS, hold at FF, `fst_front` | no negative slack | +2.2 ps, +9.9 ps | front-end sign-off (PASS) |
-| Setup at SS, hold at FF, `fst_top` | no negative slack | -397.5 ps (TNS -4,746.9 ps), -13.8 ps on the final database's extraction (flow report, commit fc1018b) | top layout record |
-| Flat timing, both levels | no negative slack | not run: the top has no final netlist or SPEF | `flat-timing` |
+| Setup at SS, hold at FF, `fst_top` | no negative slack | -397.5 ps (85 endpoints, TNS -4.812 ns), -13.8 ps (2 endpoints) | top sign-off (not passed) |
+| Flat timing, both levels | no negative slack | setup -605.0 ps at SS (TNS -13.16 ns), hold -14.3 ps at FF in both modes; shift setup met | `flat-timing` |
 | Utilization, banks | 52% | 53.6% at the floorplan, 55.0% placed, 63.3% routed | bank closure |
 | Utilization, front end | 50% | 50.7% at the floorplan, 51.5% placed, 54.1% routed | front-end closure |
 | Plain channels | at most 12 um | bank channels 12 um with the SRAMs' backs at the bank edges; top: a 16 um square without top logic in the south gap (fails) | floorplan checks |
 | Top outline | about 1.2 wide to tall | 350.8 x 288.1 um, 1.22 | top floorplan |
 | SLVT share | at most 25% | 0% at every level | `vt-share` |
-| Routing layers | partitions M5, top M7 | partitions held to M5 in sign-off | sign-off `routing` |
-| Static IR drop | 0.5% per partition, 1.5% top, 2% in all | bank 0.27%, front end 0.17%; top not run (no routed top) | sign-off `ir`, `ir-split` |
-| Sensor keep-out, VDDA apart | clear, clean in LVS | keep-out clear and VDDA apart on the placed top; in a trial LVS of the placed top's GDS VDDA is one net joined to nothing else; not judged on a routed top | `fst_top-check`, sign-off `lvs` |
-| Sensor port timing | closed | inputs +469.8 ps setup, +15.6 ps hold; outputs +397.4 ps, +38.7 ps after the top's clock tree on the previous views | top route record |
+| Routing layers | partitions M5, top M7 | partitions M5, top M7, held in sign-off; the top's detailed route left no marker, and sign-off's DRC finds none | sign-off `routing`, `drc` |
+| Static IR drop | 0.5% per partition, 1.5% top, 2% in all | bank 0.27%, front end 0.17%; top 6.90% on VDD and 7.84% on VSS (fails) | sign-off `ir`, `ir-split` |
+| Sensor keep-out, VDDA apart | clear, clean in LVS | keep-out clear and VDDA joined to no other net on the final top; sign-off's LVS of the top's GDS passes (ASAP7 has no device deck, so nets are traced to pins) | `fst_top-check`, sign-off `lvs` |
+| Sensor port timing | closed | `cmd` +279.6 ps setup at SS, +26.5 ps hold at FF; `reading` +493.4 ps, +24.0 ps (met) | top sign-off |
 | Bench coverage | 90% lines and branches | 100% and 100% at every level | sign-off `coverage` in CI |
 | Mutants | 85% of 30, 70% of 20 in control | bank 30, 20; front end 29, 19; top 27, 18 | sign-off `mutants` in CI |
 | Scan | full scan, clock gating | four chains per partition (858 flops a chain in the bank, 1,003 or 1,004 in the front end) shifted intact on the signed-off netlists; top: eight chains of 2,830 and 2,831 flops through the partitions' segments, every one of 22,647 flops on a chain, shifted intact on the top's clock-tree netlist with the partitions' signed-off netlists | `scan-check` |
@@ -66,17 +70,28 @@ Closed at this commit:
   testbench whose eight runs pass in sign-off at every level, with coverage
   and mutants in CI.
 - Both partitions: routed, filled, GDS and views, and SIGNOFF PASS at their
-  own level. Their scan chains shift intact, and their Vt share and clock
-  figures are measured by the project's scripts.
+  own level, also when rebuilt from a clean clone. Their scan chains shift
+  intact, and their Vt share and clock figures are measured by the project's
+  scripts.
+- The top: floorplan, scan, clock tree, routing with no marker left, fill,
+  ECO round, GDS with the partitions and the sensor, and a recorded sign-off
+  run, in which placement, grid, routing, DRC, LVS, power, constraints,
+  bench, gate-level simulation, coverage and mutants pass.
 - The four-state reset run (`xcheck`) passes on the RTL.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- The top's timing. On its final database it misses setup by up to 397.5 ps
-  (a capture bit routed round the sensor's keep-out, the front end's request
-  outputs to the east banks, the export merge's round-robin select) and hold
-  by 13.8 ps, on the flow's own extraction (record Top layout). Flat timing
-  across the levels and the top's IR drop come from its sign-off run.
+- The top's sign-off run ends SIGNOFF OPEN with six checks open: slack
+  (setup -397.5 ps at SS from a capture bit routed round the sensor's
+  keep-out, the front end's unbuffered request wires to the east banks and
+  the export merge's round-robin select; hold -13.8 ps at FF), electrical
+  (slew up to 1.173 ns at 19 pins), clocks (port skew 62.0 ps against
+  47.6 ps, clock-pin slew 75.5 ps against 60 ps at TT), ir (6.90% on VDD and
+  7.84% on VSS against the top's 1.5%), and equiv and rtl (the partitions'
+  scan inputs, rewired by the top's stitching, and 642 registers that the rtl
+  check could not match after 12 lost their names in synthesis). Flat timing
+  across the levels fails with setup -605.0 ps and hold -14.3 ps (records Top
+  layout and the pending list).
 - The top's floorplan check fails on a 16 um square without top logic in the
   south gap, since the wide east spine drew the FIFOs of banks 0 and 2 out of
   it. The review of the new floorplan left two more findings open: the north
@@ -114,7 +129,7 @@ Debian's packages for `make model`.
 | `make model` | The rumur models, outside CI. |
 | `make bench` | The testbench with Verilator, every run. |
 | `make script-checks` | The project's own checks: four-state reset run, scan shift at every level, flat timing, Vt share, clock report and the IR split between levels. `make script-checks-bad` shows each failing on its bad input. |
-| `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last), then the project's own checks. Hours; `make -k signoff` goes on past a failing level. |
+| `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last), then the project's own checks. On a fresh clone of 07c25e0 the partitions took 3 h 25 min with their sign-off runs, and the top stopped at that commit's global route; the top's route, ECO and sign-off take about 2 h 40 min more (record Clean rebuild). `make -k signoff` goes on past a failing level. |
 
 `build/` holds every database, netlist and log. It is never committed.
 
