@@ -154,8 +154,9 @@ Own checks
      - Passes on both signed-off partition netlists (four chains each, every
        flop on a chain). At the top, eight chains of 2,830
        and 2,831 flops through the partitions' segments shift intact on the
-       top's clock-tree netlist with the partitions' signed-off netlists; the
-       top's final netlist does not exist yet.
+       top's clock-tree netlist with the partitions' signed-off netlists. The
+       run on the final top netlist takes over 25 minutes in Icarus and had
+       not ended when this was written.
    * - ``flat-timing``
      - Both levels' final netlists and SPEF in one STA session, SS and FF,
        both modes.
@@ -165,13 +166,14 @@ Own checks
        Fails as expected on its bad case (an unannotated net).
    * - ``vt-share``
      - SLVT share of cells at most 25%.
-     - 0% on both signed-off partitions and on the top's clock-tree netlist.
+     - 0% on both signed-off partitions and over the final top's hierarchy
+       (0 of 152,075 cells).
    * - ``clock-report``
      - Insertion delay and skew of each level.
      - Reported on both signed-off partitions: bank 288.7 / 175.4 ps mean
        insertion at SS / FF, skew 80.7 / 69.6 ps; front end 163.7 / 98.3 ps,
-       skew 22.6 / 17.0 ps. The top's own clock report after its tree is in
-       the record Top route.
+       skew 22.6 / 17.0 ps. On the final top its registers read 497.9 /
+       305.0 ps mean insertion and 167.8 / 159.3 ps skew.
    * - ``ir-split``
      - Each level's static IR drop within its share (0.5% per partition, 1.5%
        at the top) and their sum within 2%, on VDD, VSS and VDDA, and the

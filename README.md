@@ -46,15 +46,15 @@ own netlist and parasitics.
 | Utilization, front end | 50% | 50.7% at the floorplan, 51.5% placed, 54.1% routed | front-end closure |
 | Plain channels | at most 12 um | bank channels 12 um with the SRAMs' backs at the bank edges; top: a 16 um square without top logic in the south gap (fails) | floorplan checks |
 | Top outline | about 1.2 wide to tall | 350.8 x 288.1 um, 1.22 | top floorplan |
-| SLVT share | at most 25% | 0% at every level | `vt-share` |
+| SLVT share | at most 25% | 0% at every level, 0 of 152,075 cells over the final hierarchy | `vt-share` |
 | Routing layers | partitions M5, top M7 | partitions M5, top M7, held in sign-off; the top's detailed route left no marker, and sign-off's DRC finds none | sign-off `routing`, `drc` |
 | Static IR drop | 0.5% per partition, 1.5% top, 2% in all | bank 0.27%, front end 0.17%; top 6.90% on VDD and 7.84% on VSS (fails) | sign-off `ir`, `ir-split` |
 | Sensor keep-out, VDDA apart | clear, clean in LVS | keep-out clear and VDDA joined to no other net on the final top; sign-off's LVS of the top's GDS passes (ASAP7 has no device deck, so nets are traced to pins) | `fst_top-check`, sign-off `lvs` |
 | Sensor port timing | closed | `cmd` +279.6 ps setup at SS, +26.5 ps hold at FF; `reading` +493.4 ps, +24.0 ps (met) | top sign-off |
 | Bench coverage | 90% lines and branches | 100% and 100% at every level | sign-off `coverage` in CI |
 | Mutants | 85% of 30, 70% of 20 in control | bank 30, 20; front end 29, 19; top 27, 18 | sign-off `mutants` in CI |
-| Scan | full scan, clock gating | four chains per partition (858 flops a chain in the bank, 1,003 or 1,004 in the front end) shifted intact on the signed-off netlists; top: eight chains of 2,830 and 2,831 flops through the partitions' segments, every one of 22,647 flops on a chain, shifted intact on the top's clock-tree netlist with the partitions' signed-off netlists | `scan-check` |
-| Clock tree | insertion and skew recorded | bank 288.7 / 175.4 ps mean insertion at SS / FF, skew 80.7 / 69.6 ps; front end 163.7 / 98.3 ps, skew 22.6 / 17.0 ps | `clock-report` |
+| Scan | full scan, clock gating | four chains per partition (858 flops a chain in the bank, 1,003 or 1,004 in the front end) shifted intact on the signed-off netlists; top: eight chains of 2,830 and 2,831 flops through the partitions' segments, every one of 22,647 flops on a chain, shifted intact on the top's clock-tree netlist with the partitions' signed-off netlists; the shift run on the final top netlist had not ended at this commit | `scan-check` |
+| Clock tree | insertion and skew recorded | bank 288.7 / 175.4 ps mean insertion at SS / FF, skew 80.7 / 69.6 ps; front end 163.7 / 98.3 ps, skew 22.6 / 17.0 ps; top registers 497.9 / 305.0 ps, skew 167.8 / 159.3 ps on the final top | `clock-report` |
 
 ## What is closed and what is open
 
