@@ -154,9 +154,8 @@ Own checks
      - Passes on both signed-off partition netlists (four chains each, every
        flop on a chain). At the top, eight chains of 2,830
        and 2,831 flops through the partitions' segments shift intact on the
-       top's clock-tree netlist with the partitions' signed-off netlists. The
-       run on the final top netlist takes over 25 minutes in Icarus and had
-       not ended when this was written.
+       top's clock-tree netlist with the partitions' signed-off netlists, and
+       on the final top netlist (about 25 minutes in Icarus).
    * - ``flat-timing``
      - Both levels' final netlists and SPEF in one STA session, SS and FF,
        both modes.

@@ -53,7 +53,7 @@ own netlist and parasitics.
 | Sensor port timing | closed | `cmd` +279.6 ps setup at SS, +26.5 ps hold at FF; `reading` +493.4 ps, +24.0 ps (met) | top sign-off |
 | Bench coverage | 90% lines and branches | 100% and 100% at every level | sign-off `coverage` in CI |
 | Mutants | 85% of 30, 70% of 20 in control | bank 30, 20; front end 29, 19; top 27, 18 | sign-off `mutants` in CI |
-| Scan | full scan, clock gating | four chains per partition (858 flops a chain in the bank, 1,003 or 1,004 in the front end) shifted intact on the signed-off netlists; top: eight chains of 2,830 and 2,831 flops through the partitions' segments, every one of 22,647 flops on a chain, shifted intact on the top's clock-tree netlist with the partitions' signed-off netlists; the shift run on the final top netlist had not ended at this commit | `scan-check` |
+| Scan | full scan, clock gating | four chains per partition (858 flops a chain in the bank, 1,003 or 1,004 in the front end) shifted intact on the signed-off netlists; top: eight chains of 2,830 and 2,831 flops through the partitions' segments, every one of 22,647 flops on a chain, shifted intact on the top's clock-tree netlist with the partitions' signed-off netlists, and again on the final top netlist | `scan-check` |
 | Clock tree | insertion and skew recorded | bank 288.7 / 175.4 ps mean insertion at SS / FF, skew 80.7 / 69.6 ps; front end 163.7 / 98.3 ps, skew 22.6 / 17.0 ps; top registers 497.9 / 305.0 ps, skew 167.8 / 159.3 ps on the final top | `clock-report` |
 
 ## What is closed and what is open
