@@ -298,3 +298,34 @@ sound.
        present bump map.
      - The top's bump map check, to be extended to pad overlaps (open).
 
+   * - I13
+     - The top's sign-off failed setup by 170.9 ps at SS on the export
+       merge's select. The round-robin grant was a binary index decoded in
+       the same cycle from the last source served and six requests, and it
+       drove the 128-bit six-way word multiplexer and the ready decode,
+       spread over about 140 um of the spine.
+     - high
+     - The frozen merge RTL changes, with that path as its reason. The grant
+       is chosen a cycle ahead and registered one-hot, with one copy for the
+       ready logic and one for every 16 lanes of the multiplexer, kept by
+       synthesis. No select net drives more than 16 bits, and the round robin
+       has a cycle of its own. The grant holds while the output buffer stalls
+       an offered word, and a bank word in the link's pin register counts as a
+       request. The interface document now bounds the wait at seven words of
+       other sources.
+     - Bench (all runs), coverage 100% of lines and branches, mutants; the
+       top's sign-off path after the next routed top.
+   * - I14
+     - Independent review of I13, worked through a source with one word left,
+       a stalled output buffer, a sensor reading replaced while offered, bank
+       words at the pins, reset in mid-traffic, every source busy and the
+       bound of seven. No word was lost, repeated or sent with another
+       source's data. The lane multiplexer's replication indexed by loop
+       variables did not elaborate in Icarus, so the four-state reset check
+       no longer compiled. The merge meets the bound of seven exactly.
+     - medium
+     - The lane masks are built in a generate loop with constant indices,
+       behaviour unchanged. A bench check of the bound is added.
+     - ``xcheck``; bench; a standalone merge testbench with per-cycle checks
+       of the grant copies, order, bank number and the bound (outside the
+       repository).

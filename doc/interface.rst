@@ -307,8 +307,10 @@ A status word (kind 3) has its own layout.
        bits 15:0.
 
 Words from one bank leave in the order in which that bank wrote its table.
-The order between banks, and between records and status words, is free. Read
-answers leave in the order of the reads.
+The order between banks, and between records and status words, is free within
+one bound: while a bank, the status queue or the sensor slot has a word waiting
+in the merge, at most seven words of other sources leave on ``exp_data`` before
+its next word. Read answers leave in the order of the reads.
 
 Configuration registers
 -----------------------
