@@ -39,7 +39,10 @@ Bench runs
    * - ``backpressure``
      - Sixteen reads around a raise behind 1,000 stalled export cycles, and
        evictions in every bank against a stop-start export link, each record
-       seen exactly once.
+       seen exactly once. Then streams of evictions from every bank against a
+       link ready every other cycle, where no bank that still owes words may
+       see ten words of other sources in a row (the merge's bound of seven,
+       and two for the words still crossing the evx link).
    * - ``config``
      - The model's case, every register, unknown types, and writes to
        ``THRESHOLD`` and ``HIGH_WATER`` in mid-traffic.
@@ -64,7 +67,10 @@ Coverage and mutants
 --------------------
 
 Figures from sign-off (``--only lock,design,bench,mutants,coverage``) in CI at
-commit 4a45fed, on a fresh clone.
+commit 4a45fed, on a fresh clone. The top's were measured again after the
+merge's grant changed (review row I13) and the fairness check joined the
+``backpressure`` run, with the same counts and the same survivors; before that
+check, two mutants of the grant's hold condition survived.
 
 .. list-table::
    :header-rows: 1

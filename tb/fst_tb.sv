@@ -13,6 +13,13 @@ module fst_tb;
   localparam int PURGE_BOUND = SETS * (PURGE_WAIT_LIMIT + 1) * 2;
   localparam int STEP_INTERVAL = (PURGE_WAIT_LIMIT + 1) * 2;
 
+  // The merge passes at most seven words of other sources ahead of a waiting word. The pins only
+  // show that a bank still owes words, not that one has reached the merge, so we allow two more
+  // for its next word to cross the evx link. That takes a few cycles, two words at half link rate.
+  localparam int FAIR_BOUND = 7;
+  localparam int FAIR_TRANSIT = 2;
+  localparam int FAIR_STREAM = 10;
+
   // clock
   real period_ns;
   logic clk;
@@ -161,6 +168,13 @@ module fst_tb;
   int purge_last_index [BANKS];
   longint purge_last_cycle [BANKS];
   longint purge_interval_max [BANKS];
+
+  // export fairness per bank
+  bit fair_on;
+  bit exp_toggle;
+  int fair_run [BANKS];
+  int fair_worst;
+  longint fair_words;
 
   // export link protocol and capture bus
   logic exp_valid_q;
@@ -534,9 +548,30 @@ module fst_tb;
     end
   endfunction
 
+  // Every word that leaves adds one to the run of each other bank that still owes words. A bank's
+  // own word ends its run, and so does having nothing left to deliver.
+  function automatic void check_fairness(input word_t word);
+    int source;
+    source = word[127:126] == KIND_STATUS ? BANKS : int'(word[63:62]);
+    fair_words++;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (bank == source || model.expected[bank].size() + model.purged[bank].size() == 0) begin
+        fair_run[bank] = 0;
+      end else begin
+        fair_run[bank]++;
+        if (fair_run[bank] > fair_worst) fair_worst = fair_run[bank];
+        if (fair_run[bank] == FAIR_BOUND + FAIR_TRANSIT + 1) begin
+          fail($sformatf("bank %0d owes %0d words and %0d words of other sources left before its next one",
+                         bank, model.expected[bank].size() + model.purged[bank].size(), fair_run[bank]));
+        end
+      end
+    end
+  endfunction
+
   function automatic void take_export(input word_t word);
     logic [1:0] kind;
     kind = word[127:126];
+    if (fair_on) check_fairness(word);
     if ($test$plusargs("trace")) $display("TRACE cycle %0d export %032h", cycle, word);
     if (kind == KIND_STATUS) begin
       case (word[125:122])
@@ -675,6 +710,8 @@ module fst_tb;
     // export link ready
     if (reset_state != RUNNING || exp_stall) begin
       exp_ready <= 1'b0;
+    end else if (exp_toggle) begin
+      exp_ready <= !exp_ready;
     end else begin
       exp_ready <= rng.below(100) < exp_ready_percent;
     end
@@ -1470,7 +1507,54 @@ module fst_tb;
     wait_purge_done();
     wait_quiet();
     post_write(REG_HIGH_WATER, 32'(HIGH_WATER_RESET));
+    wait_quiet();
+
+    // eviction streams from every bank at once, link ready every other cycle
+    fair_streams();
     finish_run();
+  endtask
+
+  // Each bank gets four full sets and then, behind a stalled link, a run of descriptors that each
+  // evict one record. They are offered bank by bank in turn and stay few enough that every one is
+  // taken in before the link starts again, so each bank owes words from the first to the last.
+  task automatic fair_streams();
+    int sets [BANKS][4];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int set_number = 0; set_number < 4; set_number++) begin
+        sets[bank][set_number] = free_set(bank);
+        for (int way = 0; way < WAYS; way++) begin
+          offer(make_flow(flow_hash_in(bank, sets[bank][set_number]), 16'(rng.between(32'h2000, 32'h2FFF)),
+                          16'd64));
+        end
+      end
+    end
+    wait_quiet();
+
+    exp_stall = 1'b1;
+    for (int i = 0; i < FAIR_STREAM; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        offer(make_flow(flow_hash_in(bank, sets[bank][i % 4]), 16'h3000 + 16'(i * 16), 16'd64));
+      end
+    end
+    idle(400);
+    exp_toggle = 1'b1;
+    exp_stall = 1'b0;
+
+    // Counting starts once every descriptor is in. Before that a bank can owe words that are still
+    // queued in the front end behind another bank.
+    wait_offered();
+    for (int bank = 0; bank < BANKS; bank++) fair_run[bank] = 0;
+    fair_worst = 0;
+    fair_words = 0;
+    fair_on = 1'b1;
+    wait_quiet();
+    fair_on = 1'b0;
+    exp_toggle = 1'b0;
+    if (fair_words < BANKS * FAIR_STREAM / 2) begin
+      fail($sformatf("only %0d words left in the fairness window", fair_words));
+    end
+    note($sformatf("export fairness: %0d words, at most %0d of other sources before a waiting bank's next",
+                   fair_words, fair_worst));
   endtask
 
   task automatic run_config();
@@ -1632,6 +1716,10 @@ module fst_tb;
     offer_gap_percent = 0;
     exp_ready_percent = 100;
     exp_stall = 1'b0;
+    exp_toggle = 1'b0;
+    fair_on = 1'b0;
+    fair_worst = 0;
+    fair_words = 0;
     accepted_total = 0;
     flows_accepted = 0;
     stamp_counter = 32'(seed);
