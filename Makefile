@@ -14,6 +14,8 @@ include flow/blocks/fst_top/gds.mk
 -include model/model.mk
 -include tb/tb.mk
 include scripts/checks.mk
+-include flow/handoff.mk
+-include scripts/pictures.mk
 
 # The top is placed on the partitions' own views, built from their routed databases
 ifeq ($(PARTITION_ROOT),build)
