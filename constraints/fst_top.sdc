@@ -44,6 +44,12 @@ if {[llength $reserved_export_pins] > 0} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Slew limit on every net
+# The partitions' timing models carry no slew or capacitance limit on their pins, so a net from one partition's
+# output to another's input had no limit at all, and repair left 200 um of wire unbuffered (659 ps at the bank's
+# pin). The cells' own Liberty limit at SS is set on the whole design.
+set_max_transition 320 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -100,6 +100,11 @@ about 120 ps later than the banks' pins.
 The tree builder makes one tree for the top's registers and clock gates. The
 capture stages and the export register get small trees of their own from the
 clock port, because in the single tree they came 75 to 100 ps after the mean.
+Every other register on the ungated clock behind a top port joins the tree of
+its nearer edge, found through the timing graph (the reset's input stage, the
+export counters behind ``exp_ready`` and the last flop of each scan chain),
+since five of them sat up to 62 ps off the mean. Leaf clusters hold at most 16
+sinks within 30 um, which keeps clock pins under the 60 ps slew limit at TT.
 The partitions hang on a branch of their own, with trunk buffers along the
 spine and one buffer for each column of clock pins. Each partition's registers
 count as its pin arrival plus its timing model's latency. The register tree
@@ -189,10 +194,20 @@ M4 and M6 there (record Top layout). The west banks leave a strip of 8.64 um
 rows at the north and south edges, which holds taps, rails and passing wires.
 
 The sensor's keep-out stops 16 um short of the core's north edge, so the 264
-capture bits of the north half pass it on both sides. Each capture bit has a
-repeater in the sensor gap, in its second stage's row, or on the nearer side
-of the keep-out when that row lies in the keep-out's band (195 bits pass south
-of it and 69 north).
+capture bits of the north half pass it on both sides. Cells can stand only
+west of the banks, in the gap between them and east of them, so each bit has
+two drivers besides its flops, both placed by the floorplan script and fixed:
+the inverter behind its stage 1 flop (SDFH has only QN) at the banks' west
+edge, and a repeater in the gap. Both stand in the row where the bit crosses
+the gap. The crossing rows are shared out in bit order over the gap's free
+rows, from the spine to the core's north edge round the keep-out for the north
+half, and from the core's south edge to the spine for the south half. So the
+bus passes the keep-out on its nearer free side and spreads over the whole gap,
+and the south gap holds top logic over its full height. The two long nets of
+each bit, about 125 um over a bank each, are kept from repair: a buffer that
+repair put at the bend of such a net landed in the nearest row, which for some
+bits was the far side of the keep-out (record Top layout). Only the net from
+the stage 1 flop to its inverter, which stays west of the banks, is repaired.
 
 Each bank has its four SRAMs in a row under its far edge, each with a plain
 12 um channel of its own on its pin edge. From west to east they stand MY,

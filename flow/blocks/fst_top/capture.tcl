@@ -147,105 +147,152 @@ proc export_skid_flop {flop} {
   error "capture: no skid entry for $name"
 }
 
-# One repeater for each bit at the sensor gap, where the bus crosses the only free rows between the banks. It
-# drives the stage 2 flop's D and stands in that flop's row, in one of lanes columns between x0 and x1 (um). A bit
-# whose row lies in the keep-out's band gets its repeater in the nearest rows on the nearer side of the keep-out.
-# The repeaters go in before global placement, fixed.
-proc place_capture_repeaters {ports x0 x1 lanes keepout_south keepout_north} {
+# Repeater plan of one half of the bus. Between its two stages a bit crosses two banks, and cells can stand only
+# west of the banks, in the gap between them and east of them. Each bit gets two drivers, both fixed before global
+# placement and never moved: the inverter behind its stage 1 flop (SDFH has only QN) at the west edge of the banks,
+# and a repeater in the gap, both in the row where the bit crosses the gap. The crossing rows are shared out in bit
+# order over the gap's free rows between south and north (um), so a bit whose stage 2 row lies in the keep-out's
+# band passes on the nearer free side, and the bus fills the whole gap. The two long nets of each bit are kept from
+# repair, because a buffer that repair puts at a bend of such a net lands in whatever row is nearest, which was the
+# far side of the keep-out for some bits. Only the net from the stage 1 flop to its inverter, which stays west of
+# the banks, is left to repair.
+proc place_capture_repeaters {ports x0 x1 lanes south north exit_x} {
+  global capture_inverter capture_repeater
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-  set width [$master getWidth]
-  set height [$master getHeight]
+  set repeater_master [[ord::get_db] findMaster $capture_repeater]
+  set inverter_master [[ord::get_db] findMaster $capture_inverter]
+  set height [$repeater_master getHeight]
   set site [expr {round(0.054 * $unit)}]
-  set lane_step [expr {($x1 - $x0 - $width / double($unit)) / ($lanes - 1)}]
   set west [expr {round($x0 * $unit)}]
   set east [expr {round($x1 * $unit)}]
+  set exit_east [expr {round($exit_x * $unit)}]
+  set lane_step [expr {($east - $west - [$repeater_master getWidth]) / ($lanes - 1)}]
 
-  # rows of the gap with their orientation, and taps and anything else already in it
-  set orients [dict create]
+  # rows of the gap and of the column west of the banks, and what already stands in them
+  set gap_rows [dict create]
+  set exit_rows [dict create]
   foreach row [$block getRows] {
     set box [$row getBBox]
+    if {[$box yMin] < round($south * $unit) || [$box yMax] > round($north * $unit)} continue
     if {[$box xMin] <= $west && [$box xMax] >= $east} {
-      dict set orients [$box yMin] [$row getOrient]
+      dict set gap_rows [$box yMin] [$row getOrient]
+    }
+    if {[$box xMin] <= $exit_east - [$inverter_master getWidth] && [$box xMax] >= $exit_east} {
+      dict set exit_rows [$box yMin] [$row getOrient]
     }
   }
   set taken [dict create]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {[$box xMax] <= $west || [$box xMin] >= $east} continue
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
   }
-  set band_south [expr {round($keepout_south * $unit)}]
-  set band_north [expr {round($keepout_north * $unit)}]
-  set below [lindex [lsort -integer [lmap y [dict keys $orients] {
-    expr {$y + $height <= $band_south ? $y : -1}
-  }]] end]
-  set above [lindex [lsort -integer [lmap y [dict keys $orients] {
-    expr {$y >= $band_north ? $y : 1 << 40}
-  }]] 0]
+  set crossing_rows [lsort -integer [dict keys $gap_rows]]
+  if {[llength $crossing_rows] == 0} {
+    error "capture: no free row in the gap between $south and $north um"
+  }
 
-  set placed 0
+  # first free site of width in row y from x going in direction (1 east, -1 west) within low..high (dbu)
+  proc free_site {taken y x width direction low high site} {
+    set used [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+    for {set try $x} {$try >= $low && $try + $width <= $high} {incr try [expr {$direction * $site}]} {
+      set clear 1
+      foreach span $used {
+        if {$try < [lindex $span 1] && $try + $width > [lindex $span 0]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $try
+      }
+    }
+    return ""
+  }
+
+  set bits [llength $ports]
+  set index 0
+  set north_side 0
   foreach port_name $ports {
     set flop [capture_flop $port_name]
-    set y [[$flop getBBox] yMin]
-    set step [expr {-$height}]
-    if {$y + $height > $band_south && $y < $band_north} {
-      if {$y - $band_south > $band_north - $y && $above < (1 << 40)} {
-        set y $above
-        set step $height
-      } else {
-        set y $below
-      }
-    } elseif {$y >= $band_north} {
-      set step $height
-    }
     set data [$flop findITerm D]
     set net [$data getNet]
+    set inverter ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inverter [$iterm getInst]
+      }
+    }
+    if {$inverter eq "" || ![string match INV* [[$inverter getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      error "capture: the stage 2 flop of $port_name is not fed by a single inverter"
+    }
+
+    # repeater in front of the stage 2 flop
     regsub -all {[^A-Za-z0-9_]+} $port_name _ name
-    set repeater [odb::dbInst_create $block $master capture_repeater_$name]
+    set repeater [odb::dbInst_create $block $repeater_master capture_repeater_$name]
     set repeated [odb::dbNet_create $block capture_repeated_$name]
     $data disconnect
     $data connect $repeated
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $repeated
+    $inverter swapMaster $inverter_master
 
-    # the first free site from the bit's lane eastward, in its row or the next ones away from the keep-out
-    set start [expr {min(round(($x0 + ($placed % $lanes) * $lane_step) * $unit / $site) * $site, \
-      ($east - $width) / $site * $site)}]
+    # crossing row in bit order, then the first row from there with room
+    set row_index [expr {int(($index + 0.5) * [llength $crossing_rows] / $bits)}]
+    set origin [[$block getCoreArea] xMin]
+    set start [expr {$west + ($index % $lanes) * $lane_step}]
+    set start [expr {$origin + (($start - $origin + $site - 1) / $site) * $site}]
+    set last [expr {$origin + (($east - [$repeater_master getWidth] - $origin) / $site) * $site}]
+    set start [expr {min($start, $last)}]
     set x ""
-    while {$x eq ""} {
-      if {![dict exists $orients $y]} {
-        error "capture: no row in the gap for the repeater of $port_name"
-      }
-      set used [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
-      for {set try $start} {$try + $width <= $east} {incr try $site} {
-        set clear 1
-        foreach span $used {
-          if {$try < [lindex $span 1] && $try + $width > [lindex $span 0]} {
-            set clear 0
-            break
-          }
-        }
-        if {$clear} {
-          set x $try
-          break
-        }
-      }
+    for {set step 0} {$step < 2 * [llength $crossing_rows] && $x eq ""} {incr step} {
+      set candidate [expr {$row_index + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+      if {$candidate < 0 || $candidate >= [llength $crossing_rows]} continue
+      set y [lindex $crossing_rows $candidate]
+      set x [free_site $taken $y $start [$repeater_master getWidth] 1 $west $east $site]
       if {$x eq ""} {
-        set y [expr {$y + $step}]
+        set x [free_site $taken $y $start [$repeater_master getWidth] -1 $west $east $site]
       }
     }
-    dict lappend taken $y [list $x [expr {$x + $width}]]
-    $repeater setOrient [dict get $orients $y]
+    if {$x eq ""} {
+      error "capture: no room in the gap for the repeater of $port_name"
+    }
+    dict lappend taken $y [list $x [expr {$x + [$repeater_master getWidth]}]]
+    $repeater setOrient [dict get $gap_rows $y]
     $repeater setLocation $x $y
     $repeater setPlacementStatus FIRM
-    incr placed
+    if {[$flop getBBox] ne "" && $y > [[$flop getBBox] yMin]} {
+      incr north_side
+    }
+
+    # inverter at the west edge of the banks, in the same row or the nearest one with room
+    set inverter_width [$inverter_master getWidth]
+    set exit_x [expr {$exit_east - $inverter_width}]
+    set exit_x [expr {[[$block getCoreArea] xMin] + (($exit_x - [[$block getCoreArea] xMin]) / $site) * $site}]
+    set placed ""
+    for {set step 0} {$step < 400 && $placed eq ""} {incr step} {
+      set row_y [expr {$y + ($step % 2 ? ($step + 1) / 2 : -$step / 2) * $height}]
+      if {![dict exists $exit_rows $row_y]} continue
+      set placed [free_site $taken $row_y $exit_x $inverter_width -1 [expr {$exit_x - 40 * $site}] $exit_east $site]
+    }
+    if {$placed eq ""} {
+      error "capture: no room west of the banks for the inverter of $port_name"
+    }
+    dict lappend taken $row_y [list $placed [expr {$placed + $inverter_width}]]
+    $inverter setOrient [dict get $exit_rows $row_y]
+    $inverter setLocation $placed $row_y
+    $inverter setPlacementStatus FIRM
+
+    $net setDoNotTouch 1
+    $repeated setDoNotTouch 1
+    incr index
   }
-  puts "capture: $placed repeaters in the gap"
+  puts "capture: $index bits planned, repeaters in the gap between $south and $north um and inverters west of\
+    [format %.3f [expr {$exit_east / double($unit)}]] um, $north_side crossing north of their stage 2 row"
 }
 
-# Free the capture and export flops, the skid entries and the repeaters again after global placement, so that repair can size them
+# Free the capture and export flops and the skid entries again after global placement, so that repair can size
+# them. The repeater plan stays fixed.
 proc release_edge_flops {} {
   foreach prefix {cap_in cap_out} {
     foreach upper {1 0} {
@@ -258,10 +305,5 @@ proc release_edge_flops {} {
     set flop [capture_flop $port_name]
     $flop setPlacementStatus PLACED
     [export_skid_flop $flop] setPlacementStatus PLACED
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match capture_repeater_* [$inst getName]]} {
-      $inst setPlacementStatus PLACED
-    }
   }
 }

@@ -35,12 +35,47 @@ foreach port_name [export_ports] {
   set flop [capture_flop $port_name]
   lappend east_flops $flop [export_skid_flop $flop]
 }
+
+# Every other register behind a top port joins the tree of its nearer edge, found through the timing graph:
+# the reset's input stage, the export counters behind exp_ready and the last flop of each scan chain. On the
+# register tree they sat up to 62 ps off the mean, over the port-skew limit. Only registers on the ungated
+# clock move; a gated one keeps its clock gate.
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+set die_middle [expr {([[[ord::get_db_block] getDieArea] xMin] + [[[ord::get_db_block] getDieArea] xMax]) / 2}]
+set data_inputs [get_ports -quiet [lmap port [all_inputs -no_clocks] {
+  set name [get_property $port name]
+  if {$name eq "scan_en" || [string match scan_in* $name]} continue
+  set name
+}]]
+set port_pins [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+  [get_fanin -to [all_outputs] -startpoints_only -flat]]
+set edge_flops [concat $west_flops $east_flops]
+set added 0
+foreach pin $port_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} continue
+  set flop [$iterm getInst]
+  set clock_pin [$flop findITerm CLK]
+  if {[[$flop getMaster] isBlock] || $clock_pin eq "NULL" || [$clock_pin getNet] ne $clock_net} continue
+  if {[lsearch -exact $edge_flops $flop] >= 0} continue
+  lappend edge_flops $flop
+  if {[[$flop getBBox] xMin] < $die_middle} {
+    lappend west_flops $flop
+  } else {
+    lappend east_flops $flop
+  }
+  incr added
+}
+puts "clock: $added more port registers on the edge trees"
 foreach flop [concat $west_flops $east_flops] {
   [$flop findITerm CLK] disconnect
 }
 
 # Register tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+# Leaf clusters are kept small: with the tree builder's 20 sinks over up to 50 um, eight clock pins of a bank's
+# receive FIFO in the merge reached 75.5 ps of slew at TT, over the 60 ps limit.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 split_far_clock_sinks $clock_sink_reach
 set_propagated_clock [all_clocks]
 set core [[ord::get_db_block] getCoreArea]

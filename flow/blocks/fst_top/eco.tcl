@@ -21,16 +21,6 @@ set_thread_count 8
 # Delay cells for the last hold endpoints, shortest first, LVT ahead of RVT as in the partitions
 set eco_delay_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R}
 
-read_corner_spef $::env(BUILD)/5_extract.spef
-# Setup misses beyond the floor belong to placement and routing, so the round then repairs slew, capacitance and
-# hold only. Its setup margin drops to just below the worst slack, which also keeps hold delay cells from making
-# any path worse than that.
-set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$routed_setup < $eco_setup_floor} {
-  puts [format "eco: routed setup slack %.1f ps is below the ECO floor of %.1f ps, no setup repair" $routed_setup \
-    $eco_setup_floor]
-  set eco_setup_margin [expr {$routed_setup - 1.0}]
-}
 eco_repair $::env(BUILD)/5_extract.spef
 eco_finish
 write_verilog $::env(BUILD)/6_final.v

@@ -178,8 +178,21 @@ proc edge_range {side from to} {
 }
 set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en scan_in[*]}] \
   -region [edge_range left [expr {$spine_south - 10}] [expr {$spine_north + 10}]]
-set_io_pin_constraint -pin_names [get_ports {exp_* scan_out[*]}] \
+set_io_pin_constraint -pin_names [get_ports {exp_ready scan_out[*]}] \
   -region [edge_range right [expr {$east_spine_south - $export_span}] [expr {$east_spine_north + $export_span}]]
+
+# Export pins in bit order over their whole band, so that their flops meet the capture stage's flops north and
+# south. Left to the pin placer they were packed into 12 um of the band's 38 um, which left a 16 um square of
+# the east strip without top logic.
+set low [expr {$east_spine_south - $export_span}]
+set high [expr {$east_spine_north + $export_span}]
+set export_names [export_ports]
+set pitch [expr {floor(($high - $low) / ([llength $export_names] + 8) / $m4_pitch) * $m4_pitch}]
+foreach port_name $export_names {
+  place_pin -pin_name $port_name -layer M4 -location [list $die_east [on_m4_track $low]] -pin_size $pin_size \
+    -force_to_die_boundary
+  set low [expr {$low + $pitch}]
+}
 # The descriptor pins take every fourth or fifth M4 track beside the front end, so the clock and control
 # pins between them need a minimum distance of one track.
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
@@ -200,9 +213,14 @@ place_capture_flops [export_ports] $stage2_x east $strip_width 2 export_skid_flo
 foreach upper {1 0} {
   place_capture_flops [capture_half cap_in $upper] $stage1_x west $corner_width [expr {int(ceil($corner_width / 10.0))}]
   place_capture_flops [capture_half cap_out $upper] $stage2_x east $strip_width 2
-  place_capture_repeaters [capture_half cap_out $upper] [expr {$gap_west + $partition_halo + 0.5}] \
-    [expr {$bank_east - $partition_halo - 0.5}] 4 $keepout_south $keepout_north
 }
+
+# Capture repeater plan: the north half crosses the gap between the spine and the core's north edge, round the
+# keep-out, the south half between the core's south edge and the spine
+set gap_lanes [list [expr {$gap_west + $partition_halo + 0.5}] [expr {$bank_east - $partition_halo - 0.5}] 4]
+set exit_x [expr {$bank_west - $partition_halo}]
+place_capture_repeaters [capture_half cap_out 1] {*}$gap_lanes $east_spine_north $north $exit_x
+place_capture_repeaters [capture_half cap_out 0] {*}$gap_lanes $south $east_spine_south $exit_x
 
 # Power grid
 source flow/blocks/fst_top/power.tcl

@@ -21,8 +21,12 @@ release_edge_flops
 stitch_top_scan
 
 # Port buffers and electrical repair
+# Parasitics are estimated again first, because the chains and port buffers added nets after global placement.
+# Without it repair_design saw one slew violation where the same placement holds about forty (scan wires and
+# the capture bus's first stage at up to 670 ps).
 buffer_ports -inputs -outputs
-repair_design
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
 
 # Setup repair and legal placement
 detailed_placement

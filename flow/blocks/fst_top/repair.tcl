@@ -16,18 +16,10 @@ route_globally 5_repair
 # the route stage routes the repaired database afresh.
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
-# Setup and hold repair mend the last violations. On hundreds of endpoints behind detoured wires setup repair made
-# no pass in ten minutes and hold repair none in fifteen, so both run only while setup is within the ECO floor.
-set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$routed_setup >= $eco_setup_floor} {
-  repair_timing -setup -setup_margin $global_route_setup_margin -repair_tns 100 -skip_buffer_removal
-  unset_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
-  add_hold_delay_cells $hold_margin $hold_delay_cell $hold_setup_reserve
-} else {
-  puts [format "repair: setup slack %.1f ps on the global route is below %.1f ps, no timing repair" $routed_setup \
-    $eco_setup_floor]
-}
+repair_timing -setup -setup_margin $global_route_setup_margin -repair_tns 100 -skip_buffer_removal
+unset_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+add_hold_delay_cells $hold_margin $hold_delay_cell $hold_setup_reserve
 
 # repair_design puts repeaters of long nets where the wire runs, over the banks, which have no rows, so the
 # legaliser may carry a cell to the nearest channel or spine

@@ -16,6 +16,8 @@ set sensor_views views
 set synth_vts {LVT RVT}
 set flop_vt LVT
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL*}
+# The export merge's grant: one copy for its control and one for every 16 lanes of its word multiplexer
+set keep_registers {u_merge.grant u_merge.lane_grant}
 
 # Physical stages
 set flow_corners {ss ff}
@@ -42,6 +44,10 @@ set sensor_keepout 10.0
 # east column or went round the die, some 500 um out of their way.
 set sensor_north_strip 12.96
 set sensor_corridor_layer M5
+# Capture bus drivers: the inverter behind each stage 1 flop drives about 125 um over a bank to the gap, and the
+# repeater in the gap about 120 to 170 um to stage 2
+set capture_inverter INVx6_ASAP7_75t_R
+set capture_repeater BUFx6f_ASAP7_75t_R
 set top_routing_layer M7
 
 # Power grid and bumps
@@ -77,6 +83,8 @@ set widest_empty 12.0
 set legal_reach 70
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 16
+set clock_cluster_diameter 30
 # Registers farther than this from their leaf buffer (um) get a leaf buffer of their own
 set clock_sink_reach 25
 # Clock gates, the register tree's root and early partition pins are delayed by the tree's leaf cell
@@ -94,21 +102,12 @@ set hold_delay_cell HB1xp67_ASAP7_75t_R
 set hold_setup_reserve 55
 
 # Global route
-# Nets between partitions have pins on M4 and M5 only, so the global router keeps them on M4 and above, while
-# FastRoute's first, two-dimensional pass counts M2 and M3 as well. The spine then looked routable in two
-# dimensions and overflowed on M4 and M6 once layers were assigned. CUGR routes in three dimensions and moves
-# those nets onto M6 over the banks. M2 and M3 are held to what the dense top rows leave after pin access: at
-# 0.65 and 0.4 CUGR left 250 to 350 of overflow on M4 along the spine, at 0.9 and 0.6 about 20, but then with
-# detours of about 1 mm on the merge's nets where the spine enters under the east banks. M4 to M7 carry long
-# straight wires without pins.
-# The first routed top takes 0.65 and 0.4, whose few hundred overflows along the spine the detailed router can
-# resolve locally, over the detours that cost the merge about 1 ns.
-set route_adjustments {M2 0.65 M3 0.4 M4 0.15 M5 0.15 M6 0.1 M7 0.1}
+# The layer adjustments of the route stages are in routing.tcl. global_route.tcl, the diagnostic route of the
+# placed top, takes one adjustment on every layer.
 set route_adjustment 0.25
-# Detailed routing starts from a global route with at most this overflow. The spine's overflow under the east
-# banks (the merge's traffic) is not solved yet, and the top is routed on it so that the whole sign-off can judge
-# a routed top.
-set route_overflow_limit 600
+# Detailed routing starts from a global route with at most this overflow, which the detailed router mends
+# locally. The route stage stops above it.
+set route_overflow_limit 100
 # repair_design keeps slew this far (%) under the Liberty limit, because routed wires read slower than their estimate
 set slew_margin 20
 # Routed and extracted setup read 9 to 11 ps worse than the global-route estimate on the partitions
@@ -118,9 +117,6 @@ set global_route_setup_margin 12
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 
 # ECO: margins left on extracted parasitics
-# The ECO mends the last violations only. With setup missed by more than this (ps) the repair round is left out,
-# since the miss belongs to placement and routing.
-set eco_setup_floor -100
 set eco_hold_margin 8
 set eco_setup_margin 4
 
