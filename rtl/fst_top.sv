@@ -1,7 +1,7 @@
 // Top level of the flow-state tracker: the front end, four banks and the
 // sensor, with the top's own reset, control, export merge and capture stages.
-// Every signal into a partition comes from a top register or a top port, and
-// the partitions register it again at their pins.
+// Every functional signal into a partition comes from a top register or a top
+// port, and the partitions register it again at their pins.
 module fst_top
   import fst_pkg::*;
 (
@@ -75,7 +75,8 @@ module fst_top
   logic [CAP_DATA_W-1:0]        capture_data;
   logic [CAP_CTRL_W-1:0]        capture_ctrl;
 
-  logic [4:0][3:0]              unused_scan_out;
+  logic [3:0]                   front_scan_out;
+  logic [BANKS-1:0][3:0]        bank_scan_out;
 
   // reset
   fst_top_reset u_reset (
@@ -91,7 +92,7 @@ module fst_top
     .rst_n         (partition_rst_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:0]),
-    .scan_out      (unused_scan_out[0]),
+    .scan_out      (front_scan_out),
     .desc_valid    (desc_valid),
     .desc_ready    (desc_ready),
     .desc_data     (desc_data),
@@ -121,8 +122,8 @@ module fst_top
     .clk             (clk),
     .rst_n           (partition_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[7:4]),
-    .scan_out        (unused_scan_out[1]),
+    .scan_in         (front_scan_out),
+    .scan_out        (bank_scan_out[0]),
     .req_valid       (req_valid[0]),
     .req_data        (req_data[0]),
     .req_credit      (req_credit[0]),
@@ -143,8 +144,8 @@ module fst_top
     .clk             (clk),
     .rst_n           (partition_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[3:0]),
-    .scan_out        (unused_scan_out[2]),
+    .scan_in         (bank_scan_out[0]),
+    .scan_out        (bank_scan_out[1]),
     .req_valid       (req_valid[1]),
     .req_data        (req_data[1]),
     .req_credit      (req_credit[1]),
@@ -166,7 +167,7 @@ module fst_top
     .rst_n           (partition_rst_n),
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:4]),
-    .scan_out        (unused_scan_out[3]),
+    .scan_out        (bank_scan_out[2]),
     .req_valid       (req_valid[2]),
     .req_data        (req_data[2]),
     .req_credit      (req_credit[2]),
@@ -187,8 +188,8 @@ module fst_top
     .clk             (clk),
     .rst_n           (partition_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[3:0]),
-    .scan_out        (unused_scan_out[4]),
+    .scan_in         (bank_scan_out[2]),
+    .scan_out        (bank_scan_out[3]),
     .req_valid       (req_valid[3]),
     .req_data        (req_data[3]),
     .req_credit      (req_credit[3]),
@@ -289,7 +290,9 @@ module fst_top
     .out_ctrl (cap_out_ctrl)
   );
 
-  // Scan chains are stitched into the netlist by the flow.
-  assign scan_out = '0;
+  // Scan chains end at the east banks. The flow stitches the top's own flops in
+  // between these ends and the scan_out ports.
+  assign scan_out[3:0] = bank_scan_out[1];
+  assign scan_out[7:4] = bank_scan_out[3];
 
 endmodule

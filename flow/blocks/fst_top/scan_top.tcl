@@ -1,11 +1,10 @@
-# Top scan chains: the top's own flops and the partitions' chain segments stitched by location into eight
-# chains of equal length
+# Top scan chains: the partitions' segments as the RTL chains them, then the top's own flops by location
 #
-# Chain k (0 to 3) holds front-end segment k and segment k of the two north banks, chain k + 4 segment k of the
-# two south banks. The top's flops fill every chain up to the mean length: the westmost go to chains 0 to 3,
-# and the rest are shared among chains 4 to 7 in bands from north to south. Each chain then visits its flops
-# and segments from west to east, so it starts at its scan_in on the west edge and ends at its scan_out on
-# the east edge.
+# The RTL runs chain k (0 to 3) from scan_in[k] through front-end segment k and segment k of the north banks
+# (u_bank0, then u_bank1), and chain k + 4 from scan_in[k + 4] through segment k of the south banks (u_bank2,
+# then u_bank3). The last segment drives the scan_out port. Here the port is cut off that net, and the chain's
+# share of the top's flops is stitched in between, so no partition scan_in pin changes its driver. The shares
+# bring every chain to within one flop of the mean length.
 
 # Flops in one chain segment of a partition, as the partition's own placement stitched it
 proc segment_length {master index} {
@@ -23,15 +22,33 @@ proc segment_length {master index} {
   return $flops
 }
 
-# Chain elements as {x y kind object}: a top flop by its centre, a segment by its scan_in pin
+# Top flops as {x y inst}, by their centre
 proc flop_element {inst} {
   set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] flop $inst]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
 }
 
-proc segment_element {inst index} {
-  set box [[$inst findITerm "scan_in\[$index\]"] getBBox]
-  return [list [$box xMin] [$box yMin] segment [list $inst $index]]
+# Segments of a chain from its scan_in port to the partition pin that drives scan_out[chain], as {inst index}.
+# The RTL wires them pin to pin, so every link must be a direct net.
+proc chain_segments {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set segments {}
+  while 1 {
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL"} {
+      if {$net ne "NULL" && "scan_in\[$chain\]" in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+        return [lreverse $segments]
+      }
+      error "scan: chain $chain does not lead back to scan_in\[$chain\] through partition segments"
+    }
+    set inst [$driver getInst]
+    if {![[$inst getMaster] isBlock] || ![regexp {^scan_out\[(\d+)\]$} [[$driver getMTerm] getName] -> index]} {
+      error "scan: chain $chain is driven by [$inst getName]/[[$driver getMTerm] getName], not a partition segment"
+    }
+    lappend segments [list $inst $index]
+    set net [[$inst findITerm "scan_in\[$index\]"] getNet]
+  }
 }
 
 # West to east in columns of column_um, snaking north and south from one column to the next
@@ -54,8 +71,33 @@ proc order_west_to_east {elements column_um} {
   return $order
 }
 
+# A band of flops, visited westward along the half nearer start_y and back eastward along the other half. The
+# chain enters from a bank's scan_out pin on the spine and leaves at a scan_out port on the east edge, so both
+# ends of the order lie east.
+proc order_out_and_back {flops start_y column_um} {
+  set ys [lsort -integer [lmap flop $flops {lindex $flop 1}]]
+  set middle [lindex $ys [expr {[llength $ys] / 2}]]
+  set north {}
+  set south {}
+  foreach flop $flops {
+    if {[lindex $flop 1] >= $middle} {
+      lappend north $flop
+    } else {
+      lappend south $flop
+    }
+  }
+  if {$start_y >= $middle} {
+    set near $north
+    set far $south
+  } else {
+    set near $south
+    set far $north
+  }
+  return [concat [lreverse [order_west_to_east $near $column_um]] [order_west_to_east $far $column_um]]
+}
+
 # A flop whose data input comes straight from a top input port (through buffers) is the first stage behind that
-# port, such as the reset's input register. No chain may end on one, so it swaps places with the element before.
+# port, such as the reset's input register. No chain may end on one, so it swaps places with the flop before.
 proc samples_input_port {inst} {
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -71,48 +113,42 @@ proc samples_input_port {inst} {
   return 0
 }
 
-proc keep_off_chain_end {elements} {
-  set last [lindex $elements end]
-  if {[llength $elements] > 1 && [lindex $last 2] eq "flop" && [samples_input_port [lindex $last 3]]} {
-    set elements [lreplace $elements end-1 end $last [lindex $elements end-1]]
+proc keep_off_chain_end {flops} {
+  set last [lindex $flops end]
+  if {[llength $flops] > 1 && [samples_input_port [lindex $last 2]]} {
+    set flops [lreplace $flops end-1 end $last [lindex $flops end-1]]
   }
-  return $elements
+  return $flops
 }
 
-# Connect the elements in order from scan_in[chain] to scan_out[chain]
-proc stitch_top_chain {chain elements} {
+# Cut scan_out[chain] off the last segment's net and stitch the flops in between. A buffer at the chain's end
+# drives the port.
+proc stitch_top_chain {chain flops} {
   set block [ord::get_db_block]
-  set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  foreach element $elements {
-    lassign $element x y kind object
-    if {$kind eq "flop"} {
-      [$object findITerm SI] connect $source
-      set source [[$object findITerm QN] getNet]
-      continue
-    }
-    lassign $object inst index
-    set scan_in [$inst findITerm "scan_in\[$index\]"]
-    $scan_in disconnect
-    $scan_in connect $source
-    set scan_out [$inst findITerm "scan_out\[$index\]"]
-    set source [$scan_out getNet]
-    if {$source eq "NULL"} {
-      set source [odb::dbNet_create $block "scan_link_[$inst getName]_$index"]
-      $scan_out connect $source
-    }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tail [$port getNet]
+  $port disconnect
+  $tail rename "scan_tail_$chain"
+  set out_net [odb::dbNet_create $block [$port getName]]
+  $port connect $out_net
+
+  set source $tail
+  foreach flop $flops {
+    set inst [lindex $flop 2]
+    [$inst findITerm SI] connect $source
+    set source [[$inst findITerm QN] getNet]
   }
 
-  # The RTL ties scan_out low through a buffer, which now drives the port from the chain's end
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set driver [[$port getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    error "scan: scan_out\[$chain\] is not driven by a buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $out_net
+  if {[llength $flops]} {
+    set box [[lindex $flops end 2] getBBox]
+  } else {
+    set box [$port getBBox]
   }
-  set buffer_input [[$driver getInst] findITerm A]
-  set tie [$buffer_input getNet]
-  $buffer_input disconnect
-  $buffer_input connect $source
-  remove_idle_tie $tie
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
 }
 
 # Chain order for the scan shift simulation: one line per chain, then one per element in shift order
@@ -121,24 +157,22 @@ proc write_chain_report {path chains} {
   set channel [open $path w]
   puts $channel "# fst_top scan chains in shift order, from scan_in\[K\] to scan_out\[K\]"
   puts $channel "# chain K LENGTH: flops on the chain, the partitions' segments included"
-  puts $channel "# K POSITION flop INSTANCE: a top flop; its SI takes the previous element's output and its QN drives the next"
   puts $channel "# K POSITION segment INSTANCE SEGMENT LENGTH: from INSTANCE/scan_in\[SEGMENT\] to INSTANCE/scan_out\[SEGMENT\]"
+  puts $channel "# K POSITION flop INSTANCE: a top flop; its SI takes the previous element's output and its QN drives the next"
   puts $channel "# INSTANCE is the database name, with its brackets escaped; the netlist writes it as an escaped identifier"
   dict for {chain elements} $chains {
     set length 0
     foreach element $elements {
-      lassign $element x y kind object
-      incr length [expr {$kind eq "flop" ? 1 : [lindex $object 2]}]
+      incr length [expr {[lindex $element 0] eq "flop" ? 1 : [lindex $element 3]}]
     }
     puts $channel "chain $chain $length"
     set position 0
     foreach element $elements {
-      lassign $element x y kind object
       incr position
+      lassign $element kind inst index flops
       if {$kind eq "flop"} {
-        puts $channel "$chain $position flop [$object getName]"
+        puts $channel "$chain $position flop [$inst getName]"
       } else {
-        lassign $object inst index flops
         puts $channel "$chain $position segment [$inst getName] $index $flops"
       }
     }
@@ -149,8 +183,6 @@ proc write_chain_report {path chains} {
 proc stitch_top_scan {} {
   global scan_chains
   set block [ord::get_db_block]
-  set front [lindex [macros_of_master fst_front] 0]
-  lassign [macros_of_master fst_bank] bank0 bank1 bank2 bank3
 
   set top_flops {}
   foreach inst [$block getInsts] {
@@ -161,18 +193,18 @@ proc stitch_top_scan {} {
 
   # Segments of each chain, with their lengths
   set segments [dict create]
-  for {set index 0} {$index < 4} {incr index} {
-    dict set segments $index [list [list $front $index] [list $bank0 $index] [list $bank1 $index]]
-    dict set segments [expr {$index + 4}] [list [list $bank2 $index] [list $bank3 $index]]
-  }
-  set total [llength $top_flops]
   set segment_flops [dict create]
-  dict for {chain list} $segments {
+  set total [llength $top_flops]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set listed {}
     set flops 0
-    foreach segment $list {
+    foreach segment [chain_segments $chain] {
       lassign $segment inst index
-      incr flops [segment_length [[$inst getMaster] getName] $index]
+      set length [segment_length [[$inst getMaster] getName] $index]
+      lappend listed [list segment $inst $index $length]
+      incr flops $length
     }
+    dict set segments $chain $listed
     dict set segment_flops $chain $flops
     incr total $flops
   }
@@ -187,43 +219,48 @@ proc stitch_top_scan {} {
     dict set shares $chain $share
   }
 
+  # Chains 4 to 7 have two segments each, so they carry most of the top's flops, in slabs from west to east.
+  # Chains 0 to 3 share the eastmost flops (the capture bus's second stage and the export register) in bands
+  # from north to south. Only the westmost slab reaches the capture bus's first stage, so only one chain runs
+  # out past the banks and back. Bands across the whole die made every chain do so.
   set by_x [lsort -integer -index 0 $top_flops]
-  set west_count [expr {[dict get $shares 0] + [dict get $shares 1] + [dict get $shares 2] + [dict get $shares 3]}]
-  set west [lsort -integer -decreasing -index 1 [lrange $by_x 0 [expr {$west_count - 1}]]]
-  set rest [lsort -integer -decreasing -index 1 [lrange $by_x $west_count end]]
+  set pieces [dict create]
+  set first 0
+  for {set chain 4} {$chain < $scan_chains} {incr chain} {
+    set last [expr {$first + [dict get $shares $chain] - 1}]
+    dict set pieces $chain [lrange $by_x $first $last]
+    set first [expr {$last + 1}]
+  }
+  set east [lsort -integer -decreasing -index 1 [lrange $by_x $first end]]
+  set first 0
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set last [expr {$first + [dict get $shares $chain] - 1}]
+    dict set pieces $chain [lrange $east $first $last]
+    set first [expr {$last + 1}]
+  }
+
+  # Each piece from its last segment's pin to its port. Columns of 2 um hold few flops each, so every step of
+  # the snake stays short. Columns of 10 um nearly doubled the total link length on the placed top.
   set chains [dict create]
   set lengths {}
-  set first 0
+  set stitched 0
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set share [dict get $shares $chain]
-    if {$chain < 4} {
-      set flops [lrange $west $first [expr {$first + $share - 1}]]
-    } else {
-      set flops [lrange $rest [expr {$first - $west_count}] [expr {$first - $west_count + $share - 1}]]
-    }
-    incr first $share
-    set elements $flops
-    foreach segment [dict get $segments $chain] {
-      lassign $segment inst index
-      lappend elements [segment_element $inst $index]
-    }
-    set order [keep_off_chain_end [order_west_to_east $elements 10.0]]
+    set tail_pin [[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
+    set order [keep_off_chain_end [order_out_and_back [dict get $pieces $chain] [[$tail_pin getBBox] yMin] 2.0]]
     stitch_top_chain $chain $order
-    set listed {}
-    foreach element $order {
-      if {[lindex $element 2] eq "segment"} {
-        lassign [lindex $element 3] inst index
-        lset element 3 [list $inst $index [segment_length [[$inst getMaster] getName] $index]]
-      }
-      lappend listed $element
+    incr stitched [llength $order]
+
+    set listed [dict get $segments $chain]
+    foreach flop $order {
+      lappend listed [list flop [lindex $flop 2]]
     }
     dict set chains $chain $listed
-    lappend lengths [expr {$share + [dict get $segment_flops $chain]}]
+    lappend lengths [expr {[llength $order] + [dict get $segment_flops $chain]}]
   }
-  if {$first != [llength $top_flops]} {
-    error "scan: $first of [llength $top_flops] top flops stitched"
+  if {$stitched != [llength $top_flops]} {
+    error "scan: $stitched of [llength $top_flops] top flops stitched"
   }
   write_chain_report $::env(BUILD)/reports/scan_chains.txt $chains
-  puts "scan: 8 top chains of [join $lengths {, }] flops, [llength $top_flops] of them the top's own"
+  puts "scan: $scan_chains top chains of [join $lengths {, }] flops, [llength $top_flops] of them the top's own"
   return $lengths
 }
