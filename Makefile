@@ -40,7 +40,7 @@ ci:
 # the project's own checks. The top's run comes last, since its levels check reads the partitions' runs. With
 # make -k a failing level does not stop the others.
 signoff: signoff-levels
-	$(MAKE) script-checks script-checks-bad
+	$(MAKE) script-checks script-checks-bad liberty-check liberty-check-bad
 
 signoff-levels: fst_top-signoff
 

@@ -41,7 +41,11 @@ if {[llength $reserved_export_pins] > 0} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's timing views for the chip are written without the driving cell, because the timing model would
+# count the clock port's driver into every arc.
+if {![info exists ::abstract_views] || !$::abstract_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Slew limit on every net

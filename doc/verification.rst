@@ -158,10 +158,11 @@ Own checks
    * - ``scan-check``
      - Shifts a pattern through every chain of a level's netlist.
      - Passes on both signed-off partition netlists (four chains each, every
-       flop on a chain). At the top, eight chains of 2,830
-       and 2,831 flops through the partitions' segments shift intact on the
-       top's clock-tree netlist with the partitions' signed-off netlists, and
-       on the final top netlist (about 25 minutes in Icarus).
+       flop on a chain). At the top, the eight chains of 2,830 and 2,831 flops
+       run through the partitions' segments as the RTL joins them, then
+       through the top's own flops. They shift intact on the top's placed
+       netlist with provisional partition netlists (about 20 minutes in
+       Icarus). The final top netlist is checked by ``make signoff``.
    * - ``flat-timing``
      - Both levels' final netlists and SPEF in one STA session, SS and FF,
        both modes.

@@ -53,3 +53,27 @@ module = "fst_link_rx"
 text = ["if (pop && !send_credit) begin"]
 reason = "A pop needs a word in the FIFO, and a sender can only send against a credit, which leaves only while open is high. In the top, open is the receiver's own reset, and in a bank it rises at the end of the clear and stays high, so no entry is ever freed while the link is closed."
 
+# Committed generated files, held to what their generators write now (make rebuilt-views)
+[[rebuilt]]
+committed = "views/fst_sensor.lef"
+built = "build/generated/views/fst_sensor.lef"
+
+[[rebuilt]]
+committed = "views/fst_sensor_*.lib"
+built = "build/generated/views/fst_sensor_*.lib"
+
+[[rebuilt]]
+committed = "views/fst_sensor.gds"
+built = "build/generated/views/fst_sensor.gds"
+
+[[rebuilt]]
+committed = "signoff/fst_top_bumps.toml"
+built = "build/generated/fst_top_bumps.toml"
+
+[[rebuilt]]
+committed = "rtl/fst_hash_pkg.sv"
+built = "build/generated/fst_hash_pkg.sv"
+
+[[rebuilt]]
+committed = "tests/cases/*.hex"
+built = "build/generated/cases/*.hex"

@@ -1,0 +1,307 @@
+Flow-state tracker: integration notes
+=====================================
+
+The tracker ``fst_top`` is a hard block that the chip places eight times, once
+for each monitored 400GbE port. Each copy holds the front end ``u_front``, four
+banks ``u_bank0`` to ``u_bank3`` with their 16 SRAMs, the temperature and
+voltage sensor ``u_sensor`` on its own supply, and two register stages of a
+neighbour's capture bus. Signals are routed on M1 to M7, the block's power
+grid runs on M6 to M9, and its supplies come in on bumps on M9. What the
+tracker does at its pins is specified in the Flow-state tracker interface
+document. These notes cover what the chip needs to place, supply, clock, test
+and time it.
+
+The tracker is not signed off yet. Its last top run (final-5, commit fc1018b)
+is routed and filled, but misses setup, hold, slew and its share of the IR
+drop, as listed in the README and the pending list. Figures of that run are
+marked [Top layout], the title of its record, and must be read again from the
+next top run.
+
+Outline and pins
+----------------
+
+The die is 350.784 x 288.090 um, about 1.22 times as wide as tall, and is
+fixed from the RTL freeze on (plan, Sizes). All 1,591 signal pins are on M4 on
+the west and east edges. The north and south edges have none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``desc_valid``, ``desc_ready``, ``desc_data[383:0]``;
+       ``cap_in_data[511:0]``, ``cap_in_ctrl[15:0]``; ``clk``, ``rst_n``,
+       ``scan_en``, ``scan_in[7:0]``
+     - 925
+   * - East
+     - ``exp_valid``, ``exp_ready``, ``exp_data[127:0]``;
+       ``cap_out_data[511:0]``, ``cap_out_ctrl[15:0]``; ``scan_out[7:0]``
+     - 666
+
+The descriptor pins sit in the middle of the west edge, in front of the front
+end, and the export pins in the middle of the east edge, beside the export
+merge. The capture bus spreads over the whole height of both edges, its low
+half in the south and its high half in the north. The exact pin shapes are in
+the hand-off LEF, which is the reference for pin positions. We have built and
+checked the block only in orientation R0.
+
+Supplies and bumps
+------------------
+
+The tracker has three supplies. VDD and VSS feed the logic and the SRAMs.
+VDDA, at core voltage, feeds only the sensor, which draws 0.4 mW from it. Each
+bump is a 16 um pad on an M9 strap, on a 40 um pitch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Where
+   * - VDD
+     - 44
+     - where a VDD strap on M9 crosses one on M8 [Top layout]
+   * - VSS
+     - 45
+     - where a VSS strap on M9 crosses one on M8 [Top layout]
+   * - VDDA
+     - 2
+     - (174.81, 249.81) and (204.81, 249.81) um, inside the sensor's
+       keep-out [Top layout]
+
+The feed points of every bump are listed in ``signoff/fst_top_bumps.toml``,
+which is generated from the top database. VDDA must be connected only to its
+two bumps and must never be joined to VDD, neither on the chip's grid nor in
+the package. LVS counts any VDDA shape or label joined to VDD as a short.
+
+The top drew 160 mW in its last sign-off power analysis, 142 mW of it in the
+partitions [Top layout]. This is an estimate, because every SRAM is counted at
+3 mW from the kit's typical-only model. Three power items are open. The top's
+static IR drop is 6.90% on VDD and 7.84% on VSS against its 1.5% share
+[Top layout]. The north 38 um of the die has no VDD strap on M8 (row I8 of the
+Design review document), and the VSS bump at (166.16, 246.16) has a pad that
+reaches into the keep-out and overlaps the first VDDA bump (row I12). The chip
+should not take the present bump map as final.
+
+Sensor keep-out
+---------------
+
+The sensor is a 20 x 20 um black box whose lower-left corner is at
+(179.808, 239.808) um, between banks 0 and 1 in the north row. Its keep-out
+is the 40 um square from (169.808, 229.808) to (209.808, 269.808) um, 10 um on
+every side [Top layout]. Inside that square there are no standard cells, no
+routing on M1 to M7 except the sensor's own nets, and nothing on M8 and M9
+except VDDA. The chip must keep the same rules over the square, so that it
+draws no wire, strap or fill of its own there, on any layer.
+
+The hand-off LEF already obstructs every layer from M1 to M9 over the whole
+outline, so a chip flow that reads it routes nothing over the tracker. A chip
+that routes over the block from a less blocked abstract must still leave the
+keep-out square free.
+
+Clock and reset
+---------------
+
+There is one clock, ``clk``, at 952 ps (1.05 GHz) in functional operation
+and 10 ns in scan shift. It enters on the west edge and drives the tracker's
+own tree, which reaches the top's registers at a mean of 497.9 ps at SS and
+305.0 ps at FF, with a skew of 167.8 and 159.3 ps [Top layout]. The top's tree
+is balanced to the partitions' registers, not to their clock pins (plan,
+Clock, reset and modes). The timing model gives the insertion as the clock
+tree path of ``clk``.
+
+Every port delay of the tracker counts from the mean arrival at its own
+registers, not from the ``clk`` pin (see Port budgets below). The chip should
+therefore treat ``clk`` as a clock sink whose insertion delay is the model's
+clock tree path, and balance the registers that talk to the tracker to it, in
+the same way as our top treats its partitions.
+
+``rst_n`` is synchronous and active low, and is timed as a data input. The
+tracker registers it, stretches any low pulse to at least 16 cycles and sends
+it through the same register depth to its own logic and to every partition, so
+the whole block leaves reset in one cycle. What the pins do around a reset,
+and when the first descriptor after it is accepted, is given in the
+interface document, section Reset. The capture bus is not reset and passes
+data throughout.
+
+Scan
+----
+
+The block has eight scan chains, from ``scan_in[7:0]`` on the west edge to
+``scan_out[7:0]`` on the east edge. Each chain runs through the top's own
+flops and the partitions' segments, four segments from each partition, and
+holds 2,830 or 2,831 flops, 22,647 flops in all [Top layout]. The chains were
+stitched by location after synthesis, so their order is found in the final
+netlist. No scan DEF is handed off.
+
+``scan_en`` selects shift when high, and is also the test enable of every
+clock gate, so gated registers shift too. Shift runs at 100 MHz, with 4 ns of
+every period given to the outside at every port. The constraints hold
+``scan_en`` constant in each mode, so no change of ``scan_en`` is timed, and
+the tester must change it only while ``clk`` is stopped. In functional
+operation ``scan_en`` must be held low.
+
+Capture bus
+-----------
+
+The neighbour's capture bus (512 data and 16 control bits) enters on the west
+edge and leaves on the east edge exactly two cycles later, as the interface
+document specifies (section Capture bus). Its first register stage is placed
+at the west edge, north and south of the front end, and its second along the
+east side of the block. Between them each bit has an inverter at the banks'
+west edge and a repeater in the gap between the banks, both placed by the
+floorplan, and the north half passes the keep-out on its nearer free side
+(plan, Floorplan). The bus
+owner fixes the latency, so the chip may neither add a stage inside the
+tracker's budget nor remove one. Both ends get 475 ps of the period at the
+tracker's pins. The bus is not closed yet. Its worst bit (407) misses setup
+by 397.5 ps at SS, on a route round the keep-out [Top layout].
+
+Port budgets
+------------
+
+The tracker's own ports follow the specification's budgets, given in the
+plan (section Budgets), with a ``BUFx4_ASAP7_75t_R`` driving every input and
+5 fF on every output. The resolved constraints in the hand-off
+(``sdc/fst_top_func.sdc`` and ``sdc/fst_top_shift.sdc``) state each delay
+with a ``-reference_pin``, the register clock pin nearest the mean arrival at
+SS. A descriptor input of 430 ps, for example, means that the data may arrive
+at the pin up to 430 ps after the clock edge reaches that register, which is
+about 500 ps after it reaches the ``clk`` pin at SS [Top layout].
+
+Inside the tracker every partition port has 70% of the period outside it and
+30% inside, counted from the partition's own mean register arrival, as the
+Partition port budgets document explains. ``budgets/partition_budgets.csv``
+lists the input or output delay of every partition port in each mode, read
+from the partitions' resolved SDCs, and those SDCs (``sdc/fst_bank_*.sdc``,
+``sdc/fst_front_*.sdc``) carry the budgets themselves.
+
+Views and corners
+-----------------
+
+``make handoff`` collects every view of the final databases in
+``build/handoff``, with ``manifest.csv`` giving each file's sha256, its
+source, the database it came from and the commit it was built at (marked
+dirty when the working tree differs from that commit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Files
+     - Made from
+   * - ``gds/``
+     - ``fst_top.gds``, the top with the partitions and the sensor placed
+     - ``make fst_top-gds`` on the final top
+   * - ``lef/``
+     - ``fst_top.lef``, ``fst_bank.lef``, ``fst_front.lef``
+     - each level's final database
+   * - ``lib/``
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib`` for the three
+       levels
+     - each level's final database, one session a corner
+   * - ``netlist/``
+     - ``fst_top.v``, ``fst_bank.v``, ``fst_front.v``
+     - each level's final database
+   * - ``spef/``
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the level's sign-off run on the same final database
+   * - ``sdc/``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, with every variable resolved
+     - the level's SDC in ``constraints/``, read on the final database
+   * - ``budgets/``
+     - ``partition_budgets.csv``
+     - the partitions' resolved SDCs
+   * - ``sensor/``
+     - ``fst_sensor.lef``, ``fst_sensor_ss/tt/ff.lib``, ``fst_sensor.gds``,
+       ``fst_sensor_model.sv``
+     - the committed sensor views and the simulation model
+
+The corners are those of the kit's Liberty: SS at 0.63 V and 100 C, TT at
+0.70 V and 25 C, FF at 0.77 V and 0 C. Setup is signed off at SS and hold at
+FF. The constraints in ``constraints/`` read their mode from a variable and
+measure the mean clock arrival with a Tcl file of the sign-off command, which
+the chip does not have, so the hand-off carries resolved copies written by the
+timer instead.
+
+What the views leave out
+------------------------
+
+The timing models are written by ``write_timing_model`` from each level's
+final database and the flow's own extraction, without a driving cell, with no
+source latency, no derate and no uncertainty, since the chip applies its own.
+Setup and hold constraints are single figures that do not vary with the input
+slew. Each output carries one clock-to-output figure, the late one, so the
+earliest change at an output can come well before it, and ``make
+liberty-check`` reports the largest such gap. Hold at the chip's registers
+that capture tracker outputs must not rest on the model's figure alone. The
+top's model holds the partitions as their own timing models, which carry no
+slew or capacitance limit on their pins.
+
+The bank's figures, and with them the top's, rest on the kit's typical-only
+SRAM model, so every timing and power figure of those levels is an estimate.
+Sign-off applies a 10% derate to the SRAM, and the bank's resolved SDCs keep
+it, but the timing models hold nominal delays.
+
+``make liberty-check`` holds the top's model to flat timing at its ports at
+SS and FF, on the netlists and parasitics of every level. The model may read
+at most 8 ps below flat timing and 25 ps above it, for input setup and hold
+and for clock-to-output (plan, Hand-off views). It has not run on a routed top
+yet. The same comparison of each partition's own model with its final
+database (partition build of commit 6005eb3) agreed within 0.1 ps at every
+input. At the outputs the models read 9.2 to 16.8 ps above flat timing at SS
+and 4.4 to 7.2 ps at FF for the front end, and 6.3 to 17.3 ps and 3.1 to
+7.4 ps for the bank.
+
+The other views rest on the following:
+
+- LEF: every layer from M1 to M9 is obstructed over the whole outline, and
+  the pins and the VDD, VSS and VDDA bump straps are given as shapes on top
+  of the obstruction.
+- GDS: the SRAMs are empty cells, because the kit's ``fakeram_256x128`` has
+  no layout, and the sensor is its black-box view (outline, pins and supply
+  bars).
+- Netlists: ``fakeram_256x128`` and ``fst_sensor`` are black boxes, and the
+  physical-only cells of the final database appear as instances.
+- SPEF: ASAP7 has one set of extraction rules, so the three corners' files
+  are the same extraction under different names. Sign-off's extraction
+  includes via resistance, which the flow's own extraction used for the
+  timing models leaves out.
+- Sensor: its LEF, Liberty and GDS are written by
+  ``views/fst_sensor_views.py`` from the requirements' figures (150 ps setup
+  on ``cmd``, 350 ps clock-to-output at SS and TT), not from a layout. The
+  Liberty carries no power, since sign-off adds the 0.4 mW as macro power.
+  The model answers every non-zero command 20 cycles later, as the interface
+  document describes.
+
+Rebuilding
+----------
+
+Everything is built from the checkout and the installed tools:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make signoff``
+     - every level from RTL to GDS and views, and the sign-off command on
+       each, which also writes the per-corner parasitics that the hand-off
+       takes
+   * - ``make handoff``
+     - the top's LEF and Liberty, then the hand-off folder and its manifest
+   * - ``make liberty-check``
+     - the top's timing model against flat timing at SS and FF
+   * - ``make liberty-check-bad``
+     - the same check on a deliberately wrong model, which must fail
+   * - ``make rebuilt-views``
+     - the committed generated files written again by their generators, for
+       sign-off's rebuilt check
+
+``make handoff`` stops when any input is missing, and also when a level's
+sign-off parasitics come from a run on another database than its final one,
+since every sign-off run empties its folder first. On a fresh clone the
+partitions took 3 h 25 min with their sign-off runs, and the top about 2 h
+40 min more to its sign-off (record Clean rebuild).
