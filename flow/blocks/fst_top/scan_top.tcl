@@ -29,7 +29,7 @@ proc flop_element {inst} {
 }
 
 # Segments of a chain from its scan_in port to the partition pin that drives scan_out[chain], as {inst index}.
-# The RTL wires them pin to pin, so every link must be a direct net.
+# The RTL wires them pin to pin, so a link holds at most repeaters.
 proc chain_segments {chain} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -43,6 +43,11 @@ proc chain_segments {chain} {
       error "scan: chain $chain does not lead back to scan_in\[$chain\] through partition segments"
     }
     set inst [$driver getInst]
+    # a repeater that global placement's repair put on a long link
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
     if {![[$inst getMaster] isBlock] || ![regexp {^scan_out\[(\d+)\]$} [[$driver getMTerm] getName] -> index]} {
       error "scan: chain $chain is driven by [$inst getName]/[[$driver getMTerm] getName], not a partition segment"
     }
