@@ -263,8 +263,9 @@ sound.
        pitch, so the north 38.2 um of the die, with bank 1's four SRAMs, has
        no VDD strap on M8 and no VDD bump (20.9 um before I5).
      - medium
-     - Proposed: an offset of 1.5 um, which brings both rails within 22 um
-       of each core edge. Not made yet.
+     - M8 VDD and VSS straps alternate every 2 um over the whole core, two
+       VDD straps lie in the band north of the keep-out, and the bump lattice
+       has a row there.
      - The top's IR drop in sign-off.
    * - I9
      - Review: the top's utilization falls to 14.1% at the floorplan and
@@ -293,10 +294,10 @@ sound.
        into the keep-out and overlaps the VDDA bump at (174.81, 249.81).
        Found after the review, from its note on bump pads.
      - high
-     - Proposed: the bump script leaves out a VDD or VSS site whose pad meets
-       the keep-out. Not made yet, since the routed top was built on the
-       present bump map.
-     - The top's bump map check, to be extended to pad overlaps (open).
+     - The bump script leaves out any site whose 16 um pad would enter the
+       keep-out or meet a VDDA pad. The lattice leaves 4 um between pads, and
+       the script stops if either net lacks a bump on a side of the keep-out.
+     - The bump script's own stop, and the top's bump map in sign-off.
 
    * - I13
      - The top's sign-off failed setup by 170.9 ps at SS on the export

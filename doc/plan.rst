@@ -273,6 +273,43 @@ receiver has a four-entry FIFO and returns one credit pulse per freed entry.
 pins, and ``scan_en`` is a buffered net to every scan enable and clock gate
 test pin.
 
+Scan chains
+-----------
+
+The top has eight scan chains. Each partition brings four segments, which its
+own placement stitches by location, and the RTL of ``fst_top`` joins them pin
+to pin. A partition's ``scan_in`` is therefore driven by a top port or by the
+``scan_out`` of the segment before it, the same net in the RTL, the
+synthesized netlist and every later database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Segments in shift order
+     - Flops in all
+   * - k = 0 to 3
+     - Segment k of ``u_front``, ``u_bank0`` and ``u_bank1``
+     - about 2,836
+   * - k + 4
+     - Segment k of ``u_bank2`` and ``u_bank3``
+     - about 2,836
+
+The flow stitches the top's own flops after global placement. Each chain's
+share goes between its last segment's ``scan_out`` and the chain's
+``scan_out`` port, with a buffer at the port, and the shares bring every chain
+to within one flop of the mean length. That is possible because the longest
+set of segments (2,720 flops in chains 1 and 3) is shorter than the mean.
+Segment lengths are read from the partitions' placement logs: 858 flops in
+every bank segment, and 1,003 or 1,004 in the front end.
+
+Chains 4 to 7 take the top's flops in four slabs from west to east, and chains
+0 to 3 share the eastmost flops (the capture bus's second stage and the export
+register) in bands from north to south. Every chain enters its piece from an
+east bank's pin on the spine and leaves it at the east edge, so the piece is
+walked westward along one half and back eastward along the other, in columns
+of 2 um. A flop that samples a top input port directly never ends a chain.
+
 Budgets
 -------
 
@@ -295,6 +332,197 @@ The IR-drop limit of 2% is shared out as 0.5% inside each partition and 1.5%
 in the top, on VDD, VSS and VDDA, with 3 mW for each SRAM and 0.4 mW for the
 sensor on VDDA. The top's analysis takes each partition's power from that
 partition's own workload run, since the drops of the two levels add.
+
+Power grid
+~~~~~~~~~~
+
+The top's mesh is sized at the corner of the sign-off analysis, typical at
+0.70 V, where the top's 1.5% is 10.5 mV on each net. The top drew 160 mW in
+its last sign-off run, so 229 mA flows on VDD and on VSS, and most of it
+enters the partitions through their M5 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current
+     - Supply pins
+   * - bank (each of four)
+     - 31.5 mW
+     - 45.0 mA
+     - 40 VDD and 40 VSS straps on M5, 0.12 um wide, every 2.976 um
+   * - front end
+     - 15.9 mW
+     - 22.7 mA
+     - 12 VDD and 12 VSS straps of the same kind
+   * - top cells
+     - 17.7 mW
+     - 25.3 mA
+     - rails on M1 and M2
+   * - sensor
+     - 0.4 mW
+     - 0.57 mA
+     - VDDA bars on M8, VSS bars on M7
+
+The kit's technology LEF gives no resistance, so the analysis takes the kit's
+RC settings, the resistance per micron of each layer at its minimum width. Per
+square that is 0.463 ohm on M5, 0.380 on M6 and 0.401 on M7, and per cut
+11.8 ohm on V5, 8.2 on V6 and V7 and 6.3 on V8. The kit has no figure for M8
+and M9, and the analysis takes M7's. A bar cut counts as the cuts of its class,
+so the V5 bar under a 0.544 um M6 strap is 16 cuts (0.74 ohm).
+
+The analysis draws a partition's whole current at the middle of each of its
+supply pins, 1.13 mA a pin in a bank and 1.89 mA in the front end. With the
+first grid, M6 every 10.8 um, the banks read about 30 mV, 23 mV of it along
+the pins between the M6 crossings and their middle. So each partition gets a band
+of four 0.544 um M6 straps across the middle of its pins, two of each net at
+0.34 and 1.01 um from it, and M7 every 3.6 um per net over it. The regular
+M6 pairs stay every 10.8 um over the rest of the pin length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Sizing
+     - Bank
+     - Front end
+   * - pin middle to band
+     - 1.30 and 3.89 ohm of pin to the two straps, each with a 0.74 ohm V5:
+       1.42 ohm a pin
+     - 1.6 mV
+     - 2.7 mV
+   * - band to M7
+     - at most 1.8 um of 0.544 um M6 (0.70 ohm/um) to the next M7 strap of
+       its net, and a 49-cut V6 (0.17 ohm)
+     - 0.3 mV
+     - 0.5 mV
+   * - M7 to M8
+     - M8 straps of one net every 4 um, so at most 2 um of M7 each way
+       (0.74 ohm), 1.34 mA a strap in a bank and 2.12 mA in the front end
+     - 1.0 mV
+     - 1.6 mV
+   * - M8 and M9 to the bumps
+     - see below
+     - 0.5 mV
+     - 2.0 mV
+   * - total
+     -
+     - 3.4 mV
+     - 6.8 mV
+
+M8 and M9 carry no top signal, so they are mostly supply: 0.96 um straps
+every 4 um per net on M8 and 2.0 um straps every 8 um per net on M9, or 1.67
+and 1.60 ohm per square for each net. Bumps are 16 um pads on a 20 um
+lattice, so 4 um lies between pads. VDD and VSS alternate along its rows and
+columns, and every second row moves by half the M9 pitch, so each bump sits on
+an M9 strap of its own net. That gives one bump per 800 um\ :sup:`2` per net,
+110 VDD and 116 VSS bumps on the present floorplan, and 2 mA a bump. A bump
+over a bank (2.35 mA) then sees a spreading drop of
+:math:`\frac{IR}{2\pi}(\ln\frac{16}{4} - \frac{1}{2})` = 0.5 mV, with 16 um
+the radius of its 800 um\ :sup:`2`, 4 um the reach of its three feed points
+and R = 1.63 ohm. The front end's band
+draws its 22.7 mA from a strip 38 um long, and we allow 2 mV for it.
+
+The lattice's first row lies in the middle of the 16.1 um band between the
+keep-out and the core's north edge, and its first site is VSS on the sensor's
+west edge. Sites whose pads would leave the core, enter the keep-out or meet a
+VDDA pad are left out, and both nets keep a bump on each side of the keep-out
+within two sites of it. VDDA has its two bumps on M9 straps on the sensor's
+west and east edges, with M8 over the sensor's three VDDA bars, and its
+0.57 mA drops 0.2 mV. The sensor's VSS bars run on M7 north and south out of
+the keep-out to the first M8 VSS strap, since VSS may not use M8 inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Where
+     - Width (um)
+     - Pitch per net (um)
+     - Share of the layer
+     - Vias
+   * - M1, M2
+     - rows
+     - 0.018
+     - 0.54
+     - rails
+     - along the rails
+   * - M5
+     - top rows
+     - 0.12
+     - 2.976
+     - 8%
+     - V2 to V4 at every rail
+   * - M6
+     - top rows and channels
+     - 0.288
+     - 10.8
+     - 5%
+     - V6 at 0.078 um cut pitch
+   * - M6
+     - partitions
+     - 0.288, and a band of four 0.544 straps
+     - 10.8
+     - 7%
+     - V5 onto every pin crossing, V6 at 0.078 um
+   * - M7
+     - top rows and channels
+     - 0.544
+     - 10.8
+     - 10%
+     - V7 arrays at 0.078 um
+   * - M7
+     - partitions
+     - 0.544
+     - 3.6
+     - 30%
+     - V7 arrays at 0.078 um
+   * - M8
+     - core
+     - 0.96
+     - 4.0
+     - 48%
+     - V8 at 0.114 um cut pitch
+   * - M9
+     - core
+     - 2.0
+     - 8.0
+     - 50%
+     - bump pins
+
+Over the banks, M6 and M7 also carry the capture bus and the partition links.
+Across one row of banks the worst case is the 264 capture bits of its half and
+the 299 signal pins of each of its two banks, 862 nets. The mesh leaves them
+room on both layers, counted at the 0.064 um track pitch with the 0.072 um
+spacing to wide metal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Over one bank
+     - M6, east to west
+     - M7, north to south
+   * - tracks
+     - 1,970 across 126.09 um
+     - 1,897 across 121.39 um
+   * - taken by the mesh
+     - 211 (12 pairs and the band)
+     - 758 (67 straps)
+   * - left
+     - 1,759
+     - 1,139
+   * - needed at most
+     - 862
+     - 862, if each of those nets turned once over the bank
+
+The first routed top's global route used M7 over the banks hardly at all.
+
+On a placed top, OpenROAD's analyze_power_grid, set up as the sign-off
+analysis with its resistances, feed points and powers, read 0.65% on VDD and
+0.86% on VSS (6.0 mV, in the front end) with this grid, against 5.8% and 5.4%
+with the first grid. Sign-off's own check needs the routed and extracted top
+and has not run on this grid yet.
 
 Verification
 ------------

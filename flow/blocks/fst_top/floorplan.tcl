@@ -72,16 +72,10 @@ place_macro_at [lindex $banks 2] $bank_west [expr {$south + $east_spine_offset}]
 place_macro_at [lindex $banks 3] $bank_east $south MX
 
 # Sensor in the north gap, pins south toward its interface logic
-# The keep-out stops a strip of rows short of the core's north edge. It moves further down when that leaves no
-# M6 VSS strap of the mesh in its south ring, until one crosses the ring with a micron to spare, so that its
-# VSS bars can be joined there.
-set sensor_south [snap_down [expr {$north - $sensor_north_strip - $sensor_keepout - $sensor_height}] 0.048]
-set vss_m6_first [expr {$south + $mesh_m6_offset + $mesh_m6_width + $mesh_m6_spacing}]
-set strap [expr {floor(($sensor_south - 1.0 - $mesh_m6_width - $vss_m6_first) / $mesh_m6_pitch)}]
-set vss_m6_bottom [expr {$vss_m6_first + $strap * $mesh_m6_pitch}]
-if {$vss_m6_bottom < $sensor_south - $sensor_keepout + 1.0} {
-  set sensor_south [snap_down [expr {$vss_m6_bottom + $sensor_keepout - 1.0}] 0.048]
-}
+# The keep-out stops a strip of rows short of the core's north edge, at least one bump pad wide, so that the
+# bump lattice has a row of VDD and VSS bumps north of it.
+set north_strip [expr {max($sensor_north_strip, $bump_pad + 0.1)}]
+set sensor_south [snap_down [expr {$north - $north_strip - $sensor_keepout - $sensor_height}] 0.048]
 place_macro_at $sensor $sensor_west $sensor_south R0
 set sensor_east [expr {$sensor_west + $sensor_width}]
 set sensor_north [expr {$sensor_south + $sensor_height}]
@@ -209,7 +203,8 @@ set strip_width [expr {$stage2_x - $column_west + $plain_channel - $partition_ha
 # The export link's output register and its skid entries stand at the pins too. Placed freely, the output
 # register sat with the merge in the sensor gap, 140 um from its pins, and its wires and those of the skid
 # entries, spread between the two, ran along the spine.
-place_capture_flops [export_ports] $stage2_x east $strip_width 2 export_skid_flop
+# They reach into the east end of the spine, which the merge, now clear of its select paths, no longer fills.
+place_capture_flops [export_ports] $stage2_x east $export_register_reach $export_register_lanes export_skid_flop
 foreach upper {1 0} {
   place_capture_flops [capture_half cap_in $upper] $stage1_x west $corner_width [expr {int(ceil($corner_width / 10.0))}]
   place_capture_flops [capture_half cap_out $upper] $stage2_x east $strip_width 2

@@ -1,7 +1,7 @@
 # Routing blockage of the sensor keep-out on M1 to M7, after the power grid
 # The body has its own obstructions, so the blockage covers the ring around it. The sensor's own nets keep
 # their way through: its signal pins by a corridor on M5 in front of them, and its VSS by openings round the
-# VSS wiring that sensor_supply.tcl drew on M6 and M7. A foreign net that enters an opening gains nothing, since
+# VSS wiring that sensor_supply.tcl drew on M7. A foreign net that enters an opening gains nothing, since
 # each one ends at the sensor, and the top-level check finds it if one does.
 
 # Pieces of a list of boxes {x0 y0 x1 y1} left after taking out one box

@@ -1,5 +1,5 @@
 # Sensor supplies inside the keep-out: VDDA from its two bumps on M9 and M8 only, and the sensor's VSS bars
-# joined to the core mesh on M6
+# carried on M7 out of the keep-out to the core mesh
 #
 # pdngen builds no strap beyond an instance's own outline, so these shapes are drawn here. The core mesh
 # stops at the keep-out, which leaves VDDA with no shape or via that could touch VDD.
@@ -67,15 +67,16 @@ set keepout_box [list [expr {[$body xMin] - $margin}] [expr {[$body yMin] - $mar
   [expr {[$body xMax] + $margin}] [expr {[$body yMax] + $margin}]]
 
 # VDDA
-# One M9 strap on each side of the body, centred vdda_bump_offset out from it, carries a bump at the body's
-# mid-height. M8 straps lie on the sensor's three M8 bars and run on to both M9 straps.
+# One M9 strap centred on each of the body's west and east edges carries a bump at the body's mid-height. The
+# two pads then lie inside the keep-out with 4 um between them. M8 straps lie on the sensor's three M8 bars and
+# run on to both M9 straps.
 set vdda [$supply_block findNet VDDA]
 $vdda setSpecial
 $vdda setSigType POWER
 set vdda_wire [odb::dbSWire_create $vdda ROUTED]
-set half_strap [expr {[dbu $bump_strap_width] / 2}]
+set half_strap [expr {[dbu $mesh_m9_width] / 2}]
 set vdda_straps {}
-foreach x [list [expr {[$body xMin] - [dbu $vdda_bump_offset]}] [expr {[$body xMax] + [dbu $vdda_bump_offset]}]] {
+foreach x [list [$body xMin] [$body xMax]] {
   set strap [list [expr {$x - $half_strap}] [$body yMin] [expr {$x + $half_strap}] [$body yMax]]
   odb::dbSBox_create $vdda_wire [$supply_tech findLayer M9] {*}$strap STRIPE
   lappend vdda_straps $strap
@@ -97,48 +98,38 @@ foreach m9 $vdda_straps {
 }
 
 # Sensor VSS
-# The sensor's VSS bars are on M7. Each is continued south on M7 to an M6 VSS strap in the keep-out's south
-# ring, and that strap closes the gap that the keep-out leaves in one VSS strap of the core mesh. pdngen ends
-# the mesh's straps a micron or two short of the keep-out, so the join reaches out to their ends.
-set reach [dbu 5.0]
+# The sensor's VSS bars are on M7. Each runs on north and south through the keep-out's ring to the first M8 VSS
+# strap beyond it, since VSS may not use M8 inside the keep-out.
 set vss [$supply_block findNet VSS]
 set vss_wire [odb::dbSWire_create $vss ROUTED]
-set m6 [$supply_tech findLayer M6]
-set joined ""
+set m8 [$supply_tech findLayer M8]
+set south_strap ""
+set north_strap ""
 foreach swire [$vss getSWires] {
   foreach sbox [$swire getWires] {
-    if {[$sbox isVia] || [$sbox getTechLayer] ne $m6} continue
-    if {[$sbox yMin] <= [lindex $keepout_box 1] || [$sbox yMax] >= [$body yMin]} continue
-    if {[$sbox xMax] <= [lindex $keepout_box 0] && [$sbox xMax] >= [lindex $keepout_box 0] - $reach} {
-      set joined [list [$sbox xMax] [$sbox yMin] [$sbox yMax]]
+    if {[$sbox isVia] || [$sbox getTechLayer] ne $m8} continue
+    if {[$sbox xMin] > [$body xMin] || [$sbox xMax] < [$body xMax]} continue
+    set strap [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    if {[$sbox yMax] <= [lindex $keepout_box 1] && ($south_strap eq "" || [$sbox yMax] > [lindex $south_strap 3])} {
+      set south_strap $strap
+    }
+    if {[$sbox yMin] >= [lindex $keepout_box 3] && ($north_strap eq "" || [$sbox yMin] < [lindex $north_strap 1])} {
+      set north_strap $strap
     }
   }
 }
-if {$joined eq ""} {
-  error "sensor supply: no M6 VSS strap of the core mesh ends at the west side of the keep-out's south ring"
+if {$south_strap eq "" || $north_strap eq ""} {
+  error "sensor supply: no M8 VSS strap across the sensor's width on both sides of the keep-out"
 }
-lassign $joined join_west join_south join_north
-set east_end ""
-foreach swire [$vss getSWires] {
-  foreach sbox [$swire getWires] {
-    if {[$sbox isVia] || [$sbox getTechLayer] ne $m6} continue
-    if {[$sbox yMin] != $join_south || [$sbox xMin] < [lindex $keepout_box 2]} continue
-    if {$east_end eq "" || [$sbox xMin] < $east_end} {
-      set east_end [$sbox xMin]
-    }
-  }
-}
-if {$east_end eq "" || $east_end > [lindex $keepout_box 2] + $reach} {
-  error "sensor supply: the M6 VSS strap at [um $join_south] um does not go on east of the keep-out"
-}
-set vss_join [list $join_west $join_south $east_end $join_north]
-odb::dbSBox_create $vss_wire $m6 {*}$vss_join STRIPE
 set vss_vias 0
 foreach bar [sensor_pin_boxes $sensor_inst VSS] {
   lassign $bar layer x0 y0 x1 y1
-  set strap [list $x0 $join_south $x1 [expr {[$body yMin] + [dbu 1.0]}]]
+  set strap [list $x0 [lindex $south_strap 1] $x1 [lindex $north_strap 3]]
   odb::dbSBox_create $vss_wire [$supply_tech findLayer $layer] {*}$strap STRIPE
-  incr vss_vias [fill_vias $vss_wire VIA67 [overlap $strap $vss_join] 0.078]
+  foreach m8_strap [list $south_strap $north_strap] {
+    incr vss_vias [fill_vias $vss_wire VIA78 [overlap $strap $m8_strap] 0.078]
+  }
 }
-puts "sensor supply: VDDA on [llength $vdda_straps] M9 and 3 M8 straps with $vdda_vias V8 cuts, VSS joined at\
-  [format %.3f [um $join_south]] um with $vss_vias V6 cuts"
+puts "sensor supply: VDDA on [llength $vdda_straps] M9 and 3 M8 straps with $vdda_vias V8 cuts, VSS bars on M7 to\
+  the M8 VSS straps at [format %.3f [um [lindex $south_strap 1]]] and [format %.3f [um [lindex $north_strap 1]]] um\
+  with $vss_vias V7 cuts"

@@ -38,6 +38,9 @@ set plain_channel 4.32
 # the whole strip east of the banks.
 set east_column 12.96
 set partition_halo 1.08
+# The export link's output and skid registers spread from their pins 30 um west into the spine's east end
+set export_register_reach 30.0
+set export_register_lanes 6
 set sensor_keepout 10.0
 # The capture bus passes the keep-out on both sides. With the keep-out against the core's north edge every bit of
 # the bus's north half went south of it, and the bits whose second stage lies further north climbed back in the
@@ -51,18 +54,32 @@ set capture_repeater BUFx6f_ASAP7_75t_R
 set top_routing_layer M7
 
 # Power grid and bumps
-# M6 straps repeat every 10.8 um, and the sensor is placed so that one VSS strap crosses its keep-out's south ring.
-# Each bump is a 16 um pad on an M9 strap, fed at three points along it.
+# The top's rows and channels keep the M6 and M7 straps of the first routed top. Over a partition, M7 is three
+# times as dense and a band of wide M6 straps crosses its middle.
 set mesh_m6_width 0.288
 set mesh_m6_spacing 0.096
 set mesh_m6_pitch 10.8
 set mesh_m6_offset 1.5
-set bump_pitch 40.0
-set bump_offset 4.0
-set bump_strap_width 1.6
+set mesh_m7_width 0.544
+set mesh_m7_spacing 0.128
+set mesh_m7_pitch 10.8
+set mesh_m7_offset 1.5
+set band_width 0.544
+set band_spacing 0.128
+set partition_m7_pitch 3.6
+# The partitions' grids stop 0.96 um from them, inside their 1.08 um placement halo. At the full halo the rail of
+# the row along a partition's edge got no via from M5, and the cells in that row drew their supply along the rail.
+set partition_grid_halo 0.96
+# M8 and M9 carry no top signal. VDD and VSS straps alternate every 2 um on M8 and every 4 um on M9.
+set mesh_m8_width 0.96
+set mesh_m8_pitch 4.0
+set mesh_m9_width 2.0
+set mesh_m9_pitch 8.0
+# Bump sites are 20 um apart both ways, so 16 um pads keep 4 um between them. Each pad is fed at three points
+# along its M9 strap.
+set bump_pitch 20.0
 set bump_pad 16.0
 set bump_feed_offsets {-6.0 0.0 6.0}
-set vdda_bump_offset 5.0
 
 # Macro grid: the least common multiple of the site width and the M5 pitch in x, of the row height and the M4 pitch in y
 set macro_grid_x 0.432
