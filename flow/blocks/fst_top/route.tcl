@@ -1,6 +1,8 @@
 # Top global route of the repaired database
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/repair.tcl
 source flow/blocks/fst_top/setup.tcl
 source flow/blocks/fst_top/views.tcl
 source flow/blocks/fst_top/routing.tcl
@@ -15,5 +17,10 @@ if {$overflow > $route_overflow_limit} {
   save_stage 5_route_overflow
   error "route: global route overflow $overflow over the limit of $route_overflow_limit, database in 5_route_overflow.odb"
 }
+# Repair on the route that detailed routing follows. Routed afresh, a few request wires from the front end took
+# another way than at the repair stage and read up to 345 ps of setup and 49 ps of hold worse.
+repair_on_global_route $global_route_setup_margin $hold_margin
+check_placement -verbose
+
 save_stage 5_route
 report_stage 5_route global_routing
