@@ -38,9 +38,9 @@ set plain_channel 4.32
 # the whole strip east of the banks.
 set east_column 12.96
 set partition_halo 1.08
-# The export link's output and skid registers spread from their pins 30 um west into the spine's east end
-set export_register_reach 30.0
-set export_register_lanes 6
+# The export link's output and skid registers spread from their pins 48 um west into the spine's east end
+set export_register_reach 48.0
+set export_register_lanes 9
 set sensor_keepout 10.0
 # The capture bus passes the keep-out on both sides. With the keep-out against the core's north edge every bit of
 # the bus's north half went south of it, and the bits whose second stage lies further north climbed back in the
