@@ -77,6 +77,11 @@ foreach flop [concat $west_flops $east_flops] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 split_far_clock_sinks $clock_sink_reach
+# The register tree's root stands near the die's middle, 170 um from the clock port. Unbuffered, that wire took a
+# 300 um detour round the south edge at global route and came 415 ps late at SS, so it gets repeaters first. The
+# delay buffers that balance the trees later go in at the port, in front of them.
+set clock_trunk_segment 60
+repair_clock_nets -max_wire_length $clock_trunk_segment
 set_propagated_clock [all_clocks]
 set core [[ord::get_db_block] getCoreArea]
 set unit [[ord::get_db_block] getDbUnitsPerMicron]
