@@ -285,6 +285,8 @@ proc place_capture_repeaters {ports x0 x1 lanes south north exit_x} {
 
     $net setDoNotTouch 1
     $repeated setDoNotTouch 1
+    $inverter setDoNotTouch 1
+    $repeater setDoNotTouch 1
     incr index
   }
   puts "capture: $index bits planned, repeaters in the gap between $south and $north um and inverters west of\
