@@ -12,9 +12,39 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 # SRAM clock pins stay off the clock net while the tree is built, so that the SRAMs get no macro tree of their own
 set sram_clocks [detach_macro_clocks fakeram_256x128 clk]
 
+# Ungated registers on a root buffer of their own
+# Every gated branch passes an ICG below the trunk. The ungated registers get a buffer of like drive and Vt at that
+# depth, so the tree builder balances the gates and this buffer as alike sinks. Without it the ungated branch was
+# matched to the gates by a chain of six delay buffers at the clock port.
+set block [ord::get_db_block]
+set clock_net [$block findNet clk]
+set ungated_root [odb::dbInst_create $block [[ord::get_db] findMaster $ungated_root_cell] clk_ungated_root]
+set ungated_net [odb::dbNet_create $block clk_ungated]
+$ungated_net setSigType CLOCK
+set xs {}
+set ys {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {![$iterm isInputSignal] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+  set box [$iterm getBBox]
+  lappend xs [$box xMin]
+  lappend ys [$box yMin]
+  $iterm disconnect
+  $iterm connect $ungated_net
+}
+[$ungated_root findITerm A] connect $clock_net
+[$ungated_root findITerm Y] connect $ungated_net
+# The tree builder puts the root of the registers' tree at the centre of their extent, so the buffer goes there too
+$ungated_root setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+$ungated_root setPlacementStatus PLACED
+detailed_placement
+puts "clock: [llength $xs] ungated registers behind [$ungated_root getName]"
+
 # Tree
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter
 split_far_clock_sinks $clock_sink_reach
 attach_macro_clocks $sram_clocks $sram_clock_levels_up
 

@@ -47,6 +47,16 @@ set hold_margin 15
 set route_setup_margin 20
 # Clock gates are delayed by this buffer, the tree's leaf cell, until their registers meet the ungated ones.
 set gate_delay_buffer BUFx4f_ASAP7_75t_L
+# Root buffer of the ungated registers, in place of a clock gate. Into 2.5 fF it takes 31 ps at SS and 15 ps at FF,
+# and ICGx1_ASAP7_75t_R takes 33 ps and 15 ps. A gate held open would match it exactly, but OpenSTA passes no rising
+# edge through an ICG whose ENA is tied high, so every stage would leave those registers untimed.
+set ungated_root_cell BUFx2_ASAP7_75t_R
+# Sink clusters of at most six registers and 45 um. With the tree builder's own choice of ten and 50 um, each
+# second-level buffer of the ungated tree drove up to 16 leaf buffers across a quarter of the bank, and the wires into
+# its leaf buffers took 39 ps on average (57 ps at most), which is the same at SS and FF. Its port registers came on
+# the mean at SS and 17 ps after it at FF.
+set clock_cluster_size 6
+set clock_cluster_diameter 45
 # Hold repair takes the two smallest delay cells only. Given HB4 it puts 85 ps of SS delay on an input pin that
 # needed 15 ps at FF, which broke setup there.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
