@@ -196,7 +196,8 @@ rows at the north and south edges, which holds taps, rails and passing wires.
 The sensor's keep-out stops 16 um short of the core's north edge, so the 264
 capture bits of the north half pass it on both sides. Cells can stand only
 west of the banks, in the gap between them and east of them, so each bit has
-two drivers besides its flops, both placed by the floorplan script and fixed:
+two drivers besides its flops, both placed by the floorplan script and fixed
+through global placement:
 the inverter behind its stage 1 flop (SDFH has only QN) at the banks' west
 edge, and a repeater in the gap. Both stand in the row where the bit crosses
 the gap. The crossing rows are shared out in bit order over the gap's free

@@ -149,7 +149,7 @@ proc export_skid_flop {flop} {
 
 # Repeater plan of one half of the bus. Between its two stages a bit crosses two banks, and cells can stand only
 # west of the banks, in the gap between them and east of them. Each bit gets two drivers, both fixed before global
-# placement and never moved: the inverter behind its stage 1 flop (SDFH has only QN) at the west edge of the banks,
+# placement: the inverter behind its stage 1 flop (SDFH has only QN) at the west edge of the banks,
 # and a repeater in the gap, both in the row where the bit crosses the gap. The crossing rows are shared out in bit
 # order over the gap's free rows between south and north (um), so a bit whose stage 2 row lies in the keep-out's
 # band passes on the nearer free side, and the bus fills the whole gap. The two long nets of each bit are kept from
@@ -285,16 +285,14 @@ proc place_capture_repeaters {ports x0 x1 lanes south north exit_x} {
 
     $net setDoNotTouch 1
     $repeated setDoNotTouch 1
-    $inverter setDoNotTouch 1
-    $repeater setDoNotTouch 1
     incr index
   }
   puts "capture: $index bits planned, repeaters in the gap between $south and $north um and inverters west of\
     [format %.3f [expr {$exit_east / double($unit)}]] um, $north_side crossing north of their stage 2 row"
 }
 
-# Free the capture and export flops and the skid entries again after global placement, so that repair can size
-# them. The repeater plan stays fixed.
+# Free the capture and export flops, the skid entries and the planned drivers again after global placement, so
+# that repair can size them. Legalisation then moves a cell only where a larger size overlaps its neighbour.
 proc release_edge_flops {} {
   foreach prefix {cap_in cap_out} {
     foreach upper {1 0} {
@@ -307,5 +305,10 @@ proc release_edge_flops {} {
     set flop [capture_flop $port_name]
     $flop setPlacementStatus PLACED
     [export_skid_flop $flop] setPlacementStatus PLACED
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match capture_repeater_* [$inst getName]]} continue
+    $inst setPlacementStatus PLACED
+    [[[[$inst findITerm A] getNet] getFirstOutput] getInst] setPlacementStatus PLACED
   }
 }
