@@ -102,7 +102,7 @@ module fst_xcheck_tb;
       control(18, "sts_insert", dut.bank_insert, BANKS);
       control(19, "sts_refuse", dut.bank_refuse, BANKS);
       control(20, "sts_drop of the banks", dut.bank_drop, BANKS);
-      control(21, "partition scan_out", dut.unused_scan_out, 20);
+      control(21, "partition scan_out", {dut.bank_scan_out, dut.front_scan_out}, 20);
 
       for (int bank = 0; bank < BANKS; bank++) begin
         data(22 + bank, $sformatf("req%0d_data", bank), dut.req_valid[bank], dut.req_data[bank]);
