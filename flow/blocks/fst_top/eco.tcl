@@ -4,6 +4,41 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/repair.tcl
 source flow/lib/eco.tcl
+
+# The router's error carries only its code, so the pins without an access point are read from its output. Their
+# nets lose their wires and the route runs again. Seen on a scan flop's SE pin beside the round's new cells.
+proc eco_detailed_route {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable output {detailed_route -output_drc $report -verbose 1}} message]} {
+      return
+    }
+    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set nets [dict create]
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      set name [string map {\\ {}} $pin]
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+    if {![dict size $nets]} {
+      error "eco: DRT-1231 without a pin that the router named"
+    }
+    foreach net [dict values $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: DRT-1231 on [join [dict keys $nets] {, }], routing again"
+  }
+}
 source flow/blocks/fst_top/setup.tcl
 source flow/blocks/fst_top/views.tcl
 source flow/blocks/fst_top/routing.tcl
