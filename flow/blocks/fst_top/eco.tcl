@@ -18,17 +18,19 @@ proc eco_detailed_route {report} {
     }
     set nets [dict create]
     foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-      set name [string map {\\ {}} $pin]
-      set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+      }
       if {$inst eq "NULL"} continue
-      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set nets [$net getName] $net
       }
     }
     if {![dict size $nets]} {
-      error "eco: DRT-1231 without a pin that the router named"
+      error "eco: DRT-1231 on pins not found in the database: [regexp -all -inline {Pin \S+ does not have access point} $output]"
     }
     foreach net [dict values $nets] {
       set wire [$net getWire]
