@@ -52,7 +52,9 @@ Supplies and bumps
 
 The tracker has three supplies. VDD and VSS feed the logic and the SRAMs.
 VDDA, at core voltage, feeds only the sensor, which draws 0.4 mW from it. Each
-bump is a 16 um pad on an M9 strap, on a 40 um pitch:
+bump is a 16 um pad on an M9 strap. VDD and VSS bumps alternate on a 20 um
+lattice, which leaves 4 um between pads and puts bumps of both nets on every
+side of the sensor's keep-out [Top closure]:
 
 .. list-table::
    :header-rows: 1
@@ -61,15 +63,15 @@ bump is a 16 um pad on an M9 strap, on a 40 um pitch:
      - Bumps
      - Where
    * - VDD
-     - 44
-     - where a VDD strap on M9 crosses one on M8 [Top layout]
+     - 110
+     - on the 20 um lattice, on VDD straps of M9
    * - VSS
-     - 45
-     - where a VSS strap on M9 crosses one on M8 [Top layout]
+     - 116
+     - on the 20 um lattice, on VSS straps of M9
    * - VDDA
      - 2
-     - (174.81, 249.81) and (204.81, 249.81) um, inside the sensor's
-       keep-out [Top layout]
+     - (179.808, 249.808) and (199.808, 249.808) um, on the sensor's west and
+       east edges inside its keep-out
 
 The feed points of every bump are listed in ``signoff/fst_top_bumps.toml``,
 which is generated from the top database. VDDA must be connected only to its

@@ -1,0 +1,100 @@
+Top closure: slew limits between partitions, a repeater plan for the capture bus, and a mesh sized from its current
+==================================================================================================================
+
+We rebuilt the top from synthesis on the views of the signed-off partitions
+(the balanced-tree bank and the front end), with every change below, and took
+it through detailed routing, extraction, the ECO round and GDS to a sign-off
+run. All timing before extraction rests on global-route estimates, and all of
+it on the partitions' timing models and the SRAM's typical-only model, so the
+figures are estimates until flat timing confirms them.
+
+Causes found and what changed
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Change
+   * - The partitions' timing models carry no slew or capacitance limit on
+       their pins, so a net from the front end's output to a bank's input had
+       no limit at all. Repair left 200 um of request wire unbuffered, with
+       659 ps of slew at the bank's pin (-605.0 ps flat). Placement read
+       +4.5 ps because its estimate had the wire straight and short; the
+       global route found the detour.
+     - The top's SDC sets the cells' 320 ps limit on the whole design
+       (``set_max_transition``), so repair buffers every partition-to-partition
+       wire.
+   * - ``repair_design`` at placement ran on stale parasitics: it saw one slew
+       violation where the placed top held about forty (scan wires and the
+       capture bus's first stage at up to 670 ps).
+     - Parasitics are estimated after scan stitching and port buffering.
+   * - Repair buffers on the capture bus's long nets landed at bends next to
+       the keep-out and were legalised to its far side (bit 407 at 1.173 ns).
+     - A repeater plan by query: each bit's inverter at the banks' west edge
+       and a repeater in the gap, fixed through global placement in the row
+       where the bit crosses the gap, with the crossing rows spread in bit
+       order over the gap's free rows. Both long nets are kept from repair.
+   * - The merge's select fanned out to 128 bits over 140 um (-170.9 ps).
+     - A registered one-hot grant, one copy per 16 lanes (review rows I13,
+       I14).
+   * - The timing repair of the repair stage and the ECO was switched off by
+       a floor of -100 ps.
+     - The floors are gone, and the route stage repairs once more on the
+       route that detailed routing follows, since the fresh route took other
+       ways for a few request wires (-345.4 ps before that round in a trial).
+   * - The register tree's root wire from the clock port, 170 um unbuffered,
+       detoured round the south edge at global route and came 415 ps late
+       (-307 ps hold at the merge's receive registers in a trial).
+     - ``repair_clock_nets`` buffers every wire from the port to a tree's
+       root before the trees are aligned (8 buffers in 6 wires).
+   * - Five port registers sat up to 62 ps off the mean; eight clock pins
+       reached 75.5 ps of slew at TT.
+     - Every register behind a top port joins an edge tree, found through
+       the timing graph; leaf clusters of 16 sinks within 30 um.
+   * - The top's stitching rewired the partitions' ``scan_in`` pins, so
+       ``equiv`` and ``rtl`` found 20 changed partition inputs.
+     - The RTL chains the partitions' segments; the flow adds the top's flops
+       after the last segment.
+   * - The top mesh was sized before the top drew 160 mW through it.
+     - The mesh of the plan's Budgets: dense M8 and M9, a band of wide M6
+       straps and dense M7 over each partition, bumps on a 20 um lattice on
+       every side of the keep-out (rows I8, I12).
+   * - With the merge off its select paths, the spine's east end and the
+       south gap held no top logic (16 and 20 um squares).
+     - The capture repeaters fill the south gap over its full height, and the
+       export registers reach 48 um into the spine's east end.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Previous top (fc1018b)
+     - This top
+   * - Placement, setup / hold
+     - +4.5 ps / +3.0 ps
+     - +24.8 ps / +3.0 ps
+   * - Floorplan check, widest area without top logic
+     - 16 um (fails)
+     - 10 um (passes)
+   * - Clock tree, top registers' skew at SS / FF
+     - 167.8 / 159.3 ps (final)
+     - 129.4 / 93.3 ps
+   * - Repair stage on global route, setup / hold, overflow
+     - -594.2 ps / -66.1 ps (no timing repair), 69
+     - +16.8 ps / -8.3 ps, 24
+   * - Route stage after its repair round, setup / hold, overflow
+     - -667.0 ps / -60.5 ps, 51
+     - -76.1 ps / +14.9 ps, 15
+   * - Wire length at global route
+     - 573,203 um
+     - 530,948 um
+   * - Detailed route, markers, time on 8 threads
+     - 0, 56 min
+     - 0, 37 min
+   * - Detailed route, extracted, setup / hold (flow's report)
+     - -469.5 ps / -48.6 ps
+     - +37.1 ps / +3.4 ps
