@@ -98,3 +98,24 @@ Figures
    * - Detailed route, extracted, setup / hold (flow's report)
      - -469.5 ps / -48.6 ps
      - +37.1 ps / +3.4 ps
+
+ECO round
+---------
+
+On the extracted top the round found 16 slew misses and hold below its 8 ps
+margin, and repaired them with 46 buffers, 2 resized cells and 35 hold
+buffers; 168 nets were routed again. The incremental detailed route then
+stopped in every attempt on one pin::
+
+  [ERROR DRT-1231] Pin u_control.u_receive.u_fifo.entries\[1\]\[2\]$_DFFE_PP_/SE does not have access point
+
+The library's retry found no net in the error, which carries only its code,
+so the top's ECO now reads the pins from the router's output, clears their
+nets' wires and routes again (``eco: DRT-1231 on net734, routing again``).
+Clearing the wire does not give the pin an access point when a new cell
+blocks it, so the next step is to keep the round's new cells off that flop's
+pins, or to legalise them with the router's pin access in view. Until the
+round completes there is no final database, GDS or sign-off run of this top.
+
+Not run on this top: sign-off, flat timing, the scan shift simulation, the
+Vt share, the clock report, the IR split and the hand-off.
