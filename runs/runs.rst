@@ -364,6 +364,36 @@ marked so use the views of the signed-off partitions.
      - 
      - 0 (router)
      - 17.0%
+   * - place-6
+     - 43b34c9 (bank 880494a)
+     - ``fst_top`` (signed-off partition views)
+     - placement
+     - 0 (+24.8)
+     - 0
+     - +3.0
+     - 
+     - 
+     - 15.2%
+   * - route-6
+     - 43b34c9 (bank 880494a)
+     - ``fst_top`` (signed-off partition views)
+     - global route, after its repair round
+     - -76.1
+     - -107.1
+     - +14.9
+     - 15 (CUGR)
+     - 
+     - 17.0%
+   * - detail-6
+     - 43b34c9 (bank 880494a)
+     - ``fst_top`` (signed-off partition views)
+     - detailed route, extracted; ECO round stopped (DRT-1231)
+     - 0 (+37.1)
+     - 0
+     - +3.4
+     - 
+     - 0 (router)
+     - 17.0%
 
 Records of the runs that decided something:
 
@@ -379,3 +409,6 @@ Records of the runs that decided something:
 - Top route: partition nets in the spine, and the top's clock tree.
 - Top layout: a wider spine under the east banks, and the first routed top.
 - Clean rebuild: make signoff from a fresh clone.
+- Partitions rebuilt, and where the bank's cells come from.
+- Bank clock balance.
+- Top closure: slew limits between partitions, a repeater plan for the capture bus, and a mesh sized from its current.
