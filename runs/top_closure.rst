@@ -112,6 +112,9 @@ stopped in every attempt on one pin::
 The library's retry found no net in the error, which carries only its code,
 so the top's ECO now reads the pins from the router's output, clears their
 nets' wires and routes again (``eco: DRT-1231 on net734, routing again``).
+The second attempt stopped on another pin
+(``u_control.u_counters.g_counter\[10\].count\[7\]$_SDFF_PN0_/SI``), each
+attempt about 13 minutes.
 Clearing the wire does not give the pin an access point when a new cell
 blocks it, so the next step is to keep the round's new cells off that flop's
 pins, or to legalise them with the router's pin access in view. Until the
