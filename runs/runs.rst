@@ -387,12 +387,22 @@ marked so use the views of the signed-off partitions.
    * - detail-6
      - 43b34c9 (bank 880494a)
      - ``fst_top`` (signed-off partition views)
-     - detailed route, extracted; ECO round stopped (DRT-1231)
+     - detailed route, extracted
      - 0 (+37.1)
      - 0
      - +3.4
      - 
      - 0 (router)
+     - 17.0%
+   * - final-6
+     - 1138008 (bank 880494a)
+     - ``fst_top`` (signed-off partition views)
+     - ECO round (three route attempts), filled, extracted, GDS
+     - 0 (+33.5)
+     - 0
+     - +6.3
+     - 
+     - 
      - 17.0%
 
 Records of the runs that decided something:

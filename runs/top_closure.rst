@@ -111,14 +111,15 @@ stopped in every attempt on one pin::
 
 The library's retry found no net in the error, which carries only its code,
 so the top's ECO now reads the pins from the router's output, clears their
-nets' wires and routes again (``eco: DRT-1231 on net734, routing again``).
-The second attempt stopped on another pin
-(``u_control.u_counters.g_counter\[10\].count\[7\]$_SDFF_PN0_/SI``), each
-attempt about 13 minutes.
-Clearing the wire does not give the pin an access point when a new cell
-blocks it, so the next step is to keep the round's new cells off that flop's
-pins, or to legalise them with the router's pin access in view. Until the
-round completes there is no final database, GDS or sign-off run of this top.
+nets' wires and routes again. The first retry (``eco: DRT-1231 on net734,
+routing again``) stopped on another pin
+(``u_control.u_counters.g_counter\[10\].count\[7\]$_SDFF_PN0_/SI``,
+``net7237``), and the third attempt routed clean. Each attempt took about
+13 minutes, the round 75 minutes in all.
 
-Not run on this top: sign-off, flat timing, the scan shift simulation, the
-Vt share, the clock report, the IR split and the hand-off.
+The final database reads +33.5 ps setup and +6.3 ps hold on the flow's own
+extraction (28,966 cells, 17.0%), and the GDS with the partitions and the
+sensor is built. Its sign-off run was started at the end of the session.
+
+Not run on this top: flat timing, the scan shift simulation, the Vt share,
+the clock report, the IR split and the hand-off.

@@ -20,9 +20,9 @@ both corners). The top was rebuilt at commit 2a48f53 with a slew limit on the
 wires between partitions, a repeater plan for the capture bus, a registered
 merge select, the partitions' scan segments chained in the RTL, a power mesh
 sized from its current and repeaters on its clock root wires. It is routed
-with no marker left and reads +37.1 ps setup and +3.4 ps hold on its own
-extraction before the ECO round (record Top closure); its sign-off run on the
-final database is listed below when it has run. The RTL was frozen at 8fc868a
+with no marker left, through its ECO round to a filled final database and
+GDS, and reads +33.5 ps setup and +6.3 ps hold on its own extraction (record
+Top closure). Its sign-off run on that database is not recorded yet. The RTL was frozen at 8fc868a
 and changed since for two reasons from the top's sign-off: the merge's select
 (review rows I13, I14) and the scan chain order.
 
@@ -43,7 +43,7 @@ every level's own netlist and parasitics.
 | Cells, whole block | about 120,000 | 123,401 at synthesis (bank 18,710 x 4, front end 27,248, top 21,313), WAYS = 4 | synthesis |
 | Setup at SS, hold at FF, `fst_bank` | no negative slack | +4.8 ps, +12.2 ps | bank sign-off (PASS) |
 | Setup at SS, hold at FF, `fst_front` | no negative slack | +3.0 ps, +10.1 ps | front-end sign-off (PASS) |
-| Setup at SS, hold at FF, `fst_top` | no negative slack | +37.1 ps, +3.4 ps on the flow's extraction before the ECO round; sign-off on the final database not yet run (previous top: -397.5 ps, -13.8 ps) | top flow, record Top closure |
+| Setup at SS, hold at FF, `fst_top` | no negative slack | +33.5 ps, +6.3 ps on the flow's extraction of the final database (before the ECO round +37.1 ps, +3.4 ps); sign-off on it started at the end of the session, not yet recorded (previous top: -397.5 ps, -13.8 ps) | top flow, record Top closure |
 | Flat timing, both levels | no negative slack | not yet run on this top (previous top: setup -605.0 ps, hold -14.3 ps) | `flat-timing` |
 | Utilization, banks | 52% | 53.6% at the floorplan, 55.0% placed, 62.9% final (hold cells and clock tree, record Partitions rebuilt) | bank flow |
 | Utilization, front end | 50% | 50.7% at the floorplan, 51.5% placed, 54.0% final | front-end flow |
@@ -75,8 +75,9 @@ Closed at this commit:
   four-state reset run (`xcheck`) passes.
 - Both partitions: routed, filled, GDS and views, SIGNOFF PASS at their own
   level; their scan chains shift intact.
-- The top: floorplan check passes, routed with no marker, +37.1 ps setup and
-  +3.4 ps hold on its own extraction.
+- The top: floorplan check passes, routed with no marker, ECO round, fill and
+  GDS with the partitions and the sensor, +33.5 ps setup and +6.3 ps hold on
+  its own extraction.
 - Floorplan pictures of every level (`make LEVEL-floorplan-picture`), the
   hand-off target (`make handoff`) and the check of the top's timing model
   against flat timing (`make liberty-check`), which passes on both
@@ -84,8 +85,8 @@ Closed at this commit:
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- The top's ECO round and its sign-off run on the final database, flat
-  timing and the IR split across the levels, on the top of 2a48f53.
+- The top's sign-off run on its final database, flat timing, the top's scan
+  shift and the IR split across the levels, on the top of 1138008.
 - The rtl check's register names at the top: six FIFOs' read pointers are
   copied by synthesis's memory pass into unnamed registers.
 - Mutant survivors that no test at the pins reaches, listed in
