@@ -36,17 +36,17 @@ fst_front,wire_length_um,184112
 fst_top,bench_activity_from_ns,909.6
 fst_top,bench_activity_to_ns,6240.8
 fst_top,bench_bank_desc_per_cycle,0.4961
-fst_top,bench_cycles,25728
+fst_top,bench_cycles,25737
 fst_top,bench_desc_per_cycle,1
-fst_top,cell_area_um2,3958.79
+fst_top,cell_area_um2,3977.53
 fst_top,core_area_um2,98316.1
 fst_top,die_area_um2,101057
 fst_top,excepted_endpoints,0
 fst_top,exceptions,3
-fst_top,hold_slack_ns,-0.013794
+fst_top,hold_slack_ns,0.006306
 fst_top,period_ns,0.952
-fst_top,power_mw,160.047
-fst_top,setup_slack_ns,-0.397532
-fst_top,synth_cells,21675
-fst_top,timed_endpoints,22790
-fst_top,wire_length_um,526100
+fst_top,power_mw,164.486
+fst_top,setup_slack_ns,0.028303
+fst_top,synth_cells,21313
+fst_top,timed_endpoints,22970
+fst_top,wire_length_um,483280

@@ -119,7 +119,25 @@ routing again``) stopped on another pin
 
 The final database reads +33.5 ps setup and +6.3 ps hold on the flow's own
 extraction (28,966 cells, 17.0%), and the GDS with the partitions and the
-sensor is built. Its sign-off run was started at the end of the session.
+sensor is built.
 
-Not run on this top: flat timing, the scan shift simulation, the Vt share,
-the clock report, the IR split and the hand-off.
+Sign-off (``--record``, commit 1379bbf on this database)::
+
+  SIGNOFF FAIL fst_top (not signed off): 24 passed; failed: equiv, rtl, ir, slack; open: clocks, electrical
+  fail pending/*: nothing fails under the pending row fst_top:slack: remove the row
+  fail slew/func/SS: 14 pins over; worst capture_repeater_cap_out_data_265_/A 0.7703 ns (at most 0.32)
+  fail port_skew/func/SS/clk: 0.069112 ns (at most 0.0476), u_merge.exported[3]$_SDFF_PN0_/CLK
+  fail slew/func/TT: 76.842 ps (at most 60), u_reset.pin$_DFF_P_/CLK; 9 of 4950 pins over
+
+equiv, rtl, ir and slack failed only because their pending rows were met:
+setup +28.3 ps, hold +6.3 ps, IR 1.07% (7.5 mV), 164.5 mW, equivalence and
+the RTL check with the partitions' scan inputs as in the RTL. The rows are
+removed. Open are the slew of about 20 capture-bus nets that the global
+router sent round the south edge, which the plan keeps from repair (they need
+their own route or a repeater where they bend), and the port skew of the
+export counters and the reset's input register, whose edge-tree leaves came
+up to 74 ps off the mean.
+
+The Vt share passes (0 of 148,098 cells SLVT). Not run on this top: flat
+timing, the clock report, the IR split and the hand-off; the scan shift
+simulation was running at the end of the session.
