@@ -138,6 +138,9 @@ their own route or a repeater where they bend), and the port skew of the
 export counters and the reset's input register, whose edge-tree leaves came
 up to 74 ps off the mean.
 
-The Vt share passes (0 of 148,098 cells SLVT). Not run on this top: flat
-timing, the clock report, the IR split and the hand-off; the scan shift
+Flat timing over every level's final netlist and sign-off parasitics passes:
+setup +33.5 ps at SS and hold +5.3 ps at FF in ``func``, and +5,465.9 ps and
++5.3 ps in ``shift`` (previous top: -605.0 ps and -14.3 ps). The Vt share
+passes (0 of 148,098 cells SLVT). Not run on this top: the clock report, the
+IR split and the hand-off; the scan shift
 simulation was running at the end of the session.

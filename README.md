@@ -48,7 +48,7 @@ every level's own netlist and parasitics.
 | Setup at SS, hold at FF, `fst_bank` | no negative slack | +4.8 ps, +12.2 ps | bank sign-off (PASS) |
 | Setup at SS, hold at FF, `fst_front` | no negative slack | +3.0 ps, +10.1 ps | front-end sign-off (PASS) |
 | Setup at SS, hold at FF, `fst_top` | no negative slack | +28.3 ps, +6.3 ps (previous top: -397.5 ps, -13.8 ps) | top sign-off, `slack` passes |
-| Flat timing, both levels | no negative slack | not yet run on this top (previous top: setup -605.0 ps, hold -14.3 ps) | `flat-timing` |
+| Flat timing, both levels | no negative slack | passes: setup +33.5 ps at SS, hold +5.3 ps at FF in func and shift (previous top: -605.0 ps, -14.3 ps) | `flat-timing` on the final top |
 | Utilization, banks | 52% | 53.6% at the floorplan, 55.0% placed, 62.9% final (hold cells and clock tree, record Partitions rebuilt) | bank flow |
 | Utilization, front end | 50% | 50.7% at the floorplan, 51.5% placed, 54.0% final | front-end flow |
 | Plain channels | at most 12 um | bank channels 12 um; top: widest area without top logic 10 um (passes) | floorplan checks |
@@ -89,9 +89,9 @@ Closed at this commit:
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- The top's sign-off checks electrical and clocks, and flat timing, the top's
-  scan shift and the IR split across the levels, not yet run on the top of
-  1138008.
+- The top's sign-off checks electrical and clocks. The top's scan shift, the
+  clock report and the IR split across the levels have not run on the top of
+  1138008; flat timing across all levels passes on it.
 - Mutant survivors that no test at the pins reaches, listed in
   [doc/verification.rst](doc/verification.rst).
 - `make signoff` from a clean clone through the top, the hand-off on the
