@@ -55,7 +55,7 @@ every level's own netlist and parasitics.
 | Top outline | about 1.2 wide to tall, within the RTL-freeze outline | 350.784 x 288.090 um, 1.22 | top floorplan check |
 | SLVT share | at most 25% | 0% at every level (previous top: 0 of 152,075 cells) | `vt-share` |
 | Routing layers | partitions M5, top M7 | partitions M5, top M7; the top's detailed route left no marker | flow, sign-off `routing` |
-| Static IR drop | 0.5% per partition, 1.5% top, 2% in all | bank and front end within 0.5%; top 1.07% (7.5 mV) worst, within its 1.5% (previous: 6.90%, 7.84%); the split across levels not yet run on this top | sign-off `ir` |
+| Static IR drop | 0.5% per partition, 1.5% top, 2% in all | bank 0.26% / 0.24%, front end 0.16% / 0.16% (VDD / VSS); top 1.07% VDD, 0.86% VSS, 0.03% VDDA (previous: 6.90%, 7.84%); sums 1.33% and 1.10% | sign-off `ir`, `ir-split` passes |
 | Sensor keep-out, VDDA apart | clear, clean in LVS | keep-out clear and VDDA joined to no other net on the placed top | `fst_top-check` |
 | Bench coverage | 90% lines and branches | 100% and 100% at every level | sign-off `coverage` in CI |
 | Mutants | 85% of 30, 70% of 20 in control | bank 30, 20; front end 29, 19; top 27, 18 | sign-off `mutants` |
@@ -89,9 +89,9 @@ Closed at this commit:
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- The top's sign-off checks electrical and clocks. The top's scan shift, the
-  clock report and the IR split across the levels have not run on the top of
-  1138008; flat timing across all levels passes on it.
+- The top's sign-off checks electrical and clocks. The top's scan shift and the
+  clock report have not run to their end on the top of 1138008; flat timing
+  and the IR split across all levels pass on it.
 - Mutant survivors that no test at the pins reaches, listed in
   [doc/verification.rst](doc/verification.rst).
 - `make signoff` from a clean clone through the top, the hand-off on the
