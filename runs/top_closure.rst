@@ -142,5 +142,6 @@ Flat timing over every level's final netlist and sign-off parasitics passes:
 setup +33.5 ps at SS and hold +5.3 ps at FF in ``func``, and +5,465.9 ps and
 +5.3 ps in ``shift`` (previous top: -605.0 ps and -14.3 ps). The Vt share
 passes (0 of 148,098 cells SLVT). The IR split passes (sums 1.33% on VDD and
-1.10% on VSS). Not run on this top: the clock report and the hand-off; the scan shift
-simulation was running at the end of the session.
+1.10% on VSS). The scan shift simulation passes
+through all eight chains of the final netlist. Not run on this top: the
+clock report and the hand-off.

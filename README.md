@@ -59,7 +59,7 @@ every level's own netlist and parasitics.
 | Sensor keep-out, VDDA apart | clear, clean in LVS | keep-out clear and VDDA joined to no other net on the placed top | `fst_top-check` |
 | Bench coverage | 90% lines and branches | 100% and 100% at every level | sign-off `coverage` in CI |
 | Mutants | 85% of 30, 70% of 20 in control | bank 30, 20; front end 29, 19; top 27, 18 | sign-off `mutants` |
-| Scan | full scan, clock gating | four chains per partition shifted intact on the signed-off netlists; top: eight chains of 2,836 and 2,837 flops, the partitions' segments chained in the RTL | `scan-check`, top floorplan check |
+| Scan | full scan, clock gating | four chains per partition shifted intact on the signed-off netlists; top: eight chains of 2,836 and 2,837 flops, the partitions' segments chained in the RTL, shifted intact on the final top netlist | `scan-check` |
 | Clock tree | insertion and skew recorded | bank skew at global route 54.9 / 36.6 ps at SS / FF (was 84.1 / 75.0); top registers at the tree stage 492.2 / 296.4 ps mean insertion, skew 129.4 / 93.3 ps | record Bank clock balance, top `4_cts` report |
 
 ## What is closed and what is open
@@ -89,9 +89,9 @@ Closed at this commit:
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- The top's sign-off checks electrical and clocks. The top's scan shift and the
-  clock report have not run to their end on the top of 1138008; flat timing
-  and the IR split across all levels pass on it.
+- The top's sign-off checks electrical and clocks. The clock report has not run
+  on the top of 1138008; flat timing, the IR split and the scan shift through
+  all eight chains pass on it.
 - Mutant survivors that no test at the pins reaches, listed in
   [doc/verification.rst](doc/verification.rst).
 - `make signoff` from a clean clone through the top, the hand-off on the
