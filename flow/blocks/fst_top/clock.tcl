@@ -89,6 +89,12 @@ set west_root [build_edge_tree $west_flops clock_west [expr {[$core xMin] / doub
   $clock_leaf_buffer]
 set east_root [build_edge_tree $east_flops clock_east [expr {[$core xMax] / double($unit) - $east_column}] \
   $clock_root_buffer $clock_leaf_buffer]
+foreach root [list $west_root $east_root] {
+  set middle [[ord::get_db_block] findInst [string map {_root _middle} [$root getName]]]
+  if {$middle ne "NULL"} {
+    align_edge_branch $root $middle $clock_delay_buffer
+  }
+}
 align_clock_trees $west_root $clock_root_buffer $clock_delay_buffer
 align_clock_trees $east_root $clock_root_buffer $clock_delay_buffer
 

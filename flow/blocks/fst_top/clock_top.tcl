@@ -230,10 +230,15 @@ proc partition_offsets {latencies} {
 }
 
 # A small tree of the tree's own cells for flops at an edge of the die: a root buffer, reached from the clock
-# port by trunk buffers along the port's row at most trunk_um apart, a buffer for each half north and south of
-# the port's row, and a leaf buffer for every group of flops, grouped in columns of column_um. Returns the root
-# buffer.
-proc build_edge_tree {flops name root_x_um root_master leaf_master {trunk_um 130.0} {group_size 16} {column_um 10.0}} {
+# port by trunk buffers along the port's row at most trunk_um apart, a branch buffer for the flops north of the
+# port's row, one for those south of it and one for those within middle_um of it, and a leaf buffer for every
+# group of flops. A group holds at most group_size flops of one column_um column within span_um of its first.
+# Returns the root buffer.
+# With only north and south branches, and groups that ran on from one column into the next, the export link's
+# registers in the spine hung on branches 75 um away and a leaf drove flops 100 um apart, 70 ps after the port
+# registers' mean and with 84 ps of clock slew at SS.
+proc build_edge_tree {flops name root_x_um root_master leaf_master {trunk_um 130.0} {group_size 16} {column_um 10.0}
+    {span_um 20.0} {middle_um 20.0}} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set port [$block findBTerm clk]
@@ -249,21 +254,34 @@ proc build_edge_tree {flops name root_x_um root_master leaf_master {trunk_um 130
   }
   set root [clock_buffer $root_master ${name}_root $source $root_x [$port_box yMin]]
 
-  set corners [dict create]
+  set branches [dict create]
+  set middle [expr {round($middle_um * $unit)}]
   foreach flop $flops {
     set box [$flop getBBox]
-    dict lappend corners [expr {[$box yMin] > [$port_box yMin] ? "north" : "south"}] \
-      [list [expr {[$box xMin] / round($column_um * $unit)}] [$box yMin] [$box xMin] $flop]
+    set offset [expr {[$box yMin] - [$port_box yMin]}]
+    set branch [expr {abs($offset) <= $middle ? "middle" : ($offset > 0 ? "north" : "south")}]
+    dict lappend branches $branch [list [expr {[$box xMin] / round($column_um * $unit)}] [$box yMin] [$box xMin] $flop]
   }
+  set span [expr {round($span_um * $unit)}]
   set leaves 0
-  dict for {corner places} $corners {
+  dict for {branch places} $branches {
     set centre [centroid [lmap place $places {list [lindex $place 2] [lindex $place 1]}]]
-    set corner_buffer [clock_buffer $root_master ${name}_$corner [[$root findITerm Y] getNet] {*}$centre]
-    set order [lsort -integer -index 0 [lsort -integer -index 1 $places]]
-    for {set first 0} {$first < [llength $order]} {incr first $group_size} {
-      set group [lrange $order $first [expr {$first + $group_size - 1}]]
+    set branch_buffer [clock_buffer $root_master ${name}_$branch [[$root findITerm Y] getNet] {*}$centre]
+    set groups {}
+    set group {}
+    foreach place [lsort -integer -index 0 [lsort -integer -index 1 $places]] {
+      set first [lindex $group 0]
+      if {[llength $group] == $group_size || ($group ne "" && ([lindex $place 0] != [lindex $first 0] ||
+          [lindex $place 1] - [lindex $first 1] > $span))} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $place
+    }
+    lappend groups $group
+    foreach group $groups {
       set points [lmap place $group {list [lindex $place 2] [lindex $place 1]}]
-      set leaf [clock_buffer $leaf_master ${name}_${corner}_$leaves [[$corner_buffer findITerm Y] getNet] \
+      set leaf [clock_buffer $leaf_master ${name}_${branch}_$leaves [[$branch_buffer findITerm Y] getNet] \
         {*}[centroid $points]]
       foreach place $group {
         [[lindex $place 3] findITerm CLK] connect [[$leaf findITerm Y] getNet]
@@ -271,8 +289,31 @@ proc build_edge_tree {flops name root_x_um root_master leaf_master {trunk_um 130
       incr leaves
     }
   }
-  puts "clock: $name tree of $trunk trunk buffers, [dict size $corners] half buffers and $leaves leaf buffers"
+  puts "clock: $name tree of $trunk trunk buffers, [dict size $branches] branch buffers and $leaves leaf buffers"
   return $root
+}
+
+# Delay a branch of an edge tree while its registers are earlier than the rest of that tree by more than the
+# tolerance (ps). The middle branch stands beside the root, and its registers came first.
+proc align_edge_branch {root branch master {tolerance 10.0} {rounds 6}} {
+  set offset 0.0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set own [clock_register_pins [[$branch findITerm Y] getNet]]
+    set own_names [lmap iterm $own {$iterm getName}]
+    set others {}
+    foreach iterm [clock_register_pins [[$root findITerm Y] getNet]] {
+      if {[$iterm getName] ni $own_names} {
+        lappend others $iterm
+      }
+    }
+    if {[llength $own] == 0 || [llength $others] == 0} break
+    set offset [expr {[mean_pin_arrival $own] - [mean_pin_arrival $others]}]
+    if {$offset >= -$tolerance} break
+    delay_clock_pin [$branch getName] A $master delay_$round
+  }
+  puts [format "clock: %s branch %+.1f ps from the rest of its tree after %d delay buffers" [$branch getName] \
+    $offset $round]
 }
 
 # Whether an instance is a given buffer or drives it through buffers

@@ -10,7 +10,7 @@ source flow/lib/eco.tcl
 proc eco_detailed_route {report} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -variable output {detailed_route -output_drc $report -verbose 1}} message]} {
+    if {![catch {tee -variable output [list detailed_route -output_drc $report -verbose 1]} message]} {
       return
     }
     if {$attempt >= 3 || ![string match *DRT-1231* $message]} {

@@ -212,10 +212,26 @@ foreach upper {1 0} {
 
 # Capture repeater plan: the north half crosses the gap between the spine and the core's north edge, round the
 # keep-out, the south half between the core's south edge and the spine
+# The front end's link pins span 64 um of its east edge, and those links run east on M6 over the west banks
+# until they reach the spine. Capture bits that crossed in that band found M6 full, and about 20 of them were
+# routed round the die's north or south edge on M3 to M5, up to 445 um for 137 um (770 ps of slew). So the
+# crossing rows keep a channel's width clear of the band on both sides.
+set links_south $north
+set links_north $south
+foreach iterm [$front getITerms] {
+  if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+  set box [$iterm getBBox]
+  if {[$box xMax] < [[$front getBBox] xMax]} continue
+  set links_south [expr {min($links_south, [$box yMin] / double($unit))}]
+  set links_north [expr {max($links_north, [$box yMax] / double($unit))}]
+}
+puts [format "floorplan: front end link pins from %.3f to %.3f um" $links_south $links_north]
 set gap_lanes [list [expr {$gap_west + $partition_halo + 0.5}] [expr {$bank_east - $partition_halo - 0.5}] 4]
 set exit_x [expr {$bank_west - $partition_halo}]
-place_capture_repeaters [capture_half cap_out 1] {*}$gap_lanes $east_spine_north $north $exit_x
-place_capture_repeaters [capture_half cap_out 0] {*}$gap_lanes $south $east_spine_south $exit_x
+place_capture_repeaters [capture_half cap_out 1] {*}$gap_lanes \
+  [expr {max($east_spine_north, $links_north + $plain_channel)}] $north $exit_x
+place_capture_repeaters [capture_half cap_out 0] {*}$gap_lanes \
+  $south [expr {min($east_spine_south, $links_south - $plain_channel)}] $exit_x
 
 # Power grid
 source flow/blocks/fst_top/power.tcl
