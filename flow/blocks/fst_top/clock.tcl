@@ -85,16 +85,23 @@ repair_clock_nets -max_wire_length $clock_trunk_segment
 set_propagated_clock [all_clocks]
 set core [[ord::get_db_block] getCoreArea]
 set unit [[ord::get_db_block] getDbUnitsPerMicron]
-set west_root [build_edge_tree $west_flops clock_west [expr {[$core xMin] / double($unit)}] $clock_root_buffer \
-  $clock_leaf_buffer]
-set east_root [build_edge_tree $east_flops clock_east [expr {[$core xMax] / double($unit) - $east_column}] \
-  $clock_root_buffer $clock_leaf_buffer]
-foreach root [list $west_root $east_root] {
-  set middle [[ord::get_db_block] findInst [string map {_root _middle} [$root getName]]]
-  if {$middle ne "NULL"} {
-    align_edge_branch $root $middle $clock_delay_buffer
+# The spine at its widest, from the lower of the south banks' north edges to the higher of the north banks' south
+# edges
+set spine [list [expr {[$core yMax] / double($unit)}] [expr {[$core yMin] / double($unit)}]]
+foreach bank [macros_of_master fst_bank] {
+  set box [$bank getBBox]
+  if {[$box yMin] + [$box yMax] < [$core yMin] + [$core yMax]} {
+    lset spine 0 [expr {min([lindex $spine 0], [$box yMax] / double($unit))}]
+  } else {
+    lset spine 1 [expr {max([lindex $spine 1], [$box yMin] / double($unit))}]
   }
 }
+set west_root [build_edge_tree $west_flops clock_west [expr {[$core xMin] / double($unit)}] $spine \
+  $clock_root_buffer $clock_leaf_buffer]
+set east_root [build_edge_tree $east_flops clock_east [expr {[$core xMax] / double($unit) - $east_column}] $spine \
+  $clock_root_buffer $clock_leaf_buffer]
+balance_edge_leaves $west_root $clock_delay_buffer
+balance_edge_leaves $east_root $clock_delay_buffer
 align_clock_trees $west_root $clock_root_buffer $clock_delay_buffer
 align_clock_trees $east_root $clock_root_buffer $clock_delay_buffer
 

@@ -230,15 +230,15 @@ proc partition_offsets {latencies} {
 }
 
 # A small tree of the tree's own cells for flops at an edge of the die: a root buffer, reached from the clock
-# port by trunk buffers along the port's row at most trunk_um apart, a branch buffer for the flops north of the
-# port's row, one for those south of it and one for those within middle_um of it, and a leaf buffer for every
-# group of flops. A group holds at most group_size flops of one column_um column within span_um of its first.
-# Returns the root buffer.
+# port by trunk buffers along the port's row at most trunk_um apart, a branch buffer for the flops in the spine
+# (spine, south and north edge in um), one for those north of it and one for those south of it, and a leaf
+# buffer for every group of flops. A group holds at most group_size flops of one column_um column within span_um
+# of its first. Returns the root buffer.
 # With only north and south branches, and groups that ran on from one column into the next, the export link's
 # registers in the spine hung on branches 75 um away and a leaf drove flops 100 um apart, 70 ps after the port
 # registers' mean and with 84 ps of clock slew at SS.
-proc build_edge_tree {flops name root_x_um root_master leaf_master {trunk_um 130.0} {group_size 16} {column_um 10.0}
-    {span_um 20.0} {middle_um 20.0}} {
+proc build_edge_tree {flops name root_x_um spine root_master leaf_master {trunk_um 130.0} {group_size 16}
+    {column_um 10.0} {span_um 20.0}} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set port [$block findBTerm clk]
@@ -255,11 +255,11 @@ proc build_edge_tree {flops name root_x_um root_master leaf_master {trunk_um 130
   set root [clock_buffer $root_master ${name}_root $source $root_x [$port_box yMin]]
 
   set branches [dict create]
-  set middle [expr {round($middle_um * $unit)}]
+  lassign [lmap edge $spine {expr {round($edge * $unit)}}] spine_south spine_north
   foreach flop $flops {
     set box [$flop getBBox]
-    set offset [expr {[$box yMin] - [$port_box yMin]}]
-    set branch [expr {abs($offset) <= $middle ? "middle" : ($offset > 0 ? "north" : "south")}]
+    set y [$box yMin]
+    set branch [expr {$y < $spine_south ? "south" : ($y > $spine_north ? "north" : "middle")}]
     dict lappend branches $branch [list [expr {[$box xMin] / round($column_um * $unit)}] [$box yMin] [$box xMin] $flop]
   }
   set span [expr {round($span_um * $unit)}]
@@ -293,27 +293,37 @@ proc build_edge_tree {flops name root_x_um root_master leaf_master {trunk_um 130
   return $root
 }
 
-# Delay a branch of an edge tree while its registers are earlier than the rest of that tree by more than the
-# tolerance (ps). The middle branch stands beside the root, and its registers came first.
-proc align_edge_branch {root branch master {tolerance 10.0} {rounds 6}} {
-  set offset 0.0
+# Delay each leaf of an edge tree while its registers are earlier than those of the tree's latest leaf by more
+# than the tolerance (ps), at SS. Leaves far from their branch buffer, such as the export counters 120 um west of
+# the east root, came 40 to 60 ps after the leaves beside it, and every register of an edge tree is a port register.
+proc balance_edge_leaves {root master {tolerance 8.0} {rounds 8}} {
+  set prefix [string map {_root {}} [$root getName]]
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^${prefix}_(north|south|middle)_\\d+\$" [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
-    set own [clock_register_pins [[$branch findITerm Y] getNet]]
-    set own_names [lmap iterm $own {$iterm getName}]
-    set others {}
-    foreach iterm [clock_register_pins [[$root findITerm Y] getNet]] {
-      if {[$iterm getName] ni $own_names} {
-        lappend others $iterm
+    set arrivals {}
+    foreach leaf $leaves {
+      lappend arrivals [mean_pin_arrival [clock_register_pins [[$leaf findITerm Y] getNet]]]
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    if {$latest - $earliest <= $tolerance} break
+    foreach leaf $leaves arrival $arrivals {
+      if {$latest - $arrival > $tolerance} {
+        delay_clock_pin [$leaf getName] A $master delay_$round
+        incr added
       }
     }
-    if {[llength $own] == 0 || [llength $others] == 0} break
-    set offset [expr {[mean_pin_arrival $own] - [mean_pin_arrival $others]}]
-    if {$offset >= -$tolerance} break
-    delay_clock_pin [$branch getName] A $master delay_$round
   }
-  puts [format "clock: %s branch %+.1f ps from the rest of its tree after %d delay buffers" [$branch getName] \
-    $offset $round]
+  puts [format "clock: %s leaves within %.1f ps at SS after %d delay buffers" $prefix [expr {$latest - $earliest}] \
+    $added]
 }
 
 # Whether an instance is a given buffer or drives it through buffers
