@@ -106,11 +106,9 @@ Plan review
      - medium
      - The top tree balances to the partitions' registers with each
        partition's model latency as sink delay.
-     - The top's clock report after the tree (bank registers within 31 ps of
-       the top's mean at SS, 19 ps at FF). Flat timing across both levels on
-       the routed top: bank registers' mean arrival 471 ps against the top's
-       523 ps at SS, 291 to 312 ps against 320 ps at FF. It fails on setup
-       (-605.0 ps, long request wires) and hold (-14.3 ps), both open.
+     - The top's clock report after the tree (record Top sign-off). Flat
+       timing across both levels on the final top (``flat-timing``), which
+       passes at SS and FF in both modes (record Top closure).
 
 Second review
 -------------
@@ -134,8 +132,9 @@ A second reading of the plan gave four more cases.
      - The top's analysis takes each partition's power from that partition's
        own sign-off run on the workload, spread over its supply pins.
      - Top IR drop in its sign-off run, with each partition at its own run's
-       power (bank 31.5 mW, front end 15.9 mW, 160 mW in all): 6.90% on VDD
-       and 7.84% on VSS against 1.5%, open. ``ir-split`` fails on it.
+       power, and ``ir-split``. Both failed on the first mesh (6.90% and
+       7.84%) and pass on the mesh of the plan's Budgets (record Top
+       closure).
    * - S2
      - With the export link stalled and three read answers queued, a second
        raise after a quick purge finds the report entry taken and loses its
@@ -225,7 +224,8 @@ sound.
        ``clk``).
      - low
      - The plan now gives 267. The channel's track share is unchanged.
-     - None needed.
+     - The bank's sign-off ``macros`` check, which compares the SRAM's views
+       and pins (record Closure of the routed partitions).
    * - I5
      - The spine under the east banks, 14.31 um tall, holds the receive FIFOs
        of banks 1 and 3 and carries the FIFO outputs of banks 0 and 2 and
@@ -246,8 +246,9 @@ sound.
      - The keep-out stops 16 um short of the edge, and a bit whose second
        stage lies in the keep-out's band passes on the nearer side (195
        south, 69 north).
-     - Same global route. Buffers that placement put north of the keep-out
-       for bits passing south still detour (open, record Top layout).
+     - The capture repeater plan (record Top closure) and its crossing rows
+       clear of the front end's links (record Top sign-off). The top's
+       sign-off ``electrical`` check.
    * - I7
      - Review of I5 and I6: the FIFOs of banks 1 and 3 would sit at their
        own banks' pins and leave a band of about 17 um in the wide spine
@@ -256,8 +257,9 @@ sound.
      - None in the spine: the placed top fills it. The FIFOs of banks 0 and
        2 moved into it from the south gap, which now holds a 16 um square
        without top logic (north-east corner at (186.2, 134.2)).
-     - Top floorplan check, which fails on the south gap (open, in the
-       pending list).
+     - Top floorplan check, which passes with the capture repeaters in the
+       south gap (widest area without top logic 10 um, record Top
+       closure).
    * - I8
      - Review: the M8 and M9 straps start 4 um into the core at a 40 um
        pitch, so the north 38.2 um of the die, with bank 1's four SRAMs, has
@@ -266,7 +268,7 @@ sound.
      - M8 VDD and VSS straps alternate every 2 um over the whole core, two
        VDD straps lie in the band north of the keep-out, and the bump lattice
        has a row there.
-     - The top's IR drop in sign-off.
+     - The top's IR drop in sign-off (record Top closure).
    * - I9
      - Review: the top's utilization falls to 14.1% at the floorplan and
        15.1% placed, against the floorplan check's lower bound of 15.0%.
@@ -281,7 +283,8 @@ sound.
        lies 1.35 um below the macro grid.
      - low
      - The plan gives the built heights.
-     - None needed.
+     - The top layout run, which built the spine at 14.31 and 31.59 um
+       (record Top layout).
    * - I11
      - Review: the 8.64 um strips north of bank 0 and south of bank 2 hold no
        top logic, so the bank's SRAM channels end in empty rows, exactly
@@ -315,7 +318,7 @@ sound.
        request. The interface document now bounds the wait at seven words of
        other sources.
      - Bench (all runs), coverage 100% of lines and branches, mutants; the
-       top's sign-off path after the next routed top.
+       top's sign-off ``slack`` check, which passes (record Top closure).
    * - I14
      - Independent review of I13, worked through a source with one word left,
        a stalled output buffer, a sensor reading replaced while offered, bank

@@ -11,11 +11,12 @@ tracker does at its pins is specified in the Flow-state tracker interface
 document. These notes cover what the chip needs to place, supply, clock, test
 and time it.
 
-The tracker is not signed off yet. Its last top run (final-5, commit fc1018b)
-is routed and filled, but misses setup, hold, slew and its share of the IR
-drop, as listed in the README and the pending list. Figures of that run are
-marked [Top layout], the title of its record, and must be read again from the
-next top run.
+The tracker is not signed off yet. Its best top (commit 1138008) passes
+setup, hold and IR drop and misses slew on 14 capture-bus pins and the port
+skew limit; the top of f51c2f9 misses setup, slew and port skew, as listed in
+the README and the pending list. Figures marked [Top closure] come from the
+top of 1138008, and figures marked [Top layout] from the earlier top of
+fc1018b, which must be read again from the next signed-off top.
 
 Outline and pins
 ----------------

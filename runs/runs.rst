@@ -404,6 +404,46 @@ marked so use the views of the signed-off partitions.
      - 
      - 
      - 17.0%
+   * - route-7
+     - ea64b52 (bank 880494a)
+     - ``fst_top`` (signed-off partition views)
+     - global route, after its repair round
+     - 0 (+13.0)
+     - 0
+     - +15.0
+     - 17 (CUGR)
+     - 
+     - 16.6%
+   * - route-8
+     - bd85276 (bank 880494a)
+     - ``fst_top`` (signed-off partition views)
+     - global route, after its repair round
+     - 0 (+16.7)
+     - 0
+     - +15.0
+     - 18 (CUGR)
+     - 
+     - 17.0%
+   * - detail-8
+     - bd85276 (bank 880494a)
+     - ``fst_top`` (signed-off partition views)
+     - detailed route, extracted
+     - 0 (+23.7)
+     - 0
+     - -5.2
+     - 
+     - 0 (router)
+     - 17.0%
+   * - final-8
+     - f51c2f9 (clean clone)
+     - ``fst_top`` (signed-off partition views)
+     - ECO round (four route attempts), filled, sign-off
+     - -50.6
+     - -1,442
+     - +8.4
+     - 
+     - 
+     - 17.1%
 
 Records of the runs that decided something:
 
@@ -422,3 +462,4 @@ Records of the runs that decided something:
 - Partitions rebuilt, and where the bank's cells come from.
 - Bank clock balance.
 - Top closure: slew limits between partitions, a repeater plan for the capture bus, and a mesh sized from its current.
+- Top sign-off: capture crossings clear of the links, and port registers on balanced edge trees.

@@ -14,28 +14,27 @@ partition (`fst_front`) and four instances of a bank partition (`fst_bank`).
 ![Top floorplan: partitions, sensor keep-out and top cells by group](runs/fst_top_floorplan.png)
 
 **The design is not signed off.** Both partitions pass the whole sign-off at
-their own level (`fst_bank` and `fst_front`: SIGNOFF PASS, recorded in
-`runs/signoff.csv` at commit 5e47b91, the bank with its clock tree balanced at
-both corners). The top was rebuilt at commit 2a48f53 with a slew limit on the
-wires between partitions, a repeater plan for the capture bus, a registered
-merge select, the partitions' scan segments chained in the RTL, a power mesh
-sized from its current and repeaters on its clock root wires. It is routed
-with no marker left, through its ECO round to a filled final database and
-GDS. Its recorded sign-off run passes slack (+28.3 ps setup, +6.3 ps hold),
-IR (1.07%), equivalence, the RTL check, DRC and LVS, and leaves two checks
-open: electrical (14 capture-bus pins up to 770 ps of slew) and clocks (port
-skew 69.1 ps against 47.6 ps, clock-pin slew 76.8 ps against 60 ps at TT).
-The verdict reads FAIL only because four pending rows, now met, were still
-listed during the run; they are removed (record Top closure). The RTL was frozen at 8fc868a
-and changed since for two reasons from the top's sign-off: the merge's select
-(review rows I13, I14) and the scan chain order.
+their own level, and did so again when rebuilt from a clean clone (SIGNOFF
+PASS, the same figures as recorded in `runs/signoff.csv`). The top does not.
+Its best sign-off run is that of commit 1138008 (record Top closure): slack,
+IR, equivalence, the RTL check, DRC and LVS pass, electrical (14 capture-bus
+pins up to 770 ps of slew) and clocks (port skew 69.1 ps against 47.6 ps,
+clock-pin slew 76.8 ps against 60 ps) are open. The scripts at the current
+commit moved the capture bus's crossing rows clear of the front end's links
+and rebuilt the top's edge clock trees, and a clean `make signoff` of commit
+f51c2f9 gave the top SIGNOFF FAIL: setup -50.6 ps on a path from `exp_ready`,
+26 capture pins up to 873 ps of slew and port skew 59.7 ps at SS and 74.0 ps
+at FF, while clock-pin slew now passes (record Top sign-off). Every miss
+stands in [signoff/pending](signoff/pending) with its figure. The RTL was
+frozen at 8fc868a and changed since for two reasons from the top's sign-off:
+the merge's select (review rows I13, I14) and the scan chain order.
 
 ## Targets and results
 
 Partition figures come from their recorded sign-off runs in `runs/signoff.csv`
-(commit 5e47b91). Top figures come from the top built at commit 2a48f53 on
-those partitions' views (record Top closure) unless a row names the previous
-top (commit fc1018b, record Top layout). The bank's timing and power rest on
+(commit 5e47b91), which the clean clone of f51c2f9 repeated. Top figures come
+from the top of commit 1138008 (record Top closure) unless a row names the
+top of f51c2f9 (record Top sign-off). The bank's timing and power rest on
 the kit's typical-only SRAM model (derated 10%), and the top's timing on the
 partitions' timing models, so those figures are estimates; flat timing reads
 every level's own netlist and parasitics.
@@ -47,7 +46,7 @@ every level's own netlist and parasitics.
 | Cells, whole block | about 120,000 | 123,401 at synthesis (bank 18,710 x 4, front end 27,248, top 21,313), WAYS = 4 | synthesis |
 | Setup at SS, hold at FF, `fst_bank` | no negative slack | +4.8 ps, +12.2 ps | bank sign-off (PASS) |
 | Setup at SS, hold at FF, `fst_front` | no negative slack | +3.0 ps, +10.1 ps | front-end sign-off (PASS) |
-| Setup at SS, hold at FF, `fst_top` | no negative slack | +28.3 ps, +6.3 ps (previous top: -397.5 ps, -13.8 ps) | top sign-off, `slack` passes |
+| Setup at SS, hold at FF, `fst_top` | no negative slack | +28.3 ps, +6.3 ps; top of f51c2f9: -50.6 ps, +8.4 ps (fails) | top sign-off `slack` |
 | Flat timing, both levels | no negative slack | passes: setup +33.5 ps at SS, hold +5.3 ps at FF in func and shift (previous top: -605.0 ps, -14.3 ps) | `flat-timing` on the final top |
 | Utilization, banks | 52% | 53.6% at the floorplan, 55.0% placed, 62.9% final (hold cells and clock tree, record Partitions rebuilt) | bank flow |
 | Utilization, front end | 50% | 50.7% at the floorplan, 51.5% placed, 54.0% final | front-end flow |
@@ -61,6 +60,8 @@ every level's own netlist and parasitics.
 | Mutants | 85% of 30, 70% of 20 in control | bank 30, 20; front end 29, 19; top 27, 18 | sign-off `mutants` |
 | Scan | full scan, clock gating | four chains per partition shifted intact on the signed-off netlists; top: eight chains of 2,836 and 2,837 flops, the partitions' segments chained in the RTL, shifted intact on the final top netlist | `scan-check` |
 | Clock tree | insertion and skew recorded | bank skew at global route 54.9 / 36.6 ps at SS / FF (was 84.1 / 75.0); top registers at the tree stage 492.2 / 296.4 ps mean insertion, skew 129.4 / 93.3 ps | record Bank clock balance, top `4_cts` report |
+| Port skew and clock slew at the top | 47.6 ps, 60 ps at TT | 69.1 ps, 76.8 ps (open); top of f51c2f9: 59.7 ps at SS, 74.0 ps at FF (open), slew passes | top sign-off `clocks` |
+| Slew at the top | 320 ps | 14 capture pins up to 770 ps (open); top of f51c2f9: 26 pins up to 873 ps (open) | top sign-off `electrical` |
 
 ## What is closed and what is open
 
@@ -78,10 +79,14 @@ Closed at this commit:
   pass in sign-off at every level, with coverage and mutants in CI; the
   four-state reset run (`xcheck`) passes.
 - Both partitions: routed, filled, GDS and views, SIGNOFF PASS at their own
-  level; their scan chains shift intact.
-- The top: floorplan check passes, routed with no marker, ECO round, fill and
-  GDS with the partitions and the sensor, +33.5 ps setup and +6.3 ps hold on
-  its own extraction.
+  level, also when rebuilt by `make signoff` from a clean clone; their scan
+  chains shift intact.
+- The top of 1138008: floorplan check passes, routed with no marker, ECO
+  round, fill and GDS with the partitions and the sensor; flat timing
+  (+33.5 ps setup at SS, +5.3 ps hold at FF), the IR split and the scan shift
+  through all eight chains pass on it. The top of f51c2f9 was built from a
+  clean clone through GDS and sign-off; equivalence, the RTL check, IR, DRC,
+  LVS and the clock-pin slew pass on it.
 - Floorplan pictures of every level (`make LEVEL-floorplan-picture`), the
   hand-off target (`make handoff`) and the check of the top's timing model
   against flat timing (`make liberty-check`), which passes on both
@@ -89,13 +94,14 @@ Closed at this commit:
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- The top's sign-off checks electrical and clocks. The clock report has not run
-  on the top of 1138008; flat timing, the IR split and the scan shift through
-  all eight chains pass on it.
+- The top's sign-off: electrical and clocks, on both tops above, and slack on
+  the top of f51c2f9. The clock report, the hand-off and the liberty check
+  have not run on a final top of this session, and the project's own checks
+  did not run in the clean `make signoff` of f51c2f9, which stopped at the
+  top's failing sign-off.
 - Mutant survivors that no test at the pins reaches, listed in
   [doc/verification.rst](doc/verification.rst).
-- `make signoff` from a clean clone through the top, the hand-off on the
-  final top, and release 1.0.
+- Release 1.0: not made, since the top is not signed off.
 
 ## RTL freeze
 
@@ -124,7 +130,7 @@ Debian's packages for `make model`.
 | `make model` | The rumur models, outside CI. |
 | `make bench` | The testbench with Verilator, every run. |
 | `make script-checks` | The project's own checks: four-state reset run, scan shift at every level, flat timing, Vt share, clock report and the IR split between levels. `make script-checks-bad` shows each failing on its bad input. |
-| `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last), then the project's own checks. On a fresh clone of 07c25e0 the partitions took 3 h 25 min with their sign-off runs, and the top stopped at that commit's global route; the top's route, ECO and sign-off take about 2 h 40 min more (record Clean rebuild). `make -k signoff` goes on past a failing level. |
+| `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last), then the project's own checks. On a fresh clone the partitions took 61 min with their sign-off runs (two at a time, 4 threads each), and the top's synthesis to global route 11 min, then its detailed route, ECO, GDS and sign-off 2 h 34 min, most of it in four ECO route attempts (record Top sign-off). `make -k signoff` goes on past a failing level. |
 
 `build/` holds every database, netlist and log. It is never committed.
 
