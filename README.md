@@ -24,8 +24,10 @@ commit moved the capture bus's crossing rows clear of the front end's links
 and rebuilt the top's edge clock trees, and a clean `make signoff` of commit
 f51c2f9 gave the top SIGNOFF FAIL: setup -50.6 ps on a path from `exp_ready`,
 26 capture pins up to 873 ps of slew and port skew 59.7 ps at SS and 74.0 ps
-at FF, while clock-pin slew now passes (record Top sign-off). Every miss
-stands in [signoff/pending](signoff/pending) with its figure. The RTL was
+at FF, while clock-pin slew now passes (record Top sign-off). Recorded with
+those misses listed as pending, the same database reads SIGNOFF OPEN, and its
+figures are the top's rows in `runs/signoff.csv`. Every miss stands in
+[signoff/pending](signoff/pending) with its figure. The RTL was
 frozen at 8fc868a and changed since for two reasons from the top's sign-off:
 the merge's select (review rows I13, I14) and the scan chain order.
 
