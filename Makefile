@@ -38,9 +38,13 @@ ci:
 
 # The whole sign-off from a clean checkout, in hours: every level to GDS and views, the command on each level, then
 # the project's own checks. The top's run comes last, since its levels check reads the partitions' runs. With
-# make -k a failing level does not stop the others.
-signoff: signoff-levels
-	$(MAKE) script-checks script-checks-bad liberty-check liberty-check-bad
+# make -k a failing level does not stop the others. The own checks run whatever the levels' verdicts, because
+# they read the databases and sign-off's files, and the target fails if either part failed.
+signoff:
+	@$(MAKE) signoff-levels; levels=$$?; \
+	$(MAKE) script-checks script-checks-bad liberty-check liberty-check-bad; checks=$$?; \
+	echo "signoff: levels exit $$levels, own checks exit $$checks"; \
+	test $$levels -eq 0 && test $$checks -eq 0
 
 signoff-levels: fst_top-signoff
 

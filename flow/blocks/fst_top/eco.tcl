@@ -55,6 +55,13 @@ dict for {layer adjustment} $route_adjustments {
 
 set_thread_count 8
 
+# Placement estimates under the extracted parasitics
+# Without a source of estimates the resizer times every net that the repair round makes with no wire at all. In
+# one run a hold buffer that it put into the export ready net was estimated to leave 60 ps of setup and came out
+# at -50 ps once routed. Every net is therefore estimated from placement first, and the extracted parasitics read
+# below replace the estimates wherever a net keeps its wires.
+estimate_parasitics -placement
+
 # Delay cells for the last hold endpoints, shortest first, LVT ahead of RVT as in the partitions
 set eco_delay_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R}
 
