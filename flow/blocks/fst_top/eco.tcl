@@ -55,13 +55,6 @@ dict for {layer adjustment} $route_adjustments {
 
 set_thread_count 8
 
-# Placement estimates under the extracted parasitics
-# Without a source of estimates the resizer times every net that the repair round makes with no wire at all. In
-# one run a hold buffer that it put into the export ready net was estimated to leave 60 ps of setup and came out
-# at -50 ps once routed. Every net is therefore estimated from placement first, and the extracted parasitics read
-# below replace the estimates wherever a net keeps its wires.
-estimate_parasitics -placement
-
 # Delay cells for the last hold endpoints, shortest first, LVT ahead of RVT as in the partitions
 set eco_delay_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R}
 
@@ -100,6 +93,14 @@ proc reroute_slow_capture_nets {spef limit} {
   puts "eco: [dict size $nets] capture nets over $limit ps of slew routed again"
 }
 reroute_slow_capture_nets $::env(BUILD)/5_extract.spef 320
+
+# Placement estimates under the extracted parasitics
+# Without a source of estimates the resizer times every net that the repair round makes with no wire at all. In
+# one run a hold buffer that it put into the export ready net was estimated to leave 60 ps of setup and came out
+# at -50 ps once routed. Every net is therefore estimated from placement first, and the extracted parasitics read
+# next replace the estimates wherever a net keeps its wires. The estimate also clears the nets that the capture
+# reroute above changed, which the repair commands would otherwise refuse (EST-0104).
+estimate_parasitics -placement
 
 eco_repair $::env(BUILD)/5_extract.spef
 eco_finish
