@@ -39,10 +39,11 @@ ci:
 # The whole sign-off from a clean checkout, in hours: every level to GDS and views, the command on each level, then
 # the project's own checks. The top's run comes last, since its levels check reads the partitions' runs. With
 # make -k a failing level does not stop the others. The own checks run whatever the levels' verdicts, because
-# they read the databases and sign-off's files, and the target fails if either part failed.
+# they read the databases and sign-off's files, and the target fails if either part failed. The checks run one
+# at a time, because a check and its bad-input run share a folder (xcheck-bad runs xcheck on the unchanged RTL).
 signoff:
 	@$(MAKE) signoff-levels; levels=$$?; \
-	$(MAKE) script-checks script-checks-bad liberty-check liberty-check-bad; checks=$$?; \
+	$(MAKE) -j1 script-checks script-checks-bad liberty-check liberty-check-bad; checks=$$?; \
 	echo "signoff: levels exit $$levels, own checks exit $$checks"; \
 	test $$levels -eq 0 && test $$checks -eq 0
 
