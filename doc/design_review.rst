@@ -108,7 +108,7 @@ Plan review
        partition's model latency as sink delay.
      - The top's clock report after the tree (record Top sign-off). Flat
        timing across both levels on the final top (``flat-timing``), which
-       passes at SS and FF in both modes (record Top closure).
+       passes at SS and FF in both modes (record Release 1.0).
 
 Second review
 -------------
@@ -248,7 +248,8 @@ sound.
        south, 69 north).
      - The capture repeater plan (record Top closure) and its crossing rows
        clear of the front end's links (record Top sign-off). The top's
-       sign-off ``electrical`` check.
+       sign-off ``electrical`` check, open on the release top with 26 pins
+       (record Release 1.0).
    * - I7
      - Review of I5 and I6: the FIFOs of banks 1 and 3 would sit at their
        own banks' pins and leave a band of about 17 um in the wide spine
@@ -268,7 +269,8 @@ sound.
      - M8 VDD and VSS straps alternate every 2 um over the whole core, two
        VDD straps lie in the band north of the keep-out, and the bump lattice
        has a row there.
-     - The top's IR drop in sign-off (record Top closure).
+     - The top's IR drop in sign-off, 1.03% on VDD on the release top
+       (record Release 1.0).
    * - I9
      - Review: the top's utilization falls to 14.1% at the floorplan and
        15.1% placed, against the floorplan check's lower bound of 15.0%.
@@ -318,7 +320,8 @@ sound.
        request. The interface document now bounds the wait at seven words of
        other sources.
      - Bench (all runs), coverage 100% of lines and branches, mutants; the
-       top's sign-off ``slack`` check, which passes (record Top closure).
+       top's sign-off ``slack`` check, which passes (records Top closure
+       and Release 1.0).
    * - I14
      - Independent review of I13, worked through a source with one word left,
        a stalled output buffer, a sensor reading replaced while offered, bank

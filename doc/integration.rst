@@ -11,12 +11,12 @@ tracker does at its pins is specified in the Flow-state tracker interface
 document. These notes cover what the chip needs to place, supply, clock, test
 and time it.
 
-The tracker is not signed off yet. Its best top (commit 1138008) passes
-setup, hold and IR drop and misses slew on 14 capture-bus pins and the port
-skew limit; the top of f51c2f9 misses setup, slew and port skew, as listed in
-the README and the pending list. Figures marked [Top closure] come from the
-top of 1138008, and figures marked [Top layout] from the earlier top of
-fc1018b, which must be read again from the next signed-off top.
+The tracker is not signed off yet. The top of release 1.0 passes setup,
+hold, IR drop, equivalence, DRC and LVS, and misses the port skew limit and
+the slew limit on 26 capture-bus pins, as listed in the README and the
+pending list. Figures marked [Release] come from the release run, ``make
+signoff`` on a fresh clone of commit 14d2762, and must be read again from the
+first signed-off top.
 
 Outline and pins
 ----------------
@@ -55,7 +55,7 @@ The tracker has three supplies. VDD and VSS feed the logic and the SRAMs.
 VDDA, at core voltage, feeds only the sensor, which draws 0.4 mW from it. Each
 bump is a 16 um pad on an M9 strap. VDD and VSS bumps alternate on a 20 um
 lattice, which leaves 4 um between pads and puts bumps of both nets on every
-side of the sensor's keep-out [Top closure]:
+side of the sensor's keep-out [Release]:
 
 .. list-table::
    :header-rows: 1
@@ -79,14 +79,13 @@ which is generated from the top database. VDDA must be connected only to its
 two bumps and must never be joined to VDD, neither on the chip's grid nor in
 the package. LVS counts any VDDA shape or label joined to VDD as a short.
 
-The top drew 160 mW in its last sign-off power analysis, 142 mW of it in the
-partitions [Top layout]. This is an estimate, because every SRAM is counted at
-3 mW from the kit's typical-only model. Three power items are open. The top's
-static IR drop is 6.90% on VDD and 7.84% on VSS against its 1.5% share
-[Top layout]. The north 38 um of the die has no VDD strap on M8 (row I8 of the
-Design review document), and the VSS bump at (166.16, 246.16) has a pad that
-reaches into the keep-out and overlaps the first VDDA bump (row I12). The chip
-should not take the present bump map as final.
+The tracker draws 165.7 mW in sign-off's power analysis of the workload run,
+146.4 mW of it in the partitions and the sensor [Release]. This is an
+estimate, because every SRAM is counted at 3 mW from the kit's typical-only
+model. The top's static IR drop is 1.03% on VDD, 0.92% on VSS and 0.03% on
+VDDA, within its 1.5% share of the 2% budget, with ideal supplies at the bump
+feed points [Release]. The chip's own grid and package drop come on top of
+that, so the chip must supply the bumps within what is left of its budget.
 
 Sensor keep-out
 ---------------
@@ -94,7 +93,7 @@ Sensor keep-out
 The sensor is a 20 x 20 um black box whose lower-left corner is at
 (179.808, 239.808) um, between banks 0 and 1 in the north row. Its keep-out
 is the 40 um square from (169.808, 229.808) to (209.808, 269.808) um, 10 um on
-every side [Top layout]. Inside that square there are no standard cells, no
+every side [Release]. Inside that square there are no standard cells, no
 routing on M1 to M7 except the sensor's own nets, and nothing on M8 and M9
 except VDDA. The chip must keep the same rules over the square, so that it
 draws no wire, strap or fill of its own there, on any layer.
@@ -109,10 +108,12 @@ Clock and reset
 
 There is one clock, ``clk``, at 952 ps (1.05 GHz) in functional operation
 and 10 ns in scan shift. It enters on the west edge and drives the tracker's
-own tree, which reaches the top's registers at a mean of 497.9 ps at SS and
-305.0 ps at FF, with a skew of 167.8 and 159.3 ps [Top layout]. The top's tree
-is balanced to the partitions' registers, not to their clock pins (plan,
-Clock, reset and modes). The timing model gives the insertion as the clock
+own tree, which reaches the top's registers at a mean of 471.0 ps at SS and
+278.3 ps at FF [Release]. The registers at the tracker's ports sit within
+58.4 ps of that mean at SS and 72.7 ps at FF, over the specification's
+47.6 ps, which the chip must allow for until the clocks item closes. The
+top's tree is balanced to the partitions' registers, not to their clock pins
+(plan, Clock, reset and modes). The timing model gives the insertion as the clock
 tree path of ``clk``.
 
 Every port delay of the tracker counts from the mean arrival at its own
@@ -135,8 +136,9 @@ Scan
 The block has eight scan chains, from ``scan_in[7:0]`` on the west edge to
 ``scan_out[7:0]`` on the east edge. Each chain runs through the top's own
 flops and the partitions' segments, four segments from each partition, and
-holds 2,830 or 2,831 flops, 22,647 flops in all [Top layout]. The chains were
-stitched by location after synthesis, so their order is found in the final
+holds 2,836 or 2,837 flops, 22,692 flops in all [Release]. The partitions'
+segments are chained in the RTL, and the top's own flops are stitched into
+the chains by location after placement, so the order is found in the final
 netlist. No scan DEF is handed off.
 
 ``scan_en`` selects shift when high, and is also the test enable of every
@@ -159,8 +161,10 @@ floorplan, and the north half passes the keep-out on its nearer free side
 (plan, Floorplan). The bus
 owner fixes the latency, so the chip may neither add a stage inside the
 tracker's budget nor remove one. Both ends get 475 ps of the period at the
-tracker's pins. The bus is not closed yet. Its worst bit (407) misses setup
-by 397.5 ps at SS, on a route round the keep-out [Top layout].
+tracker's pins. The bus meets setup and hold, but 26 nets from a repeater in
+the gap to the second stage, for bits 400 to 455 north of the spine, are
+routed round the die's south edge and reach up to 873 ps of slew at SS
+against 320 ps [Release]. This item is open.
 
 Port budgets
 ------------
@@ -172,7 +176,7 @@ plan (section Budgets), with a ``BUFx4_ASAP7_75t_R`` driving every input and
 with a ``-reference_pin``, the register clock pin nearest the mean arrival at
 SS. A descriptor input of 430 ps, for example, means that the data may arrive
 at the pin up to 430 ps after the clock edge reaches that register, which is
-about 500 ps after it reaches the ``clk`` pin at SS [Top layout].
+about 471 ps after it reaches the ``clk`` pin at SS [Release].
 
 Inside the tracker every partition port has 70% of the period outside it and
 30% inside, counted from the partition's own mean register arrival, as the
@@ -251,8 +255,12 @@ it, but the timing models hold nominal delays.
 ``make liberty-check`` holds the top's model to flat timing at its ports at
 SS and FF, on the netlists and parasitics of every level. The model may read
 at most 8 ps below flat timing and 25 ps above it, for input setup and hold
-and for clock-to-output (plan, Hand-off views). It has not run on a routed top
-yet. The same comparison of each partition's own model with its final
+and for clock-to-output (plan, Hand-off views). On the release top it fails:
+the setup and hold of ``scan_in[7:0]`` read up to 48 ps outside the margin
+at SS and 23 ps at FF, and the clock-to-output of ``desc_ready`` reads
+29.2 ps above flat timing at SS [Release]. The other outputs read 13.2 to
+29.2 ps above flat timing at SS. Until this is closed, the chip should time
+the scan inputs from the netlist and parasitics, not from the model. The same comparison of each partition's own model with its final
 database (partition build of commit 6005eb3) agreed within 0.1 ps at every
 input. At the outputs the models read 9.2 to 16.8 ps above flat timing at SS
 and 4.4 to 7.2 ps at FF for the front end, and 6.3 to 17.3 ps and 3.1 to
@@ -305,6 +313,6 @@ Everything is built from the checkout and the installed tools:
 
 ``make handoff`` stops when any input is missing, and also when a level's
 sign-off parasitics come from a run on another database than its final one,
-since every sign-off run empties its folder first. On a fresh clone the
-partitions took 3 h 25 min with their sign-off runs, and the top about 2 h
-40 min more to its sign-off (record Clean rebuild).
+since every sign-off run empties its folder first. On a fresh clone ``make
+-k -j2 signoff`` took 4 h 32 min with the own checks, the top's verdict
+coming at 4 h 1 min (record Release 1.0).

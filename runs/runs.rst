@@ -444,6 +444,16 @@ marked so use the views of the signed-off partitions.
      - 
      - 
      - 17.1%
+   * - final-9
+     - 14d2762 (clean clone, release)
+     - ``fst_top`` (signed-off partition views)
+     - ECO round on placement estimates (three route attempts), filled, sign-off
+     - 0 (+45.0)
+     - 0
+     - +9.6
+     - 
+     - 0
+     - 17.1%
 
 Records of the runs that decided something:
 
@@ -463,3 +473,4 @@ Records of the runs that decided something:
 - Bank clock balance.
 - Top closure: slew limits between partitions, a repeater plan for the capture bus, and a mesh sized from its current.
 - Top sign-off: capture crossings clear of the links, and port registers on balanced edge trees.
+- Release 1.0: the top's ECO on placement estimates, and make signoff from a clean clone.

@@ -38,15 +38,15 @@ fst_top,bench_activity_to_ns,6240.8
 fst_top,bench_bank_desc_per_cycle,0.4961
 fst_top,bench_cycles,25737
 fst_top,bench_desc_per_cycle,1
-fst_top,cell_area_um2,3980.08
+fst_top,cell_area_um2,3987.6
 fst_top,core_area_um2,98316.1
 fst_top,die_area_um2,101057
 fst_top,excepted_endpoints,0
 fst_top,exceptions,3
-fst_top,hold_slack_ns,0.0084
+fst_top,hold_slack_ns,0.009633
 fst_top,period_ns,0.952
-fst_top,power_mw,165.717
-fst_top,setup_slack_ns,-0.050577
+fst_top,power_mw,165.72
+fst_top,setup_slack_ns,0.045026
 fst_top,synth_cells,21313
 fst_top,timed_endpoints,22970
-fst_top,wire_length_um,469850
+fst_top,wire_length_um,469790

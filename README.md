@@ -13,33 +13,30 @@ partition (`fst_front`) and four instances of a bank partition (`fst_bank`).
 
 ![Top floorplan: partitions, sensor keep-out and top cells by group](runs/fst_top_floorplan.png)
 
-**The design is not signed off.** Both partitions pass the whole sign-off at
-their own level, and did so again when rebuilt from a clean clone (SIGNOFF
-PASS, the same figures as recorded in `runs/signoff.csv`). The top does not.
-Its best sign-off run is that of commit 1138008 (record Top closure): slack,
-IR, equivalence, the RTL check, DRC and LVS pass, electrical (14 capture-bus
-pins up to 770 ps of slew) and clocks (port skew 69.1 ps against 47.6 ps,
-clock-pin slew 76.8 ps against 60 ps) are open. The scripts at the current
-commit moved the capture bus's crossing rows clear of the front end's links
-and rebuilt the top's edge clock trees, and a clean `make signoff` of commit
-f51c2f9 gave the top SIGNOFF FAIL: setup -50.6 ps on a path from `exp_ready`,
-26 capture pins up to 873 ps of slew and port skew 59.7 ps at SS and 74.0 ps
-at FF, while clock-pin slew now passes (record Top sign-off). Recorded with
-those misses listed as pending, the same database reads SIGNOFF OPEN, and its
-figures are the top's rows in `runs/signoff.csv`. Every miss stands in
-[signoff/pending](signoff/pending) with its figure. The RTL was
-frozen at 8fc868a and changed since for two reasons from the top's sign-off:
-the merge's select (review rows I13, I14) and the scan chain order.
+**The design is not signed off.** Release 1.0 (commit RELEASE_COMMIT, see
+below) was built by one `make signoff` on a fresh clone. Both partitions pass
+the whole sign-off at their own level, also under `signoff run --release`
+(SIGNOFF PASS). The top reads SIGNOFF OPEN: its setup and hold now pass
+(+45.0 ps at SS, +9.6 ps at FF), as do equivalence, the RTL check, IR drop,
+DRC and LVS, while two checks stay open after three attempts each. Port
+skew at the top's port registers is 58.4 ps at SS and 72.7 ps at FF against
+47.6 ps, and 26 capture-bus pins reach up to 873 ps of slew against 320 ps,
+on nets that the global router takes round the die's south edge. Under
+`--release` the top therefore fails. Of the project's own checks, the one
+that holds the top's timing model to flat timing fails on the scan inputs.
+Every miss stands in [signoff/pending](signoff/pending) with its figure, and
+the
+release record (`runs/release.rst`) gives the run. The RTL was frozen at
+8fc868a and changed since for two reasons from the top's sign-off: the
+merge's select (review rows I13, I14) and the scan chain order.
 
 ## Targets and results
 
-Partition figures come from their recorded sign-off runs in `runs/signoff.csv`
-(commit 5e47b91), which the clean clone of f51c2f9 repeated. Top figures come
-from the top of commit 1138008 (record Top closure) unless a row names the
-top of f51c2f9 (record Top sign-off). The bank's timing and power rest on
-the kit's typical-only SRAM model (derated 10%), and the top's timing on the
-partitions' timing models, so those figures are estimates; flat timing reads
-every level's own netlist and parasitics.
+Every figure comes from the release run, `make signoff` on a fresh clone of
+14d2762 (record Release 1.0), unless a row names another run. The bank's
+timing and power rest on the kit's typical-only SRAM model (derated 10%), and
+the top's timing on the partitions' timing models, so those figures are
+estimates. Flat timing reads every level's own netlist and parasitics.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
@@ -48,62 +45,81 @@ every level's own netlist and parasitics.
 | Cells, whole block | about 120,000 | 123,401 at synthesis (bank 18,710 x 4, front end 27,248, top 21,313), WAYS = 4 | synthesis |
 | Setup at SS, hold at FF, `fst_bank` | no negative slack | +4.8 ps, +12.2 ps | bank sign-off (PASS) |
 | Setup at SS, hold at FF, `fst_front` | no negative slack | +3.0 ps, +10.1 ps | front-end sign-off (PASS) |
-| Setup at SS, hold at FF, `fst_top` | no negative slack | +28.3 ps, +6.3 ps; top of f51c2f9: -50.6 ps, +8.4 ps (fails) | top sign-off `slack` |
-| Flat timing, both levels | no negative slack | passes: setup +33.5 ps at SS, hold +5.3 ps at FF in func and shift (previous top: -605.0 ps, -14.3 ps) | `flat-timing` on the final top |
+| Setup at SS, hold at FF, `fst_top` | no negative slack | +45.0 ps, +9.6 ps (top of f51c2f9: -50.6 ps, cause and fix in record Release 1.0) | top sign-off `slack` |
+| Flat timing, both levels | no negative slack | setup +28.1 ps at SS, hold +9.6 ps at FF in `func`; setup +5,500.8 ps, hold +9.6 ps in `shift` (passes) | `flat-timing` |
 | Utilization, banks | 52% | 53.6% at the floorplan, 55.0% placed, 62.9% final (hold cells and clock tree, record Partitions rebuilt) | bank flow |
 | Utilization, front end | 50% | 50.7% at the floorplan, 51.5% placed, 54.0% final | front-end flow |
 | Plain channels | at most 12 um | bank channels 12 um; top: widest area without top logic 10 um (passes) | floorplan checks |
 | Top outline | about 1.2 wide to tall, within the RTL-freeze outline | 350.784 x 288.090 um, 1.22 | top floorplan check |
-| SLVT share | at most 25% | 0% at every level (previous top: 0 of 152,075 cells) | `vt-share` |
+| SLVT share | at most 25% | 0% at every level (0 of 148,152 cells over the hierarchy) | `vt-share` |
 | Routing layers | partitions M5, top M7 | partitions M5, top M7; the top's detailed route left no marker | flow, sign-off `routing` |
-| Static IR drop | 0.5% per partition, 1.5% top, 2% in all | bank 0.26% / 0.24%, front end 0.16% / 0.16% (VDD / VSS); top 1.07% VDD, 0.86% VSS, 0.03% VDDA (previous: 6.90%, 7.84%); sums 1.33% and 1.10% | sign-off `ir`, `ir-split` passes |
+| Static IR drop | 0.5% per partition, 1.5% top, 2% in all | bank 0.26% / 0.24%, front end 0.16% / 0.16% (VDD / VSS); top 1.03% VDD, 0.92% VSS, 0.03% VDDA; sums 1.29% and 1.16% | sign-off `ir`, `ir-split` passes |
 | Sensor keep-out, VDDA apart | clear, clean in LVS | keep-out clear and VDDA joined to no other net on the placed top | `fst_top-check` |
 | Bench coverage | 90% lines and branches | 100% and 100% at every level | sign-off `coverage` in CI |
 | Mutants | 85% of 30, 70% of 20 in control | bank 30, 20; front end 29, 19; top 27, 18 | sign-off `mutants` |
-| Scan | full scan, clock gating | four chains per partition shifted intact on the signed-off netlists; top: eight chains of 2,836 and 2,837 flops, the partitions' segments chained in the RTL, shifted intact on the final top netlist | `scan-check` |
-| Clock tree | insertion and skew recorded | bank skew at global route 54.9 / 36.6 ps at SS / FF (was 84.1 / 75.0); top registers at the tree stage 492.2 / 296.4 ps mean insertion, skew 129.4 / 93.3 ps | record Bank clock balance, top `4_cts` report |
-| Port skew and clock slew at the top | 47.6 ps, 60 ps at TT | 69.1 ps, 76.8 ps (open); top of f51c2f9: 59.7 ps at SS, 74.0 ps at FF (open), slew passes | top sign-off `clocks` |
-| Slew at the top | 320 ps | 14 capture pins up to 770 ps (open); top of f51c2f9: 26 pins up to 873 ps (open) | top sign-off `electrical` |
+| Scan | full scan, clock gating | four chains per partition shifted intact on their netlists; top: eight chains of 2,836 and 2,837 flops (22,692 in all), the partitions' segments chained in the RTL, shifted intact on the final top netlist | `scan-check` |
+| Clock tree | insertion and skew recorded | at SS / FF on the final databases: bank 267.2 / 158.0 ps mean insertion, skew 53.5 / 38.5 ps; front end 163.2 / 97.9 ps, 23.2 / 18.5 ps; top 481.8 / 283.5 ps, 104.8 / 107.8 ps | `clock-report` |
+| Port skew and clock slew at the top | 47.6 ps, 60 ps at TT | port skew 58.4 ps at SS, 69.0 ps at TT, 72.7 ps at FF (open); clock-pin slew 28.4 ps at TT | top sign-off `clocks` |
+| Slew at the top | 320 ps | 26 capture pins up to 873 ps at SS (open; top of 1138008: 14 pins up to 770 ps) | top sign-off `electrical` |
 
 ## What is closed and what is open
 
-Closed at this commit:
+Closed at this commit, each shown by the release run unless named otherwise:
 
 - The specification ([doc/interface.rst](doc/interface.rst)), the plan with
   its sizes, mesh budget and scan chains ([doc/plan.rst](doc/plan.rst)), the
   integration notes ([doc/integration.rst](doc/integration.rst)) and the
   review table ([doc/design_review.rst](doc/design_review.rst)), including the
-  independent review of the merge's new select (rows I13, I14) and the bump
-  findings I8 and I12, now fixed.
+  independent review of the merge's new select (rows I13, I14).
 - Rumur models of the raise and purge handshake and of the bank pipeline
   ([model/murphi/findings.rst](model/murphi/findings.rst)).
 - The RTL of every level, a reference model and a testbench whose eight runs
   pass in sign-off at every level, with coverage and mutants in CI; the
   four-state reset run (`xcheck`) passes.
-- Both partitions: routed, filled, GDS and views, SIGNOFF PASS at their own
-  level, also when rebuilt by `make signoff` from a clean clone; their scan
-  chains shift intact.
-- The top of 1138008: floorplan check passes, routed with no marker, ECO
-  round, fill and GDS with the partitions and the sensor; flat timing
-  (+33.5 ps setup at SS, +5.3 ps hold at FF), the IR split and the scan shift
-  through all eight chains pass on it. The top of f51c2f9 was built from a
-  clean clone through GDS and sign-off; equivalence, the RTL check, IR, DRC,
-  LVS and the clock-pin slew pass on it.
-- Floorplan pictures of every level (`make LEVEL-floorplan-picture`), the
-  hand-off target (`make handoff`) and the check of the top's timing model
-  against flat timing (`make liberty-check`), which passes on both
-  partitions and fails on its bad model.
+- Both partitions: SIGNOFF PASS at their own level, also under
+  `signoff run --release`, with the figures recorded in `runs/signoff.csv`.
+- The top: setup, hold, equivalence, the RTL check, IR drop, DRC, LVS, the
+  clock-pin slew and every other sign-off check but two pass. Flat timing
+  across both levels passes (setup +28.1 ps at SS, hold +9.6 ps at FF, in
+  `func` and `shift`), and so do the scan shift through all eight chains, the
+  Vt share, the IR split and the clock report.
+- The hand-off views (`make handoff`, 38 files with a manifest) built on the
+  release clone.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- The top's sign-off: electrical and clocks, on both tops above, and slack on
-  the top of f51c2f9. The clock report, the hand-off and the liberty check
-  have not run on a final top of this session, and the project's own checks
-  did not run in the clean `make signoff` of f51c2f9, which stopped at the
-  top's failing sign-off.
+- The top's sign-off: `clocks` (port skew 58.4 ps at SS, 72.7 ps at FF
+  against 47.6 ps) and `electrical` (26 capture pins up to 873 ps of slew
+  against 320 ps). Each has had three attempts, recorded in runs/.
+- The check of the top's timing model against flat timing
+  (`liberty-check`): the setup and hold of `scan_in[7:0]` read up to 48 ps
+  outside the margin, and the clock-to-output of `desc_ready` 4.2 ps over it.
+  Its cause has not been read.
 - Mutant survivors that no test at the pins reaches, listed in
   [doc/verification.rst](doc/verification.rst).
-- Release 1.0: not made, since the top is not signed off.
+
+## Release 1.0
+
+Release 1.0 is commit RELEASE_COMMIT. Its design, constraints and flow are
+those of 14d2762, on which the release run was made. The commits after
+14d2762 change only the order of the own checks in `make signoff`, the
+pending list, the documents and the records. The run, `make -k -j2 signoff` on a fresh
+clone, took 4 h 32 min, and `signoff run --release` then ran on every level
+on its databases.
+
+| Level | `make signoff` | `--release` |
+|---|---|---|
+| `fst_bank` | SIGNOFF PASS | SIGNOFF PASS |
+| `fst_front` | SIGNOFF PASS | SIGNOFF PASS |
+| `fst_top` | SIGNOFF FAIL (open: clocks, electrical; failed: a stale pending row and the recorded figures, both then updated) | SIGNOFF FAIL (failed: clocks, electrical) |
+
+With the pending list and `runs/signoff.csv` brought up to date, the top's
+run reads SIGNOFF OPEN with clocks and electrical open. Of the own checks, the
+scan shift at every level, flat timing, the Vt share, the clock report and the
+IR split passed in the run. `xcheck` failed there because its bad-input run
+wrote into the same folder at the same time, and passed when run alone on the
+same clone. The liberty check was stopped in the run and failed when run
+alone (above). The record Release 1.0 (`runs/release.rst`) gives the details.
 
 ## RTL freeze
 
@@ -123,7 +139,7 @@ Debian's packages for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | What every landing runs (11 min on a fresh clone with 4 threads beside other runs): generated files, sign-off `lock,design,bench,mutants,coverage` on every level, the bank's flow through placement with its stage gate and floorplan check, and `signoff --early` on every level. `.ci/run` installs what it needs and calls it. |
+| `make ci` | What every landing runs (10 min on a fresh clone of 14d2762 with 6 threads beside other runs): generated files, sign-off `lock,design,bench,mutants,coverage` on every level, the bank's flow through placement with its stage gate and floorplan check, and `signoff --early` on every level. `.ci/run` installs what it needs and calls it. |
 | `make LEVEL-STAGE` | One flow stage of a partition (`synth`, `floorplan`, `place`, `cts`, `route`, `detail`, `extract`, `eco`, `gds`, `abstract`, `picture`), restarting from the stage whose inputs changed. |
 | `make fst_top-STAGE` | The top's stages (`synth` to `eco` as above, with `repair` before `route`), `fst_top-gds` with the partitions' and the sensor's GDS, and `fst_top-bumps`, which writes the bump map that the top's sign-off reads. |
 | `make handoff` | The top's LEF and SS, TT, FF Liberty, then every view of the final databases in `build/handoff` with a manifest. Needs each level's sign-off run on its final database. |
@@ -132,7 +148,7 @@ Debian's packages for `make model`.
 | `make model` | The rumur models, outside CI. |
 | `make bench` | The testbench with Verilator, every run. |
 | `make script-checks` | The project's own checks: four-state reset run, scan shift at every level, flat timing, Vt share, clock report and the IR split between levels. `make script-checks-bad` shows each failing on its bad input. |
-| `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last), then the project's own checks. On a fresh clone the partitions took 61 min with their sign-off runs (two at a time, 4 threads each), and the top's synthesis to global route 11 min, then its detailed route, ECO, GDS and sign-off 2 h 34 min, most of it in four ECO route attempts (record Top sign-off). `make -k signoff` goes on past a failing level. |
+| `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last), then the project's own checks, whatever the levels' verdicts. On a fresh clone `make -k -j2 signoff` took 4 h 32 min: the partitions 76 min to their sign-off verdicts, the top's verdict at 4 h 1 min, most of the top's time in its detailed route and three ECO route attempts (record Release 1.0). |
 
 `build/` holds every database, netlist and log. It is never committed.
 
