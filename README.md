@@ -13,7 +13,7 @@ partition (`fst_front`) and four instances of a bank partition (`fst_bank`).
 
 ![Top floorplan: partitions, sensor keep-out and top cells by group](runs/fst_top_floorplan.png)
 
-**The design is not signed off.** Release 1.0 (commit 374282b (tag `release-1.0`), see
+**The design is not signed off.** Release 1.0 (commit 374282b, tag `release-1.0`, see
 below) was built by one `make signoff` on a fresh clone. Both partitions pass
 the whole sign-off at their own level, also under `signoff run --release`
 (SIGNOFF PASS). The top reads SIGNOFF OPEN: its setup and hold now pass
@@ -100,7 +100,7 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
 ## Release 1.0
 
-Release 1.0 is commit 374282b (tag `release-1.0`). Its design, constraints and flow are
+Release 1.0 is commit 374282b, tagged `release-1.0`. Its design, constraints and flow are
 those of 14d2762, on which the release run was made. The commits after
 14d2762 change only the order of the own checks in `make signoff`, the
 pending list, the documents and the records. The run, `make -k -j2 signoff` on a fresh
