@@ -8,6 +8,7 @@ source flow/blocks/fst_top/setup.tcl
 source flow/blocks/fst_top/views.tcl
 source flow/blocks/fst_top/capture.tcl
 source flow/blocks/fst_top/clock_top.tcl
+source flow/blocks/fst_top/port_skew.tcl
 
 open_top_stage $::env(BUILD)/3_place.odb
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
@@ -131,6 +132,15 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 add_hold_delay_cells $hold_margin $hold_delay_cell $hold_setup_reserve
 detailed_placement
 check_placement -verbose
+
+# Port registers off the mean, as sign-off measures them, with room for what the route adds
+estimate_parasitics -placement
+set port_skew [report_port_skew 4_cts $port_skew_limit]
+if {$port_skew > $port_skew_limit - $port_skew_route_margin} {
+  save_stage 4_cts_skew
+  error [format "clock: port skew %.1f ps over %.1f ps less the route's margin of %.1f ps, database in 4_cts_skew.odb" \
+    $port_skew $port_skew_limit $port_skew_route_margin]
+}
 
 save_stage 4_cts
 report_stage 4_cts

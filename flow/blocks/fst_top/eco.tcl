@@ -44,6 +44,7 @@ proc eco_detailed_route {report} {
 source flow/blocks/fst_top/setup.tcl
 source flow/blocks/fst_top/views.tcl
 source flow/blocks/fst_top/routing.tcl
+source flow/blocks/fst_top/port_skew.tcl
 
 set ::clock_tree_built 1
 open_top_stage $::env(BUILD)/5_detail.odb
@@ -58,50 +59,14 @@ set_thread_count 8
 # Delay cells for the last hold endpoints, shortest first, LVT ahead of RVT as in the partitions
 set eco_delay_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R}
 
-# Capture nets over the slew limit are routed again on the routed design's own usage
-# Their nets are kept from repair, and the route stage's global router took a few dozen of them round the die's
-# edges (up to 620 um for 187 um), while the band that they cross holds few other wires. Each such net loses its
-# wire and gets a new global route before the repair round, whose detailed route then wires it.
-proc reroute_slow_capture_nets {spef limit} {
-  read_corner_spef $spef
-  set block [ord::get_db_block]
-  set nets [dict create]
-  foreach repeater [$block getInsts] {
-    if {![string match capture_repeater_* [$repeater getName]]} continue
-    foreach net [list [[$repeater findITerm A] getNet] [[$repeater findITerm Y] getNet]] {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {[get_property $pin slew_max] > $limit} {
-          dict set nets [$net getName] [list $net $iterm]
-        }
-      }
-    }
-  }
-  global_route -start_incremental
-  foreach {net iterm} [concat {*}[dict values $nets]] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    $net setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $net setDoNotTouch 1
-  }
-  global_route -end_incremental
-  puts "eco: [dict size $nets] capture nets over $limit ps of slew routed again"
-}
-reroute_slow_capture_nets $::env(BUILD)/5_extract.spef 320
-
 # Placement estimates under the extracted parasitics
 # Without a source of estimates the resizer times every net that the repair round makes with no wire at all. In
 # one run a hold buffer that it put into the export ready net was estimated to leave 60 ps of setup and came out
 # at -50 ps once routed. Every net is therefore estimated from placement first, and the extracted parasitics read
-# next replace the estimates wherever a net keeps its wires. The estimate also clears the nets that the capture
-# reroute above changed, which the repair commands would otherwise refuse (EST-0104).
+# next replace the estimates wherever a net keeps its wires.
 estimate_parasitics -placement
 
 eco_repair $::env(BUILD)/5_extract.spef
 eco_finish
+report_port_skew 6_final $port_skew_limit
 write_verilog $::env(BUILD)/6_final.v

@@ -6,6 +6,8 @@ source flow/lib/repair.tcl
 source flow/blocks/fst_top/setup.tcl
 source flow/blocks/fst_top/views.tcl
 source flow/blocks/fst_top/routing.tcl
+source flow/blocks/fst_top/port_skew.tcl
+source flow/blocks/fst_top/capture_route.tcl
 
 set ::clock_tree_built 1
 open_top_stage $::env(BUILD)/5_repair.odb
@@ -22,5 +24,14 @@ if {$overflow > $route_overflow_limit} {
 repair_on_global_route $global_route_setup_margin $hold_margin
 check_placement -verbose
 
+# Capture nets that the global router sent round the die get planned guides, and detailed routing starts only
+# when every capture net stays within the factor of its pin distance
+plan_capture_guides $capture_detour_factor
+if {[check_capture_lengths 5_route $capture_detour_factor]} {
+  save_stage 5_route_detour
+  error "route: capture nets over $capture_detour_factor times their pin distance, database in 5_route_detour.odb"
+}
+
 save_stage 5_route
 report_stage 5_route global_routing
+report_port_skew 5_route $port_skew_limit

@@ -232,11 +232,28 @@ proc stitch_top_scan {} {
   set pieces [dict create]
   set first 0
   for {set chain 4} {$chain < $scan_chains} {incr chain} {
-    set last [expr {$first + [dict get $shares $chain] - 1}]
+    set last [expr {$first + [dict get $shares $chain] - 2}]
     dict set pieces $chain [lrange $by_x $first $last]
     set first [expr {$last + 1}]
   }
   set east [lsort -integer -decreasing -index 1 [lrange $by_x $first end]]
+
+  set tails [dict create]
+  # Chains 4 to 7 end on the east flop nearest their scan_out port. The last flop of a chain drives scan_out, so
+  # in the functional mode it is a port register and hangs on the east edge tree. Left at the east end of its
+  # slab, 160 um inside the die, it came 58 ps after the registers' mean at SS and 73 ps at FF.
+  for {set chain 4} {$chain < $scan_chains} {incr chain} {
+    set port_y [[[$block findBTerm "scan_out\[$chain\]"] getBBox] yMin]
+    set nearest ""
+    for {set index 0} {$index < [llength $east]} {incr index} {
+      if {[samples_input_port [lindex $east $index 2]]} continue
+      if {$nearest eq "" || abs([lindex $east $index 1] - $port_y) < abs([lindex $east $nearest 1] - $port_y)} {
+        set nearest $index
+      }
+    }
+    dict set tails $chain [lindex $east $nearest]
+    set east [lreplace $east $nearest $nearest]
+  }
   set first 0
   for {set chain 0} {$chain < 4} {incr chain} {
     set last [expr {$first + [dict get $shares $chain] - 1}]
@@ -252,6 +269,9 @@ proc stitch_top_scan {} {
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set tail_pin [[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
     set order [keep_off_chain_end [order_out_and_back [dict get $pieces $chain] [[$tail_pin getBBox] yMin] 2.0]]
+    if {[dict exists $tails $chain]} {
+      lappend order [dict get $tails $chain]
+    }
     stitch_top_chain $chain $order
     incr stitched [llength $order]
 

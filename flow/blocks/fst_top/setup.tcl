@@ -104,6 +104,11 @@ set clock_cluster_size 16
 set clock_cluster_diameter 30
 # Registers farther than this from their leaf buffer (um) get a leaf buffer of their own
 set clock_sink_reach 25
+# Sign-off's limit on a port register's clock arrival off the registers' mean: 5% of the period
+set port_skew_limit 47.6
+# The extracted route put the worst port register up to 13 ps further from the mean than the clock stage's
+# placement estimate (23.9 ps at SS after the tree, 36.4 ps extracted), so the tree keeps this much in hand
+set port_skew_route_margin 15
 # Clock gates, the register tree's root and early partition pins are delayed by the tree's leaf cell
 set gate_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
@@ -122,6 +127,9 @@ set hold_setup_reserve 55
 # The layer adjustments of the route stages are in routing.tcl. global_route.tcl, the diagnostic route of the
 # placed top, takes one adjustment on every layer.
 set route_adjustment 0.25
+# A capture net runs at most this factor of its pin distance. The straight route of a bit that turns at stage 2
+# is about 1.1 times its pin distance, and the detours round the die's edge were 2 to 4 times.
+set capture_detour_factor 1.5
 # Detailed routing starts from a global route with at most this overflow, which the detailed router mends
 # locally. The route stage stops above it.
 set route_overflow_limit 100

@@ -13,12 +13,12 @@ TOP_VIEWS = $(sort $(wildcard $(PARTITION_ROOT)/fst_bank/abstract/* $(PARTITION_
 TOP_STAGES := floorplan place cts repair route detail extract eco
 TOP_SCRIPTS_floorplan := views.tcl capture.tcl keepout.tcl sensor_supply.tcl bumps.tcl
 TOP_SCRIPTS_place := views.tcl capture.tcl scan_top.tcl
-TOP_SCRIPTS_cts := views.tcl capture.tcl clock_top.tcl
+TOP_SCRIPTS_cts := views.tcl capture.tcl clock_top.tcl port_skew.tcl
 TOP_SCRIPTS_repair := views.tcl routing.tcl repair.tcl
-TOP_SCRIPTS_route := views.tcl routing.tcl
+TOP_SCRIPTS_route := views.tcl routing.tcl port_skew.tcl capture_route.tcl
 TOP_SCRIPTS_detail := views.tcl
-TOP_SCRIPTS_extract := views.tcl extract.tcl
-TOP_SCRIPTS_eco := views.tcl routing.tcl
+TOP_SCRIPTS_extract := views.tcl extract.tcl port_skew.tcl
+TOP_SCRIPTS_eco := views.tcl routing.tcl port_skew.tcl
 
 build/fst_top/views.inputs: flow-force
 	@mkdir -p build/fst_top
