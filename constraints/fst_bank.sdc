@@ -26,8 +26,23 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# Mode: scan_en is held low in func and high in shift
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Mode
+# In shift, scan_en is held high at the scan flops' SE pins and not at the port. Held at a clock gate's test pin
+# it turns off the gate's only rising arc: the kit's ICG has its rising arc in an unconditional timing group,
+# which the timer drops once a conditional group's condition is true, so every gated register had no clock
+# arrival in shift and went untimed.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
+  -filter "name == SE"]
+if {$mode ne "shift"} {
+  # functional: scan_en low
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {[llength $scan_enables]} {
+  # shift: every scan flop selects its scan input
+  set_case_analysis 1 $scan_enables
+} else {
+  # shift before scan insertion, with no scan flop yet
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # Port electrical
 # Timing views for the top are written without the driving cell, because the timing model would count the

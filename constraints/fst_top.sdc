@@ -23,8 +23,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # hold repair also sees the scan paths, at the functional period and budgets.
 # Functional mode: scan_en held low, so every scan mux passes functional data.
 if {$mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
-# Shift mode: scan_en held high, so only the chains are timed, at the 10 ns shift clock.
-if {$mode eq "shift"} { set_case_analysis 1 [get_ports scan_en] }
+# Shift mode: scan_en held high at the scan flops' SE pins, so only the chains are timed, at the 10 ns shift
+# clock. Held at a clock gate's test pin it turns off the gate's only rising arc: the kit's ICG has its rising arc
+# in an unconditional timing group, which the timer drops once a conditional group's condition is true, so every
+# gated register had no clock arrival in shift and went untimed.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
+  -filter "name == SE"]
+if {$mode eq "shift" && [llength $scan_enables]} {
+  # shift: every scan flop selects its scan input
+  set_case_analysis 1 $scan_enables
+} elseif {$mode eq "shift"} {
+  # shift before scan insertion, with no scan flop yet
+  set_case_analysis 1 [get_ports scan_en]
+}
 # Flow mode: scan_en setup belongs to shift mode, where it has 10 ns. At the functional period it would
 # only make repair string buffers along the net. Its hold check stays, which is what this mode is for.
 if {$mode eq "flow"} { set_false_path -setup -from [get_ports scan_en] }

@@ -149,6 +149,9 @@ flat-timing-bad:
 	$(call expect_failure,flat-timing FLAT_RUNS=func:SS FLAT_OUT=$(CHECKS)/bad/flat \
 		FLAT_ROOT=tests/cases/checks/flat_timing FLAT_SDC=tests/cases/checks/flat_timing/case.sdc FLAT_TOP=case_top \
 		FLAT_LEVELS="case_top {{}} case_part u_part",$(CHECKS)/bad/flat.log,FLAT unannotated net at u_part/flop/QN)
+	$(call expect_failure,flat-timing FLAT_RUNS=func:SS FLAT_OUT=$(CHECKS)/bad/flat_gated \
+		FLAT_ROOT=tests/cases/checks/flat_gated FLAT_SDC=tests/cases/checks/flat_gated/case.sdc FLAT_TOP=case_top \
+		FLAT_LEVELS="case_top {{}}",$(CHECKS)/bad/flat_gated.log,FLAT register without a clock arrival: flop/CLK)
 
 # SLVT share of cells, at most the specification's 25%, per level and over the hierarchy with every bank counted
 VT_LIMIT := 25

@@ -118,10 +118,18 @@ if {$counted != 2} {
 puts "FLAT annotation: $failures loaded nets without full parasitics, $unloaded unloaded drivers passed over"
 
 # Register clock arrivals by level, to show how well the top's tree meets the partitions' registers
+# A register without a rising clock arrival is not timed in this mode, so it fails the check.
 set arrivals [dict create]
+set unclocked 0
 foreach pin [all_registers -clock_pins] {
-  if {![llength [get_property $pin clocks]]} continue
   set name [get_full_name $pin]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![llength [get_property $pin clocks]] || $arrival eq "INF" || $arrival eq "-INF" || abs($arrival) > 1e6} {
+    if {[incr unclocked] <= 20} {
+      puts "FLAT register without a clock arrival: $name"
+    }
+    continue
+  }
   set where $top
   dict for {level instances} $levels {
     foreach instance $instances {
@@ -130,7 +138,11 @@ foreach pin [all_registers -clock_pins] {
       }
     }
   }
-  dict lappend arrivals $where [get_property $pin arrival_max_rise]
+  dict lappend arrivals $where $arrival
+}
+if {$unclocked} {
+  puts "FLAT $unclocked registers without a clock arrival"
+  incr failures $unclocked
 }
 dict for {where values} $arrivals {
   puts [format "FLAT %s %s clock arrival at %d registers: %.1f / %.1f / %.1f ps (least / mean / most, late, derated)" \
