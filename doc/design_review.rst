@@ -336,3 +336,46 @@ sound.
      - ``xcheck``; bench; a standalone merge testbench with per-cycle checks
        of the grant copies, order, bank number and the bound (outside the
        repository).
+   * - I15
+     - The top's sign-off read port skew of 58.4 ps at SS and 72.7 ps at FF
+       against 47.6 ps. The worst register, ``u_control.occ_delta_pin[8]``,
+       was the last flop of scan chain 6. It drives ``scan_out``, which has
+       an output delay in ``func``, so it counts as a port register, and it
+       stood 160 um inside the die on the east edge tree.
+     - high
+     - Chains 4 to 7 end on the east-edge flop nearest their ``scan_out``
+       port. The flow measures port skew with sign-off's definition at every
+       stage from the clock tree on and stops the clock stage 15 ps short of
+       the limit.
+     - Sign-off ``clocks`` on the extracted route of a rebuild: 36.4, 26.0
+       and 29.1 ps at SS, TT and FF (record Top causes). A release run is
+       still to confirm it.
+   * - I16
+     - The global router sent 25 capture nets from the gap repeater round the
+       die's south edge (626 um for 188 um), up to 873 ps of slew against
+       320 ps.
+     - high
+     - The route stage plans those nets' route (M6 in the repeater's row,
+       M5 or M7 in the second stage's column) and stops before detailed
+       routing when a capture net runs over 1.5 times its pin distance.
+     - Sign-off ``electrical`` on the extracted route of a rebuild: no
+       capture pin over 320 ps (record Top causes). A release run is still
+       to confirm it.
+   * - I17
+     - The top's timing model, written on the partitions' models, read the
+       setup of ``scan_in[7:4]`` up to 48 ps early against flat timing,
+       because the partitions' models take an ideal input edge and the scan
+       inputs reach the south banks at 140 ps of slew.
+     - medium
+     - The top's model is written from flat timing of all three levels.
+     - ``liberty-check`` on the extracted route of a rebuild, which passes
+       (record Top causes).
+   * - I18
+     - In ``shift``, 2,662 of a bank's 3,432 registers had no clock arrival
+       and went untimed. ``scan_en`` held at 1 reached every clock gate's
+       test pin, and the timer then drops the kit ICG's only rising arc.
+     - high
+     - The case analysis of ``shift`` goes on the scan flops' SE pins, and
+       flat timing fails on any register without a clock arrival.
+     - Sign-off timing of both partitions with the new constraints, which
+       passes; ``flat-timing`` and its bad case (record Top causes).

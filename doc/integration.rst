@@ -109,9 +109,13 @@ Clock and reset
 There is one clock, ``clk``, at 952 ps (1.05 GHz) in functional operation
 and 10 ns in scan shift. It enters on the west edge and drives the tracker's
 own tree, which reaches the top's registers at a mean of 471.0 ps at SS and
-278.3 ps at FF [Release]. The registers at the tracker's ports sit within
+278.3 ps at FF [Release]. The registers at the tracker's ports sat within
 58.4 ps of that mean at SS and 72.7 ps at FF, over the specification's
-47.6 ps, which the chip must allow for until the clocks item closes. The
+47.6 ps, because the last flop of four scan chains, which drives
+``scan_out``, stood inside the die [Release]. With every chain ending beside
+its port they sit within 36.4 ps at SS, 26.0 ps at TT and 29.1 ps at FF on
+the extracted route of a later rebuild (record Top causes). The clocks item
+stays open until a release run confirms it. The
 top's tree is balanced to the partitions' registers, not to their clock pins
 (plan, Clock, reset and modes). The timing model gives the insertion as the clock
 tree path of ``clk``.
@@ -164,7 +168,10 @@ tracker's budget nor remove one. Both ends get 475 ps of the period at the
 tracker's pins. The bus meets setup and hold, but 26 nets from a repeater in
 the gap to the second stage, for bits 400 to 455 north of the spine, are
 routed round the die's south edge and reach up to 873 ps of slew at SS
-against 320 ps [Release]. This item is open.
+against 320 ps [Release]. The route stage now plans the route of such nets in
+the second stage's column, and on the extracted route of a later rebuild no
+capture pin is over 320 ps (record Top causes). The item stays open until a
+release run confirms it.
 
 Port budgets
 ------------
@@ -236,16 +243,20 @@ timer instead.
 What the views leave out
 ------------------------
 
-The timing models are written by ``write_timing_model`` from each level's
-final database and the flow's own extraction, without a driving cell, with no
-source latency, no derate and no uncertainty, since the chip applies its own.
-Setup and hold constraints are single figures that do not vary with the input
-slew. Each output carries one clock-to-output figure, the late one, so the
-earliest change at an output can come well before it, and ``make
-liberty-check`` reports the largest such gap. Hold at the chip's registers
-that capture tracker outputs must not rest on the model's figure alone. The
-top's model holds the partitions as their own timing models, which carry no
-slew or capacitance limit on their pins.
+The timing models are written by ``write_timing_model`` without a driving
+cell, with no source latency, no derate and no uncertainty, since the chip
+applies its own. Each partition's model comes from its final database and the
+flow's own extraction. The top's model comes from flat timing of all three
+levels, each on its own final netlist and parasitics, because the partitions'
+models take setup and hold at an ideal input edge: written on them, the top's
+model read the setup of ``scan_in[7:4]``, which reaches the south banks at
+140 ps of slew, up to 48 ps early. Setup and hold constraints are single
+figures that do not vary with the input slew. Each output carries one
+clock-to-output figure, the late one, so the earliest change at an output can
+come well before it, and ``make liberty-check`` reports the largest such gap.
+Hold at the chip's registers that capture tracker outputs must not rest on
+the model's figure alone. The partitions' models carry no slew or capacitance
+limit on their pins.
 
 The bank's figures, and with them the top's, rest on the kit's typical-only
 SRAM model, so every timing and power figure of those levels is an estimate.
@@ -255,12 +266,12 @@ it, but the timing models hold nominal delays.
 ``make liberty-check`` holds the top's model to flat timing at its ports at
 SS and FF, on the netlists and parasitics of every level. The model may read
 at most 8 ps below flat timing and 25 ps above it, for input setup and hold
-and for clock-to-output (plan, Hand-off views). On the release top it fails:
-the setup and hold of ``scan_in[7:0]`` read up to 48 ps outside the margin
-at SS and 23 ps at FF, and the clock-to-output of ``desc_ready`` reads
-29.2 ps above flat timing at SS [Release]. The other outputs read 13.2 to
-29.2 ps above flat timing at SS. Until this is closed, the chip should time
-the scan inputs from the netlist and parasitics, not from the model. The same comparison of each partition's own model with its final
+and for clock-to-output (plan, Hand-off views). The model written on the
+partitions' models failed on the release top, by up to 48 ps on
+``scan_in[7:0]`` and 29.2 ps on ``desc_ready`` [Release]. The model from
+flat timing passes on the extracted route of a later rebuild: inputs within
+0.1 ps, outputs 13.3 to 17.7 ps above flat timing at SS and 6.3 to 7.6 ps at
+FF (record Top causes). The same comparison of each partition's own model with its final
 database (partition build of commit 6005eb3) agreed within 0.1 ps at every
 input. At the outputs the models read 9.2 to 16.8 ps above flat timing at SS
 and 4.4 to 7.2 ps at FF for the front end, and 6.3 to 17.3 ps and 3.1 to

@@ -73,13 +73,18 @@ There is one clock, ``clk``, and no generated, divided or multicycle clock.
      - Normal operation.
    * - ``shift``
      - 10 ns
-     - 1
+     - 1 at the scan flops
      - Scan shift through every chain.
 
 Timing is signed off at SS (0.63 V, 100 C) for setup and at FF (0.77 V, 25 C)
 for hold, with 30 ps of setup and 8 ps of hold uncertainty and 5% derates on
 cells and nets. The SRAM has only a typical Liberty view, so it carries a 10%
 derate, and every SRAM figure is an estimate.
+
+In ``shift``, the case analysis holds the SE pins of the scan flops, not the
+``scan_en`` port. From the port the constant also reaches every clock gate's
+test pin, and the timer then drops the kit's only rising arc through the gate,
+which leaves every gated register without a clock in that mode.
 
 The reset ``rst_n`` is synchronous, because no ASAP7 scan flop has an
 asynchronous reset. The top registers it, stretches any low pulse to at least
@@ -309,7 +314,11 @@ Chains 4 to 7 take the top's flops in four slabs from west to east, and chains
 register) in bands from north to south. Every chain enters its piece from an
 east bank's pin on the spine and leaves it at the east edge, so the piece is
 walked westward along one half and back eastward along the other, in columns
-of 2 um. A flop that samples a top input port directly never ends a chain.
+of 2 um. Chains 4 to 7 then end on the east-edge flop nearest their
+``scan_out`` port. The last flop of a chain drives ``scan_out``, so it is a
+port register in ``func``, and at the east end of a slab it stood up to 160 um
+inside the die and came 58 to 73 ps off the registers' mean. A flop that
+samples a top input port directly never ends a chain.
 
 Budgets
 -------
@@ -518,6 +527,12 @@ spacing to wide metal.
      - 862, if each of those nets turned once over the bank
 
 The first routed top's global route used M7 over the banks hardly at all.
+The capture bits whose second stage lies in the keep-out's band must turn by
+10 to 25 um east of the gap, and the global router took 25 of them round the
+die's south edge instead. The route stage gives such a net a planned route,
+M6 in its repeater's row and M5 or M7 in the second stage's column, and no
+capture net may run over 1.5 times its pin distance when detailed routing
+starts.
 
 On a placed top, OpenROAD's analyze_power_grid, set up as the sign-off
 analysis with its resistances, feed points and powers, read 0.65% on VDD and

@@ -454,6 +454,26 @@ marked so use the views of the signed-off partitions.
      - 
      - 0
      - 17.1%
+   * - route-A
+     - 4da2806 with the scan-chain change of aebc95d
+     - ``fst_top`` (signed-off partition views)
+     - detailed route, extracted, sign-off timing
+     - 0 (+45.7)
+     - 0
+     - +7.5 (sign-off)
+     - 19
+     - 0
+     - 16.9%
+   * - route-B
+     - aebc95d
+     - ``fst_top`` (signed-off partition views)
+     - detailed route, extracted, sign-off timing
+     - 0 (+40.5)
+     - 0
+     - +6.6 (sign-off)
+     - 19
+     - 0
+     - 16.9%
 
 Records of the runs that decided something:
 
@@ -474,3 +494,4 @@ Records of the runs that decided something:
 - Top closure: slew limits between partitions, a repeater plan for the capture bus, and a mesh sized from its current.
 - Top sign-off: capture crossings clear of the links, and port registers on balanced edge trees.
 - Release 1.0: the top's ECO on placement estimates, and make signoff from a clean clone.
+- Top causes: port registers, capture detours, the timing model and shift-mode clocks.
