@@ -18,18 +18,30 @@ level_views = $(if $(filter fst_top,$(1)),$(TOP_ABSTRACT),$(PARTITION_ROOT)/$(1)
 
 .PHONY: handoff fst_top-abstract liberty-check liberty-check-bad rebuilt-views
 
-# Top views: the model at each corner in a session of its own, the LEF with the first
-$(TOP_ABSTRACT)/fst_top.lef: $(TOP_FINAL).odb flow/handoff/top_abstract.tcl flow/blocks/fst_top/views.tcl \
-		$(PARTITION_ROOT)/fst_bank/abstract/fst_bank.lef $(PARTITION_ROOT)/fst_front/abstract/fst_front.lef
-	@mkdir -p $(TOP_ABSTRACT) build/fst_top/logs
+# Top views: the timing model at each corner from flat timing in a session of its own, on the partitions'
+# netlists and parasitics, then the abstract LEF
+TOP_MODEL_LEVELS = fst_top $(TOP_FINAL).v $(TOP_SPEF) {{}} \
+	fst_front $(TOP_ABSTRACT)/netlists/fst_front.v $(PARTITION_ROOT)/fst_front/6_final.spef u_front \
+	fst_bank $(TOP_ABSTRACT)/netlists/fst_bank.v $(PARTITION_ROOT)/fst_bank/6_final.spef {u_bank0 u_bank1 u_bank2 u_bank3}
+
+$(TOP_ABSTRACT)/fst_top.lef: $(TOP_FINAL).odb flow/handoff/top_abstract.tcl flow/handoff/top_model.tcl \
+		flow/blocks/fst_top/views.tcl $(PARTITION_ROOT)/fst_bank/abstract/fst_bank.lef \
+		$(PARTITION_ROOT)/fst_front/abstract/fst_front.lef
+	@mkdir -p $(TOP_ABSTRACT)/netlists build/fst_top/logs
 	@rm -f $@
-	@for corner in ss tt ff; do \
-	  CORNER=$$corner DATABASE=$(TOP_FINAL).odb SPEF=$(TOP_SPEF) OUT=$(TOP_ABSTRACT) \
-	    LEF=$$([ $$corner = ss ] && echo 1 || echo 0) $(OPENROAD) flow/handoff/top_abstract.tcl \
-	    > build/fst_top/logs/abstract_$$corner.log 2>&1 \
-	    || { rm -f $@; tail -20 build/fst_top/logs/abstract_$$corner.log; exit 1; }; \
-	  grep -h '^abstract:' build/fst_top/logs/abstract_$$corner.log; \
+	@for level in $(HANDOFF_PARTITIONS); do \
+	  DATABASE=$(PARTITION_ROOT)/$$level/6_final.odb NETLIST=$(TOP_ABSTRACT)/netlists/$$level.v $(OPENROAD) \
+	    scripts/write_netlist.tcl > build/fst_top/logs/abstract_netlist_$$level.log 2>&1 \
+	    || { tail -20 build/fst_top/logs/abstract_netlist_$$level.log; exit 1; }; \
 	done
+	@for corner in SS TT FF; do \
+	  CORNER=$$corner OUT=$(TOP_ABSTRACT) LEVELS='$(TOP_MODEL_LEVELS)' $(STA) flow/handoff/top_model.tcl \
+	    > build/fst_top/logs/abstract_$$corner.log 2>&1 || { tail -20 build/fst_top/logs/abstract_$$corner.log; exit 1; }; \
+	  grep -h '^top_model:' build/fst_top/logs/abstract_$$corner.log; \
+	done
+	@DATABASE=$(TOP_FINAL).odb OUT=$(TOP_ABSTRACT) $(OPENROAD) flow/handoff/top_abstract.tcl \
+	  > build/fst_top/logs/abstract_lef.log 2>&1 || { rm -f $@; tail -20 build/fst_top/logs/abstract_lef.log; exit 1; }
+	@grep -h '^abstract:' build/fst_top/logs/abstract_lef.log
 
 fst_top-abstract: $(TOP_ABSTRACT)/fst_top.lef
 
