@@ -199,12 +199,43 @@ timing passes on both partitions' final databases (hold 12.2 ps and
 10.1 ps). The flat check now fails on any register without a clock arrival,
 seen on a new bad case.
 
+The ECO of run B
+----------------
+
+Run B's ECO read 40.5 ps of setup, 0.7 ps of hold and 5 slew misses on the
+flow's extraction. Its repair inserted 52 buffers on 51 nets for slew and 104
+hold buffers, most of them at the capture bus's first stage, and placed the
+157 new cells, which left 312 nets to route again::
+
+  eco: routed setup slack 40.5 ps, hold slack 0.7 ps, 5 slew misses
+  [INFO RSZ-0032] Inserted 104 hold buffers.
+  eco: 312 nets to route again
+
+The detailed router then worked over the whole design: its first pass took
+19 min (2 h 26 min of processor time) and ended with 1,628 violations, the
+second with 96. In the third it stopped on a pin without an access point::
+
+  [ERROR DRT-1231] Pin u_control.u_receive.u_fifo.entries\[0\]\[7\]$_DFFE_PP_/SE does not have access point
+  eco: DRT-1231 on net789, routing again
+
+``net789`` is a 21-pin branch of the ``scan_en`` tree. The second attempt
+kept 93 violations through 60 passes. Sign-off on run B's extracted route
+read hold at +6.6 ps, so much of that repair answers the flow's view of hold
+(0.7 ps against the ECO's 8 ps margin), not sign-off's.
+
 What was not run or is still open
 ---------------------------------
 
 - The results above rest on routes of this session, not on one ``make
   signoff`` from a clean clone. The release run of these changes is still to
-  be made.
+  be made, and no final database of run B was signed off.
+- The ECO's run time and its stops on pins without an access point are not
+  fixed. Whether the ECO changes clock nets was not compared.
+- The new make rule of the top's timing model was not run as a whole; its
+  commands were run one by one on run A's extracted route, and the liberty
+  check passed on what they wrote.
+- Flat timing, the scan shift and the other own checks were not run on the
+  top of run A or run B.
 - No clock tree with matched wire on every branch was built, and its review
   was not made. Registers behind long trunk wire still move about 15 ps
   later against the mean from SS to FF.

@@ -14,20 +14,20 @@ partition (`fst_front`) and four instances of a bank partition (`fst_bank`).
 ![Top floorplan: partitions, sensor keep-out and top cells by group](runs/fst_top_floorplan.png)
 
 **The design is not signed off.** Release 1.0 (commit 374282b, tag `release-1.0`, see
-below) was built by one `make signoff` on a fresh clone. Both partitions pass
-the whole sign-off at their own level, also under `signoff run --release`
-(SIGNOFF PASS). The top reads SIGNOFF OPEN: its setup and hold now pass
-(+45.0 ps at SS, +9.6 ps at FF), as do equivalence, the RTL check, IR drop,
-DRC and LVS, while two checks stay open after three attempts each. Port
-skew at the top's port registers is 58.4 ps at SS and 72.7 ps at FF against
-47.6 ps, and 26 capture-bus pins reach up to 873 ps of slew against 320 ps,
-on nets that the global router takes round the die's south edge. Under
-`--release` the top therefore fails. Of the project's own checks, the one
-that holds the top's timing model to flat timing fails on the scan inputs.
-Every miss stands in [signoff/pending](signoff/pending) with its figure, and
-the
-release record (`runs/release.rst`) gives the run. The RTL was frozen at
-8fc868a and changed since for two reasons from the top's sign-off: the
+below) was built by one `make signoff` on a fresh clone. The later commits,
+whose changes are listed under "What is closed and what is open", have not
+had such a run yet. In the release run both partitions pass the whole
+sign-off at their own level, also under `signoff run --release` (SIGNOFF
+PASS). The top reads SIGNOFF OPEN there: its setup and hold pass (+45.0 ps at
+SS, +9.6 ps at FF), as do equivalence, the RTL check, IR drop, DRC and LVS,
+while port skew at the top's port registers is 58.4 ps at SS and 72.7 ps at
+FF against 47.6 ps, and 26 capture-bus pins reach up to 873 ps of slew
+against 320 ps. Under `--release` the top therefore fails, and the check of
+the top's timing model against flat timing fails on the scan inputs. The
+release record (`runs/release.rst`) gives the run. The causes of those three
+misses were found and fixed afterwards (record Top causes), and the fixes
+passed on an extracted route but not yet in a release run. The RTL was frozen
+at 8fc868a and changed since for two reasons from the top's sign-off: the
 merge's select (review rows I13, I14) and the scan chain order.
 
 ## Targets and results
@@ -59,12 +59,12 @@ estimates. Flat timing reads every level's own netlist and parasitics.
 | Mutants | 85% of 30, 70% of 20 in control | bank 30, 20; front end 29, 19; top 27, 18 | sign-off `mutants` |
 | Scan | full scan, clock gating | four chains per partition shifted intact on their netlists; top: eight chains of 2,836 and 2,837 flops (22,692 in all), the partitions' segments chained in the RTL, shifted intact on the final top netlist | `scan-check` |
 | Clock tree | insertion and skew recorded | at SS / FF on the final databases: bank 267.2 / 158.0 ps mean insertion, skew 53.5 / 38.5 ps; front end 163.2 / 97.9 ps, 23.2 / 18.5 ps; top 481.8 / 283.5 ps, 104.8 / 107.8 ps | `clock-report` |
-| Port skew and clock slew at the top | 47.6 ps, 60 ps at TT | port skew 58.4 ps at SS, 69.0 ps at TT, 72.7 ps at FF (open); clock-pin slew 28.4 ps at TT | top sign-off `clocks` |
-| Slew at the top | 320 ps | 26 capture pins up to 873 ps at SS (open; top of 1138008: 14 pins up to 770 ps) | top sign-off `electrical` |
+| Port skew and clock slew at the top | 47.6 ps, 60 ps at TT | port skew 58.4 ps at SS, 69.0 ps at TT, 72.7 ps at FF (open at the release); 36.4 / 26.0 / 29.1 ps on the extracted route of aebc95d before the ECO; clock-pin slew 28.4 ps at TT | top sign-off `clocks` (release; record Top causes) |
+| Slew at the top | 320 ps | 26 capture pins up to 873 ps at SS (open at the release); no capture pin over, 5 link pins up to 338 ps, on the extracted route of aebc95d before the ECO | top sign-off `electrical` (release; record Top causes) |
 
 ## What is closed and what is open
 
-Closed at this commit, each shown by the release run unless named otherwise:
+Closed, each shown by the release run of 14d2762 unless named otherwise:
 
 - The specification ([doc/interface.rst](doc/interface.rst)), the plan with
   its sizes, mesh budget and scan chains ([doc/plan.rst](doc/plan.rst)), the
@@ -86,15 +86,27 @@ Closed at this commit, each shown by the release run unless named otherwise:
 - The hand-off views (`make handoff`, 38 files with a manifest) built on the
   release clone.
 
-Open, each listed in [signoff/pending](signoff/pending) with its figure:
+Open:
 
-- The top's sign-off: `clocks` (port skew 58.4 ps at SS, 72.7 ps at FF
-  against 47.6 ps) and `electrical` (26 capture pins up to 873 ps of slew
-  against 320 ps). Each has had three attempts, recorded in runs/.
-- The check of the top's timing model against flat timing
-  (`liberty-check`): the setup and hold of `scan_in[7:0]` read up to 48 ps
-  outside the margin, and the clock-to-output of `desc_ready` 4.2 ps over it.
-  Its cause has not been read.
+- The top is not signed off at any commit after Release 1.0. Commits aebc95d,
+  6e4cd47 and eb4678e fix the causes of its two open checks and of the
+  liberty check's failure (record Top causes), but no `make signoff` from a
+  clean clone has been made of them. On a rebuild of the top at aebc95d, sign-off
+  timing on the extracted route before the ECO passed `clocks` (port skew
+  36.4, 26.0 and 29.1 ps at SS, TT and FF) and found no capture pin over
+  320 ps, with 5 pins of partition links up to 338 ps left for the ECO's
+  repair. That rebuild's ECO did not finish in the session: its detailed
+  route stopped on DRT-1231 (a pin without an access point) after 40 minutes
+  and started again. The rows for `clocks`, `electrical` and the liberty
+  check are therefore taken off [signoff/pending](signoff/pending), and the
+  release run of these commits decides them.
+- The top's ECO re-runs the detailed router over the whole design (19 min for
+  its first pass with 312 changed nets, 2 h 26 min of processor time) and
+  still stops on pins without an access point. Its run time and the DRT-1231
+  stops are not yet fixed at their cause.
+- The edge clock trees keep long trunk wires, so port registers behind them
+  move about 15 ps later against the mean from SS to FF. A tree with matched
+  wire on every branch was not built.
 - Mutant survivors that no test at the pins reaches, listed in
   [doc/verification.rst](doc/verification.rst).
 
