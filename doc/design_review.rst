@@ -347,8 +347,8 @@ sound.
        port. The flow measures port skew with sign-off's definition at every
        stage from the clock tree on and stops the clock stage 15 ps short of
        the limit.
-     - Sign-off ``clocks`` on the extracted route of a rebuild: 36.4, 26.0
-       and 29.1 ps at SS, TT and FF (record Top causes). A release run is
+     - Sign-off ``clocks`` on the final database of a rebuild: 33.8, 24.1
+       and 26.8 ps at SS, TT and FF (record Top causes). A release run is
        still to confirm it.
    * - I16
      - The global router sent 25 capture nets from the gap repeater round the
@@ -358,8 +358,8 @@ sound.
      - The route stage plans those nets' route (M6 in the repeater's row,
        M5 or M7 in the second stage's column) and stops before detailed
        routing when a capture net runs over 1.5 times its pin distance.
-     - Sign-off ``electrical`` on the extracted route of a rebuild: no
-       capture pin over 320 ps (record Top causes). A release run is still
+     - Sign-off ``electrical`` on the final database of a rebuild, which
+       passes (record Top causes). A release run is still
        to confirm it.
    * - I17
      - The top's timing model, written on the partitions' models, read the

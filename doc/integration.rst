@@ -113,8 +113,8 @@ own tree, which reaches the top's registers at a mean of 471.0 ps at SS and
 58.4 ps of that mean at SS and 72.7 ps at FF, over the specification's
 47.6 ps, because the last flop of four scan chains, which drives
 ``scan_out``, stood inside the die [Release]. With every chain ending beside
-its port they sit within 36.4 ps at SS, 26.0 ps at TT and 29.1 ps at FF on
-the extracted route of a later rebuild (record Top causes). The clocks item
+its port they sit within 33.8 ps at SS, 24.1 ps at TT and 26.8 ps at FF on
+the final database of a later rebuild (record Top causes). The clocks item
 stays open until a release run confirms it. The
 top's tree is balanced to the partitions' registers, not to their clock pins
 (plan, Clock, reset and modes). The timing model gives the insertion as the clock
@@ -169,8 +169,8 @@ tracker's pins. The bus meets setup and hold, but 26 nets from a repeater in
 the gap to the second stage, for bits 400 to 455 north of the spine, are
 routed round the die's south edge and reach up to 873 ps of slew at SS
 against 320 ps [Release]. The route stage now plans the route of such nets in
-the second stage's column, and on the extracted route of a later rebuild no
-capture pin is over 320 ps (record Top causes). The item stays open until a
+the second stage's column, and on the final database of a later rebuild no
+pin is over 320 ps (record Top causes). The item stays open until a
 release run confirms it.
 
 Port budgets

@@ -474,6 +474,16 @@ marked so use the views of the signed-off partitions.
      - 19
      - 0
      - 16.9%
+   * - final-B
+     - aebc95d
+     - ``fst_top`` (signed-off partition views)
+     - ECO (two route attempts, 93 markers left), sign-off timing
+     - 0 (+35.6)
+     - 0
+     - +8.8 (sign-off)
+     - 
+     - 93
+     - 17.0%
 
 Records of the runs that decided something:
 

@@ -62,6 +62,10 @@ SS and FF, after the tree, the global route, the extraction and the ECO:
      - 36.4 ps
      - 26.0 ps
      - 29.1 ps
+   * - run B, final database (after the ECO), sign-off
+     - 33.8 ps
+     - 24.1 ps
+     - 26.8 ps
 
 The extracted route sits up to 13 ps further from the mean than the clock
 stage's estimate, so the clock stage now stops when the worst port register
@@ -146,6 +150,9 @@ on the extracted route:
    * - run B, extracted route
      - 5, none capture
      - 338 ps at ``u_bank3/req_data[126]``
+   * - run B, final database (after the ECO)
+     - 0
+     - 
 
 The ECO's reroute of slow capture nets is removed, since it left sign-off's
 slew unchanged in both runs that used it.
@@ -219,18 +226,31 @@ second with 96. In the third it stopped on a pin without an access point::
   eco: DRT-1231 on net789, routing again
 
 ``net789`` is a 21-pin branch of the ``scan_en`` tree. The second attempt
-kept 93 violations through 60 passes. Sign-off on run B's extracted route
+kept 93 violations through all its passes, and the ECO wrote its final
+database with them. They are metal spacing markers, many between clock nets
+and the supply on M2 (``clknet_0_clk_regs`` against ``VDD``), so the ECO's
+route also moved clock wires. Sign-off timing on that final database (its
+own run, with the pending rows of this commit) passes ``slack`` (+35.6 ps
+at SS, +8.8 ps at FF), ``clocks`` and ``electrical``; ``routing`` and
+``drc`` were not run on it and would read the 93 markers. Sign-off on run B's extracted route
 read hold at +6.6 ps, so much of that repair answers the flow's view of hold
 (0.7 ps against the ECO's 8 ps margin), not sign-off's.
+
+Run B's final database, routing layers from M2 to M7:
+
+.. image:: fst_top_rebuild_b.png
+   :width: 480
 
 What was not run or is still open
 ---------------------------------
 
 - The results above rest on routes of this session, not on one ``make
   signoff`` from a clean clone. The release run of these changes is still to
-  be made, and no final database of run B was signed off.
-- The ECO's run time and its stops on pins without an access point are not
-  fixed. Whether the ECO changes clock nets was not compared.
+  be made. Run B's final database passed sign-off timing but holds 93
+  routing markers from its ECO, so it is no candidate for a release.
+- The ECO's run time, its stops on pins without an access point and the
+  markers that it leaves are not fixed, and it moves clock wires, which it
+  must not.
 - The new make rule of the top's timing model was not run as a whole; its
   commands were run one by one on run A's extracted route, and the liberty
   check passed on what they wrote.

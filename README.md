@@ -59,8 +59,8 @@ estimates. Flat timing reads every level's own netlist and parasitics.
 | Mutants | 85% of 30, 70% of 20 in control | bank 30, 20; front end 29, 19; top 27, 18 | sign-off `mutants` |
 | Scan | full scan, clock gating | four chains per partition shifted intact on their netlists; top: eight chains of 2,836 and 2,837 flops (22,692 in all), the partitions' segments chained in the RTL, shifted intact on the final top netlist | `scan-check` |
 | Clock tree | insertion and skew recorded | at SS / FF on the final databases: bank 267.2 / 158.0 ps mean insertion, skew 53.5 / 38.5 ps; front end 163.2 / 97.9 ps, 23.2 / 18.5 ps; top 481.8 / 283.5 ps, 104.8 / 107.8 ps | `clock-report` |
-| Port skew and clock slew at the top | 47.6 ps, 60 ps at TT | port skew 58.4 ps at SS, 69.0 ps at TT, 72.7 ps at FF (open at the release); 36.4 / 26.0 / 29.1 ps on the extracted route of aebc95d before the ECO; clock-pin slew 28.4 ps at TT | top sign-off `clocks` (release; record Top causes) |
-| Slew at the top | 320 ps | 26 capture pins up to 873 ps at SS (open at the release); no capture pin over, 5 link pins up to 338 ps, on the extracted route of aebc95d before the ECO | top sign-off `electrical` (release; record Top causes) |
+| Port skew and clock slew at the top | 47.6 ps, 60 ps at TT | port skew 58.4 ps at SS, 69.0 ps at TT, 72.7 ps at FF (open at the release); 33.8 / 24.1 / 26.8 ps on the final database of a rebuild at aebc95d (passes); clock-pin slew 28.4 ps at TT | top sign-off `clocks` (release; record Top causes) |
+| Slew at the top | 320 ps | 26 capture pins up to 873 ps at SS (open at the release); no pin over on the final database of a rebuild at aebc95d (passes) | top sign-off `electrical` (release; record Top causes) |
 
 ## What is closed and what is open
 
@@ -91,19 +91,20 @@ Open:
 - The top is not signed off at any commit after Release 1.0. Commits aebc95d,
   6e4cd47 and eb4678e fix the causes of its two open checks and of the
   liberty check's failure (record Top causes), but no `make signoff` from a
-  clean clone has been made of them. On a rebuild of the top at aebc95d, sign-off
-  timing on the extracted route before the ECO passed `clocks` (port skew
-  36.4, 26.0 and 29.1 ps at SS, TT and FF) and found no capture pin over
-  320 ps, with 5 pins of partition links up to 338 ps left for the ECO's
-  repair. That rebuild's ECO did not finish in the session: its detailed
-  route stopped on DRT-1231 (a pin without an access point) after 40 minutes
-  and started again. The rows for `clocks`, `electrical` and the liberty
-  check are therefore taken off [signoff/pending](signoff/pending), and the
-  release run of these commits decides them.
-- The top's ECO re-runs the detailed router over the whole design (19 min for
-  its first pass with 312 changed nets, 2 h 26 min of processor time) and
-  still stops on pins without an access point. Its run time and the DRT-1231
-  stops are not yet fixed at their cause.
+  clean clone has been made of them. On a rebuild of the top at aebc95d,
+  sign-off timing on the final database passed `slack` (+35.6 ps at SS,
+  +8.8 ps at FF), `clocks` (port skew 33.8, 24.1 and 26.8 ps at SS, TT and
+  FF) and `electrical`, and the liberty check passed on its extracted route.
+  The rows for those checks are therefore off
+  [signoff/pending](signoff/pending), and the release run of these commits
+  decides them.
+- That rebuild's ECO left 93 routing markers, many of them clock wires
+  against the supply on M2, after its detailed route stopped once on
+  DRT-1231 (a pin without an access point) and ran again. The ECO re-runs the
+  detailed router over the whole design (19 min for its first pass with 312
+  changed nets, 2 h 26 min of processor time). Its run time, its stops and
+  its markers are not yet fixed at their cause, and the top's `routing` and
+  `drc` checks would fail on that database.
 - The edge clock trees keep long trunk wires, so port registers behind them
   move about 15 ps later against the mean from SS to FF. A tree with matched
   wire on every branch was not built.
