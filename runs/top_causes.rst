@@ -236,6 +236,22 @@ at SS, +8.8 ps at FF), ``clocks`` and ``electrical``; ``routing`` and
 read hold at +6.6 ps, so much of that repair answers the flow's view of hold
 (0.7 ps against the ECO's 8 ps margin), not sign-off's.
 
+On the same final database, with the constraints of 6e4cd47, flat timing
+across both levels and the liberty check of a model written by the new
+commands passed::
+
+  FLAT func SS setup: worst slack 21.7 ps, total negative slack 0.0 ps
+  FLAT func FF hold: worst slack 8.8 ps, total negative slack 0.0 ps
+  FLAT shift SS setup: worst slack 2715.8 ps, total negative slack 0.0 ps
+  FLAT shift FF hold: worst slack 8.8 ps, total negative slack 0.0 ps
+  LIBERTY SS clock-to-output: 1332 arcs, model minus flat from +13.3 ps (exp_data[117] fall) to +17.7 ps (exp_valid rise)
+  LIBERTY PASS SS
+  LIBERTY PASS FF
+
+No register lacked a clock arrival in either mode. Shift setup reads
+2,715.8 ps where the release read 5,500.8 ps, because the gated registers
+are now timed in ``shift``.
+
 Run B's final database, routing layers from M2 to M7:
 
 .. image:: fst_top_rebuild_b.png
@@ -254,8 +270,8 @@ What was not run or is still open
 - The new make rule of the top's timing model was not run as a whole; its
   commands were run one by one on run A's extracted route, and the liberty
   check passed on what they wrote.
-- Flat timing, the scan shift and the other own checks were not run on the
-  top of run A or run B.
+- The scan shift, the Vt share, the IR split and the clock report were not
+  run on the top of run A or run B.
 - No clock tree with matched wire on every branch was built, and its review
   was not made. Registers behind long trunk wire still move about 15 ps
   later against the mean from SS to FF.

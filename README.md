@@ -94,7 +94,8 @@ Open:
   clean clone has been made of them. On a rebuild of the top at aebc95d,
   sign-off timing on the final database passed `slack` (+35.6 ps at SS,
   +8.8 ps at FF), `clocks` (port skew 33.8, 24.1 and 26.8 ps at SS, TT and
-  FF) and `electrical`, and the liberty check passed on its extracted route.
+  FF) and `electrical`, and flat timing (all four runs, no register without a
+  clock) and the liberty check passed on it.
   The rows for those checks are therefore off
   [signoff/pending](signoff/pending), and the release run of these commits
   decides them.
