@@ -41,6 +41,7 @@ ci:
 # make -k a failing level does not stop the others. The own checks run whatever the levels' verdicts, because
 # they read the databases and sign-off's files, and the target fails if either part failed. The checks run one
 # at a time, because a check and its bad-input run share a folder (xcheck-bad runs xcheck on the unchanged RTL).
+# Each level's run applies the release bars, where an open item fails, and writes its figures to the runs table.
 signoff:
 	@$(MAKE) signoff-levels; levels=$$?; \
 	$(MAKE) -j1 script-checks script-checks-bad liberty-check liberty-check-bad; checks=$$?; \
@@ -55,7 +56,7 @@ fst_top-signoff: fst_top-gds | fst_bank-signoff fst_front-signoff
 
 $(addsuffix -signoff,$(LEVELS)): %-signoff:
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/$*.toml 2>&1 | tee build/signoff/$*.log; exit $${PIPESTATUS[0]}
+	$(SIGNOFF) run --release --record signoff/$*.toml 2>&1 | tee build/signoff/$*.log; exit $${PIPESTATUS[0]}
 
 clean:
 	rm -rf build/*
