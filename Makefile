@@ -41,7 +41,9 @@ ci:
 # make -k a failing level does not stop the others. The own checks run whatever the levels' verdicts, because
 # they read the databases and sign-off's files, and the target fails if either part failed. The checks run one
 # at a time, because a check and its bad-input run share a folder (xcheck-bad runs xcheck on the unchanged RTL).
-# Each level's run applies the release bars, where an open item fails, and writes its figures to the runs table.
+# Each level runs twice: first the run that writes its figures to the runs table, then the run under the release
+# bars (an open item fails), which compares its figures with that record. The command takes the two options only in
+# runs of their own. The release run keeps its own folder, since the top's levels check reads the first.
 signoff:
 	@$(MAKE) signoff-levels; levels=$$?; \
 	$(MAKE) -j1 script-checks script-checks-bad liberty-check liberty-check-bad; checks=$$?; \
@@ -56,7 +58,9 @@ fst_top-signoff: fst_top-gds | fst_bank-signoff fst_front-signoff
 
 $(addsuffix -signoff,$(LEVELS)): %-signoff:
 	@mkdir -p build/signoff
-	$(SIGNOFF) run --release --record signoff/$*.toml 2>&1 | tee build/signoff/$*.log; exit $${PIPESTATUS[0]}
+	$(SIGNOFF) run --record signoff/$*.toml 2>&1 | tee build/signoff/$*.log; record=$${PIPESTATUS[0]}; \
+	$(SIGNOFF) run --release --out build/signoff/$*-release signoff/$*.toml 2>&1 | tee build/signoff/$*-release.log; \
+	release=$${PIPESTATUS[0]}; test $$record -eq 0 && test $$release -eq 0
 
 clean:
 	rm -rf build/*

@@ -18,7 +18,7 @@ TOP_SCRIPTS_repair := views.tcl routing.tcl repair.tcl
 TOP_SCRIPTS_route := views.tcl routing.tcl port_skew.tcl capture_route.tcl
 TOP_SCRIPTS_detail := views.tcl
 TOP_SCRIPTS_extract := views.tcl extract.tcl port_skew.tcl
-TOP_SCRIPTS_eco := views.tcl routing.tcl port_skew.tcl
+TOP_SCRIPTS_eco := views.tcl routing.tcl port_skew.tcl eco_route.tcl
 
 build/fst_top/views.inputs: flow-force
 	@mkdir -p build/fst_top
