@@ -290,8 +290,24 @@ proc top_eco_repair {spef slew_margin pad} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  # The clock nets and the cells that drive them (tree buffers, clock gates) are untouchable for the repair. The
+  # flags are set in the database, since escaped names do not all resolve in the timer's commands, and are taken
+  # off again after the repair where they were not set before.
   set clocks [clock_nets]
-  set_dont_touch [lmap net $clocks {get_nets -quiet [$net getName]}]
+  set untouchable {}
+  foreach net $clocks {
+    lappend untouchable $net
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+      lappend untouchable [$driver getInst]
+    }
+  }
+  set untouchable [lmap object [lsort -unique $untouchable] {
+    if {[$object isDoNotTouch]} continue
+    $object setDoNotTouch 1
+    set object
+  }]
+  puts "eco: [llength $clocks] clock nets and the cells that drive them untouchable for the repair"
   set clock_before [clock_wires $clocks]
 
   # New and resized nets are estimated from placement, the rest keep their extracted parasitics
@@ -302,6 +318,9 @@ proc top_eco_repair {spef slew_margin pad} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
   eco_hold_windows $eco_hold_margin $eco_setup_margin $eco_delay_cells
   eco_lengthen_delay_cells $eco_hold_margin $eco_setup_margin $eco_delay_cells
+  foreach object $untouchable {
+    $object setDoNotTouch 0
+  }
 
   # Only new and resized cells move, each with pad sites kept free beside it
   set locked {}
