@@ -347,9 +347,9 @@ sound.
        port. The flow measures port skew with sign-off's definition at every
        stage from the clock tree on and stops the clock stage 15 ps short of
        the limit.
-     - Sign-off ``clocks`` on the final database of a rebuild: 33.8, 24.1
-       and 26.8 ps at SS, TT and FF (record Top causes). A release run is
-       still to confirm it.
+     - Sign-off ``clocks`` in the run of Release 1.1: 35.7, 25.5 and
+       28.6 ps at SS, TT and FF, the same figures as the flow's (records
+       Top causes, Release 1.1).
    * - I16
      - The global router sent 25 capture nets from the gap repeater round the
        die's south edge (626 um for 188 um), up to 873 ps of slew against
@@ -358,9 +358,8 @@ sound.
      - The route stage plans those nets' route (M6 in the repeater's row,
        M5 or M7 in the second stage's column) and stops before detailed
        routing when a capture net runs over 1.5 times its pin distance.
-     - Sign-off ``electrical`` on the final database of a rebuild, which
-       passes (record Top causes). A release run is still
-       to confirm it.
+     - Sign-off ``electrical`` in the run of Release 1.1: no pin over,
+       worst 302.1 ps at SS (records Top causes, Release 1.1).
    * - I17
      - The top's timing model, written on the partitions' models, read the
        setup of ``scan_in[7:4]`` up to 48 ps early against flat timing,
@@ -368,8 +367,8 @@ sound.
        inputs reach the south banks at 140 ps of slew.
      - medium
      - The top's model is written from flat timing of all three levels.
-     - ``liberty-check`` on the extracted route of a rebuild, which passes
-       (record Top causes).
+     - ``liberty-check`` in the run of Release 1.1, which passes at SS and
+       FF (records Top causes, Release 1.1).
    * - I18
      - In ``shift``, 2,662 of a bank's 3,432 registers had no clock arrival
        and went untimed. ``scan_en`` held at 1 reached every clock gate's
@@ -379,3 +378,24 @@ sound.
        flat timing fails on any register without a clock arrival.
      - Sign-off timing of both partitions with the new constraints, which
        passes; ``flat-timing`` and its bad case (record Top causes).
+   * - I19
+     - The top's ECO re-ran the detailed router over the whole design, moved
+       clock wires (93 spacing markers left, many clock nets against the M2
+       rails) and stopped on DRT-1231 at a flop beside its new cells.
+     - high
+     - The round keeps the clock nets and their drivers untouchable in the
+       repair, writes the clock wires FIXED for the route, pads each new
+       cell by one site, repairs slew within 5% on extracted parasitics and
+       compares every clock net's wires before and after.
+     - The release run's round: 112 cells, 224 nets, one attempt, no
+       marker, 957 clock nets unchanged; the comparison's bad case (record
+       Top ECO).
+   * - I20
+     - The flow's hold on paths from input ports reads about 6 ps below
+       sign-off's at FF, since with two corners in one session the port
+       delays' reference register is the one nearest the mean at both.
+     - low
+     - Not changed in this release. Most of the ECO's 104 hold buffers
+       answer that offset; sign-off read +6.6 ps before them.
+     - Sign-off timing on the release run's detailed route against the
+       flow's extraction, path by path (record Top ECO).

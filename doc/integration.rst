@@ -11,12 +11,12 @@ tracker does at its pins is specified in the Flow-state tracker interface
 document. These notes cover what the chip needs to place, supply, clock, test
 and time it.
 
-The tracker is not signed off yet. The top of release 1.0 passes setup,
-hold, IR drop, equivalence, DRC and LVS, and misses the port skew limit and
-the slew limit on 26 capture-bus pins, as listed in the README and the
-pending list. Figures marked [Release] come from the release run, ``make
-signoff`` on a fresh clone of commit 14d2762, and must be read again from the
-first signed-off top.
+The tracker is signed off at Release 1.1: every level gives SIGNOFF PASS,
+also under the release bars, and every own check passes (record Release
+1.1). Figures marked [Release] come from that release run, ``make signoff``
+on a fresh clone at commit 4aa7c92. Release 1.0 (commit 14d2762) missed the
+port skew limit and the slew limit on 26 capture-bus pins; the notes below
+give both where they differ.
 
 Outline and pins
 ----------------
@@ -79,10 +79,10 @@ which is generated from the top database. VDDA must be connected only to its
 two bumps and must never be joined to VDD, neither on the chip's grid nor in
 the package. LVS counts any VDDA shape or label joined to VDD as a short.
 
-The tracker draws 165.7 mW in sign-off's power analysis of the workload run,
+The tracker draws 165.4 mW in sign-off's power analysis of the workload run,
 146.4 mW of it in the partitions and the sensor [Release]. This is an
 estimate, because every SRAM is counted at 3 mW from the kit's typical-only
-model. The top's static IR drop is 1.03% on VDD, 0.92% on VSS and 0.03% on
+model. The top's static IR drop is 1.02% on VDD, 0.92% on VSS and 0.03% on
 VDDA, within its 1.5% share of the 2% budget, with ideal supplies at the bump
 feed points [Release]. The chip's own grid and package drop come on top of
 that, so the chip must supply the bumps within what is left of its budget.
@@ -108,14 +108,13 @@ Clock and reset
 
 There is one clock, ``clk``, at 952 ps (1.05 GHz) in functional operation
 and 10 ns in scan shift. It enters on the west edge and drives the tracker's
-own tree, which reaches the top's registers at a mean of 471.0 ps at SS and
-278.3 ps at FF [Release]. The registers at the tracker's ports sat within
-58.4 ps of that mean at SS and 72.7 ps at FF, over the specification's
-47.6 ps, because the last flop of four scan chains, which drives
-``scan_out``, stood inside the die [Release]. With every chain ending beside
-its port they sit within 33.8 ps at SS, 24.1 ps at TT and 26.8 ps at FF on
-the final database of a later rebuild (record Top causes). The clocks item
-stays open until a release run confirms it. The
+own tree, which reaches the top's registers at a mean of 457.9 ps at SS and
+273.0 ps at FF [Release]. The registers at the tracker's ports sit within
+35.7 ps of that mean at SS, 25.5 ps at TT and 28.6 ps at FF, against the
+specification's 47.6 ps [Release]. At Release 1.0 they sat within 58.4 and
+72.7 ps, because the last flop of four scan chains, which drives
+``scan_out``, stood inside the die; every chain now ends beside its port
+(record Top causes). The
 top's tree is balanced to the partitions' registers, not to their clock pins
 (plan, Clock, reset and modes). The timing model gives the insertion as the clock
 tree path of ``clk``.
@@ -165,13 +164,13 @@ floorplan, and the north half passes the keep-out on its nearer free side
 (plan, Floorplan). The bus
 owner fixes the latency, so the chip may neither add a stage inside the
 tracker's budget nor remove one. Both ends get 475 ps of the period at the
-tracker's pins. The bus meets setup and hold, but 26 nets from a repeater in
-the gap to the second stage, for bits 400 to 455 north of the spine, are
-routed round the die's south edge and reach up to 873 ps of slew at SS
-against 320 ps [Release]. The route stage now plans the route of such nets in
-the second stage's column, and on the final database of a later rebuild no
-pin is over 320 ps (record Top causes). The item stays open until a
-release run confirms it.
+tracker's pins. The bus meets setup and hold, and no pin of the tracker
+exceeds 320 ps of slew (worst 302.1 ps at SS) [Release]. At Release 1.0, 26
+nets from a repeater in the gap to the second stage, for bits 400 to 455
+north of the spine, ran round the die's south edge and reached up to 873 ps;
+the route stage now plans the route of such nets in the second stage's
+column and stops before detailed routing when a capture net runs over 1.5
+times its pin distance (record Top causes).
 
 Port budgets
 ------------
@@ -183,7 +182,7 @@ plan (section Budgets), with a ``BUFx4_ASAP7_75t_R`` driving every input and
 with a ``-reference_pin``, the register clock pin nearest the mean arrival at
 SS. A descriptor input of 430 ps, for example, means that the data may arrive
 at the pin up to 430 ps after the clock edge reaches that register, which is
-about 471 ps after it reaches the ``clk`` pin at SS [Release].
+about 458 ps after it reaches the ``clk`` pin at SS [Release].
 
 Inside the tracker every partition port has 70% of the period outside it and
 30% inside, counted from the partition's own mean register arrival, as the
@@ -267,11 +266,10 @@ it, but the timing models hold nominal delays.
 SS and FF, on the netlists and parasitics of every level. The model may read
 at most 8 ps below flat timing and 25 ps above it, for input setup and hold
 and for clock-to-output (plan, Hand-off views). The model written on the
-partitions' models failed on the release top, by up to 48 ps on
-``scan_in[7:0]`` and 29.2 ps on ``desc_ready`` [Release]. The model from
-flat timing passes on the extracted route of a later rebuild: inputs within
-0.1 ps, outputs 13.3 to 17.7 ps above flat timing at SS and 6.3 to 7.6 ps at
-FF (record Top causes). The same comparison of each partition's own model with its final
+partitions' models failed on the top of Release 1.0, by up to 48 ps on
+``scan_in[7:0]`` and 29.2 ps on ``desc_ready``. The model from
+flat timing passes: inputs within 0.0 ps, outputs 13.3 to 17.7 ps above
+flat timing at SS and 6.3 to 7.6 ps at FF [Release]. The same comparison of each partition's own model with its final
 database (partition build of commit 6005eb3) agreed within 0.1 ps at every
 input. At the outputs the models read 9.2 to 16.8 ps above flat timing at SS
 and 4.4 to 7.2 ps at FF for the front end, and 6.3 to 17.3 ps and 3.1 to
@@ -324,6 +322,6 @@ Everything is built from the checkout and the installed tools:
 
 ``make handoff`` stops when any input is missing, and also when a level's
 sign-off parasitics come from a run on another database than its final one,
-since every sign-off run empties its folder first. On a fresh clone ``make
--k -j2 signoff`` took 4 h 32 min with the own checks, the top's verdict
-coming at 4 h 1 min (record Release 1.0).
+since every sign-off run empties its folder first. On a fresh clone the
+Release 1.1 run took 3 h 47 min from its start to its last verdict, own
+checks included, and ``make handoff`` then took 107 s (record Release 1.1).

@@ -484,6 +484,36 @@ marked so use the views of the signed-off partitions.
      - 
      - 93
      - 17.0%
+   * - release-1.1
+     - 4aa7c92 (clean clone, release)
+     - ``fst_bank``
+     - final, sign-off and release run
+     - 0 (+4.8)
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 62.9%
+   * - release-1.1
+     - 4aa7c92 (clean clone, release)
+     - ``fst_front``
+     - final, sign-off and release run
+     - 0 (+3.0)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 54.0%
+   * - release-1.1
+     - 4aa7c92 (clean clone, release)
+     - ``fst_top`` (signed-off partition views)
+     - ECO (one route attempt, clock nets kept), filled, sign-off and release run
+     - 0 (+39.2)
+     - 0
+     - +8.7
+     - 19
+     - 0
+     - 16.9%
 
 Records of the runs that decided something:
 
@@ -505,3 +535,5 @@ Records of the runs that decided something:
 - Top sign-off: capture crossings clear of the links, and port registers on balanced edge trees.
 - Release 1.0: the top's ECO on placement estimates, and make signoff from a clean clone.
 - Top causes: port registers, capture detours, the timing model and shift-mode clocks.
+- Top ECO: a route of the round's own nets, with the clock nets fixed.
+- Release 1.1: make signoff from a clean clone, every level signed off.

@@ -8,13 +8,13 @@ fst_bank,cell_area_um2,3059.85
 fst_bank,core_area_um2,14776.4
 fst_bank,die_area_um2,15306.3
 fst_bank,excepted_endpoints,0
-fst_bank,exceptions,1
+fst_bank,exceptions,2
 fst_bank,hold_slack_ns,0.012234
 fst_bank,period_ns,0.952
 fst_bank,power_mw,32.5242
 fst_bank,setup_slack_ns,0.004758
 fst_bank,synth_cells,18710
-fst_bank,timed_endpoints,15128
+fst_bank,timed_endpoints,15140
 fst_bank,wire_length_um,205629
 fst_front,bench_activity_from_ns,909.6
 fst_front,bench_activity_to_ns,6240.8
@@ -25,7 +25,7 @@ fst_front,cell_area_um2,4147.78
 fst_front,core_area_um2,7794.47
 fst_front,die_area_um2,8339.76
 fst_front,excepted_endpoints,0
-fst_front,exceptions,1
+fst_front,exceptions,2
 fst_front,hold_slack_ns,0.010089
 fst_front,period_ns,0.952
 fst_front,power_mw,15.8796
@@ -38,15 +38,15 @@ fst_top,bench_activity_to_ns,6240.8
 fst_top,bench_bank_desc_per_cycle,0.4961
 fst_top,bench_cycles,25737
 fst_top,bench_desc_per_cycle,1
-fst_top,cell_area_um2,3987.6
+fst_top,cell_area_um2,3952
 fst_top,core_area_um2,98316.1
 fst_top,die_area_um2,101057
 fst_top,excepted_endpoints,0
 fst_top,exceptions,3
-fst_top,hold_slack_ns,0.009633
+fst_top,hold_slack_ns,0.008714
 fst_top,period_ns,0.952
-fst_top,power_mw,165.72
-fst_top,setup_slack_ns,0.045026
+fst_top,power_mw,165.405
+fst_top,setup_slack_ns,0.039188
 fst_top,synth_cells,21313
-fst_top,timed_endpoints,22970
-fst_top,wire_length_um,469790
+fst_top,timed_endpoints,22982
+fst_top,wire_length_um,463274

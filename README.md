@@ -13,27 +13,24 @@ partition (`fst_front`) and four instances of a bank partition (`fst_bank`).
 
 ![Top floorplan: partitions, sensor keep-out and top cells by group](runs/fst_top_floorplan.png)
 
-**The design is not signed off.** Release 1.0 (commit 374282b, tag `release-1.0`, see
-below) was built by one `make signoff` on a fresh clone. The later commits,
-whose changes are listed under "What is closed and what is open", have not
-had such a run yet. In the release run both partitions pass the whole
-sign-off at their own level, also under `signoff run --release` (SIGNOFF
-PASS). The top reads SIGNOFF OPEN there: its setup and hold pass (+45.0 ps at
-SS, +9.6 ps at FF), as do equivalence, the RTL check, IR drop, DRC and LVS,
-while port skew at the top's port registers is 58.4 ps at SS and 72.7 ps at
-FF against 47.6 ps, and 26 capture-bus pins reach up to 873 ps of slew
-against 320 ps. Under `--release` the top therefore fails, and the check of
-the top's timing model against flat timing fails on the scan inputs. The
-release record (`runs/release.rst`) gives the run. The causes of those three
-misses were found and fixed afterwards (record Top causes), and the fixes
-passed on an extracted route but not yet in a release run. The RTL was frozen
-at 8fc868a and changed since for two reasons from the top's sign-off: the
-merge's select (review rows I13, I14) and the scan chain order.
+**Release 1.1 is signed off at every level.** One `make signoff` on a fresh
+clone (record Release 1.1) gave SIGNOFF PASS at `fst_bank`, `fst_front` and
+`fst_top`, in the run that records the figures and in the run under
+`signoff run --release`. The run's design, constraints and flow are those of
+4aa7c92; later commits change only records and documents. The top's setup
+and hold pass (+39.2 ps at SS, +8.7 ps at FF), port skew is 35.7, 25.5 and
+28.6 ps at SS, TT and FF against 47.6 ps, and no pin exceeds the slew limit
+(worst 302.1 ps at SS against 320 ps). The own checks' results are in the
+section Release 1.1. Release 1.0 (374282b) left the top open on port skew and
+capture-bus slew; their causes, the timing model's and the ECO's are in the
+records Top causes and Top ECO. The RTL was frozen at 8fc868a and changed
+since for two reasons from the top's sign-off: the merge's select (review
+rows I13, I14) and the scan chain order.
 
 ## Targets and results
 
-Every figure comes from the release run, `make signoff` on a fresh clone of
-14d2762 (record Release 1.0), unless a row names another run. The bank's
+Every figure comes from the release run of Release 1.1, `make signoff` on a
+fresh clone at 4aa7c92 (record Release 1.1), unless a row names another run. The bank's
 timing and power rest on the kit's typical-only SRAM model (derated 10%), and
 the top's timing on the partitions' timing models, so those figures are
 estimates. Flat timing reads every level's own netlist and parasitics.
@@ -45,26 +42,26 @@ estimates. Flat timing reads every level's own netlist and parasitics.
 | Cells, whole block | about 120,000 | 123,401 at synthesis (bank 18,710 x 4, front end 27,248, top 21,313), WAYS = 4 | synthesis |
 | Setup at SS, hold at FF, `fst_bank` | no negative slack | +4.8 ps, +12.2 ps | bank sign-off (PASS) |
 | Setup at SS, hold at FF, `fst_front` | no negative slack | +3.0 ps, +10.1 ps | front-end sign-off (PASS) |
-| Setup at SS, hold at FF, `fst_top` | no negative slack | +45.0 ps, +9.6 ps (top of f51c2f9: -50.6 ps, cause and fix in record Release 1.0) | top sign-off `slack` |
-| Flat timing, both levels | no negative slack | setup +28.1 ps at SS, hold +9.6 ps at FF in `func`; setup +5,500.8 ps, hold +9.6 ps in `shift` (passes) | `flat-timing` |
+| Setup at SS, hold at FF, `fst_top` | no negative slack | +39.2 ps, +8.7 ps | top sign-off `slack` (PASS) |
+| Flat timing, both levels | no negative slack | setup +22.6 ps at SS, hold +8.7 ps at FF in `func`; setup +2,718.1 ps, hold +8.7 ps in `shift`; every register has a clock arrival in both modes (passes) | `flat-timing` |
 | Utilization, banks | 52% | 53.6% at the floorplan, 55.0% placed, 62.9% final (hold cells and clock tree, record Partitions rebuilt) | bank flow |
 | Utilization, front end | 50% | 50.7% at the floorplan, 51.5% placed, 54.0% final | front-end flow |
 | Plain channels | at most 12 um | bank channels 12 um; top: widest area without top logic 10 um (passes) | floorplan checks |
 | Top outline | about 1.2 wide to tall, within the RTL-freeze outline | 350.784 x 288.090 um, 1.22 | top floorplan check |
-| SLVT share | at most 25% | 0% at every level (0 of 148,152 cells over the hierarchy) | `vt-share` |
-| Routing layers | partitions M5, top M7 | partitions M5, top M7; the top's detailed route left no marker | flow, sign-off `routing` |
-| Static IR drop | 0.5% per partition, 1.5% top, 2% in all | bank 0.26% / 0.24%, front end 0.16% / 0.16% (VDD / VSS); top 1.03% VDD, 0.92% VSS, 0.03% VDDA; sums 1.29% and 1.16% | sign-off `ir`, `ir-split` passes |
+| SLVT share | at most 25% | 0% at every level (0 of 147,738 cells over the hierarchy) | `vt-share` |
+| Routing layers | partitions M5, top M7 | partitions M5, top M7; no marker after the top's detailed route or its ECO | flow, sign-off `routing` |
+| Static IR drop | 0.5% per partition, 1.5% top, 2% in all | bank 0.26% / 0.24%, front end 0.16% / 0.16% (VDD / VSS); top 1.02% VDD, 0.92% VSS, 0.03% VDDA; sums 1.275% and 1.159% | sign-off `ir`, `ir-split` passes |
 | Sensor keep-out, VDDA apart | clear, clean in LVS | keep-out clear and VDDA joined to no other net on the placed top | `fst_top-check` |
 | Bench coverage | 90% lines and branches | 100% and 100% at every level | sign-off `coverage` in CI |
 | Mutants | 85% of 30, 70% of 20 in control | bank 30, 20; front end 29, 19; top 27, 18 | sign-off `mutants` |
 | Scan | full scan, clock gating | four chains per partition shifted intact on their netlists; top: eight chains of 2,836 and 2,837 flops (22,692 in all), the partitions' segments chained in the RTL, shifted intact on the final top netlist | `scan-check` |
-| Clock tree | insertion and skew recorded | at SS / FF on the final databases: bank 267.2 / 158.0 ps mean insertion, skew 53.5 / 38.5 ps; front end 163.2 / 97.9 ps, 23.2 / 18.5 ps; top 481.8 / 283.5 ps, 104.8 / 107.8 ps | `clock-report` |
-| Port skew and clock slew at the top | 47.6 ps, 60 ps at TT | port skew 58.4 ps at SS, 69.0 ps at TT, 72.7 ps at FF (open at the release); 33.8 / 24.1 / 26.8 ps on the final database of a rebuild at aebc95d (passes); clock-pin slew 28.4 ps at TT | top sign-off `clocks` (release; record Top causes) |
-| Slew at the top | 320 ps | 26 capture pins up to 873 ps at SS (open at the release); no pin over on the final database of a rebuild at aebc95d (passes) | top sign-off `electrical` (release; record Top causes) |
+| Clock tree | insertion and skew recorded | at SS / FF on the final databases: bank 267.2 / 158.0 ps mean insertion, skew 53.5 / 38.5 ps; front end 163.2 / 97.9 ps, 23.2 / 18.5 ps; top 468.9 / 278.4 ps, 97.7 / 68.4 ps | `clock-report` |
+| Port skew and clock slew at the top | 47.6 ps, 60 ps at TT | port skew 35.7 ps at SS, 25.5 ps at TT, 28.6 ps at FF over 1,193 port registers; clock-pin slew 26.2 ps at TT (Release 1.0: 58.4, 69.0, 72.7 ps, causes in record Top causes) | top sign-off `clocks` (PASS) |
+| Slew at the top | 320 ps | no pin over, worst 302.1 ps at SS (Release 1.0: 26 capture pins up to 873 ps, cause in record Top causes) | top sign-off `electrical` (PASS) |
 
 ## What is closed and what is open
 
-Closed, each shown by the release run of 14d2762 unless named otherwise:
+Closed, each shown by the release run of Release 1.1 unless named otherwise:
 
 - The specification ([doc/interface.rst](doc/interface.rst)), the plan with
   its sizes, mesh budget and scan chains ([doc/plan.rst](doc/plan.rst)), the
@@ -76,41 +73,63 @@ Closed, each shown by the release run of 14d2762 unless named otherwise:
 - The RTL of every level, a reference model and a testbench whose eight runs
   pass in sign-off at every level, with coverage and mutants in CI; the
   four-state reset run (`xcheck`) passes.
-- Both partitions: SIGNOFF PASS at their own level, also under
-  `signoff run --release`, with the figures recorded in `runs/signoff.csv`.
-- The top: setup, hold, equivalence, the RTL check, IR drop, DRC, LVS, the
-  clock-pin slew and every other sign-off check but two pass. Flat timing
-  across both levels passes (setup +28.1 ps at SS, hold +9.6 ps at FF, in
-  `func` and `shift`), and so do the scan shift through all eight chains, the
-  Vt share, the IR split and the clock report.
-- The hand-off views (`make handoff`, 38 files with a manifest) built on the
-  release clone.
+- Every level: SIGNOFF PASS, in the run that records its figures in
+  `runs/signoff.csv` and under `signoff run --release`. At the top that
+  includes port skew at every corner, slew, setup and hold, equivalence, the
+  RTL check, IR drop, DRC and LVS.
+- The project's own checks: flat timing across both levels (`func` and
+  `shift`, no register without a clock), the scan shift through every chain
+  of every level, the Vt share, the clock report, the IR split, the liberty
+  check of the top's timing model, and each one's bad input.
+- The top's ECO routes only the nets that it changes, leaves every clock net
+  as the route made it (957 compared) and routed clean in one attempt
+  (record Top ECO).
+- The hand-off views (`make handoff`) built on the release clone.
+- The limits in `signoff/` equal the specification's (`signoff lock` passes
+  in the working checkout; the release clone lay where the command has
+  nothing to compare, so its runs read `lock` as not applicable).
 
 Open:
 
-- The top is not signed off at any commit after Release 1.0. Commits aebc95d,
-  6e4cd47 and eb4678e fix the causes of its two open checks and of the
-  liberty check's failure (record Top causes), but no `make signoff` from a
-  clean clone has been made of them. On a rebuild of the top at aebc95d,
-  sign-off timing on the final database passed `slack` (+35.6 ps at SS,
-  +8.8 ps at FF), `clocks` (port skew 33.8, 24.1 and 26.8 ps at SS, TT and
-  FF) and `electrical`, and flat timing (all four runs, no register without a
-  clock) and the liberty check passed on it.
-  The rows for those checks are therefore off
-  [signoff/pending](signoff/pending), and the release run of these commits
-  decides them.
-- That rebuild's ECO left 93 routing markers, many of them clock wires
-  against the supply on M2, after its detailed route stopped once on
-  DRT-1231 (a pin without an access point) and ran again. The ECO re-runs the
-  detailed router over the whole design (19 min for its first pass with 312
-  changed nets, 2 h 26 min of processor time). Its run time, its stops and
-  its markers are not yet fixed at their cause, and the top's `routing` and
-  `drc` checks would fail on that database.
-- The edge clock trees keep long trunk wires, so port registers behind them
-  move about 15 ps later against the mean from SS to FF. A tree with matched
-  wire on every branch was not built.
+- The edge clock trees keep long trunk wires and delay buffers tuned at one
+  corner, so port registers behind them move about 15 ps later against the
+  mean from SS to FF (record Top causes). Port skew passes with 11.9 ps to
+  spare at SS, but a tree with matched wire on every branch, derived in the
+  plan and reviewed independently, was not built.
+- The flow's hold on paths from input ports reads about 6 ps below sign-off's
+  at FF, so the top's ECO adds about a hundred hold buffers that sign-off
+  does not need (review row I20, record Top ECO).
+- Each round of the top's ECO costs two passes of the detailed router over
+  the whole die (34 min in the release run, on a loaded machine), however few
+  nets it changes; the five slew misses that it repairs are not found before
+  the detailed route.
 - Mutant survivors that no test at the pins reaches, listed in
   [doc/verification.rst](doc/verification.rst).
+
+## Release 1.1
+
+Release 1.1 is tagged `release-1.1`. Its design, constraints and flow are
+those of 4aa7c92, on which the release run was made; the commits after it
+change only records and documents. The run, `make -k signoff` on a fresh
+clone, was stopped and restarted twice as main moved (a267110, 93fb9d0, then
+4aa7c92, before any stage whose inputs those commits change), took 3 h 47 min
+from its start to its last verdict and ended with `make signoff exit 0`
+(record Release 1.1).
+
+| Level | `signoff run --record` | `signoff run --release` |
+|---|---|---|
+| `fst_bank` | SIGNOFF PASS | SIGNOFF PASS |
+| `fst_front` | SIGNOFF PASS | SIGNOFF PASS |
+| `fst_top` | SIGNOFF PASS | SIGNOFF PASS |
+
+Every own check passed in the run: `xcheck`, the scan shift at every level,
+flat timing, the Vt share, the clock report, the IR split and the liberty
+check of the top's timing model, and each one, with the bump map's
+comparison, failed on its bad input. The committed bump map equalled the one
+written from the final top in sign-off's `rebuilt` check. The signoff command read `lock` as not applicable in the clone, which
+lay where it finds no specification to compare; `signoff lock` passes in the
+working checkout. `make handoff` then built the hand-off views on the same
+clone.
 
 ## Release 1.0
 
@@ -162,7 +181,7 @@ Debian's packages for `make model`.
 | `make model` | The rumur models, outside CI. |
 | `make bench` | The testbench with Verilator, every run. |
 | `make script-checks` | The project's own checks: four-state reset run, scan shift at every level, flat timing, Vt share, clock report and the IR split between levels. `make script-checks-bad` shows each failing on its bad input. |
-| `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last), then the project's own checks, whatever the levels' verdicts. On a fresh clone `make -k -j2 signoff` took 4 h 32 min: the partitions 76 min to their sign-off verdicts, the top's verdict at 4 h 1 min, most of the top's time in its detailed route and three ECO route attempts (record Release 1.0). |
+| `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last) twice, first with `--record` and then with `--release`, then the project's own checks, whatever the levels' verdicts. On a fresh clone (record Release 1.1) the partitions reached their views in 55 min, the top's detailed route took 51 min and its ECO 40 min on a shared machine, and the last verdict came 3 h 47 min after the start. |
 
 `build/` holds every database, netlist and log. It is never committed.
 
