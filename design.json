@@ -62,7 +62,8 @@
       "+test=backpressure",
       "+test=config",
       "+test=sensor",
-      "+test=capture"
+      "+test=capture",
+      "+test=purge_traffic"
     ],
     "timescale": "1ns/1ps"
   },

@@ -399,3 +399,128 @@ sound.
        answer that offset; sign-off read +6.6 ps before them.
      - Sign-off timing on the release run's detailed route against the
        flow's extraction, path by path (record Top ECO).
+
+Review of ECO 1
+---------------
+
+ECO 1 brings Release 1.2: ``STATUS`` bit 1 and the sensor's quiet time after a
+reset, both as new cells on the Release 1.1 top. The sensor fault was found by
+the bench's new ``sensor`` run and is row I21. Each part was then reviewed by
+a reviewer who had no part in it and got only the interface document, the RTL
+patch and the ECO stage (its script, make rules and sign-off configuration),
+with read access to the start database: rows E1 to E6 for the STATUS change,
+rows S1 to S4 for the sensor's quiet time. Both reviewers checked the stage's
+gates against the patched RTL by evaluating the traced cones over every input
+value, with no mismatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I21
+     - A sensor command written 4 or 6 cycles before a one-cycle ``rst_n``
+       pulse is answered after the internal reset ends, and the reading
+       leaves as a status word (bench ``sensor``, cycle 1797, reading
+       0x6218). The sensor has no reset and answers 20 cycles later, longer
+       than the 16-cycle internal reset.
+     - high
+     - The reset stretch counter runs on to all ones, the partitions leave
+       reset on its top bit as before, and the sensor port drops readings
+       until the count is full, 15 cycles after the internal reset ends.
+       This holds while the sensor answers within about 29 cycles, which the
+       sensor's own specification must confirm.
+     - Bench ``sensor`` on ECO 1's sources and netlists; it fails on Release
+       1.1 and is listed there as a miss.
+   * - E1
+     - The stage named the new cell and its output net alike
+       (``eco1_status_bit1``). The written netlist then declares a wire and
+       an instance of one name, which Yosys, Icarus and Verilator refuse,
+       and 46 SPEF nodes of that net went unannotated (STA-1652).
+     - high
+     - New nets take the prefix ``eco1_net_``, and the stage stops on a
+       name that is already taken.
+     - ECO 1's run: no STA-1652 on the final SPEF, and sign-off ``equiv``
+       and ``gatesim`` read the netlist.
+   * - E2
+     - The timing section of the ECO report was lost: the report channel was
+       still buffered when ``report_checks`` appended to the same file, and
+       closing the channel wrote over it.
+     - medium
+     - The channel is closed before the paths are appended.
+     - ``reports/6_final.eco1.rpt`` of ECO 1's run holds the paths.
+   * - E3
+     - The interface document did not fix the order of a threshold report
+       and a read answer, so a read of ``STATUS`` around a saturating raise
+       could not be checked (bit 1 at 1 ahead of the report, or 0 after
+       it).
+     - low
+     - The document now says that read answers and threshold reports leave
+       in the order in which they were handled (one status queue).
+     - Bench ``status``, a write of ``THRESHOLD`` at 16 offsets around a
+       saturating raise.
+   * - E4
+     - The RTL comment called bit 1 a sign that the threshold will not move
+       again, while a write below 0xFFFF still moves it.
+     - low
+     - Comment reworded.
+     - Reading only.
+   * - E5
+     - A start cell changed to another master in its place, or a new gate
+       wired to the wrong net, would pass the ``[frozen]`` table and the
+       goals. The stage did not stop on negative slack.
+     - low
+     - A goal ``cells_resized`` of 0, and the stage stops on negative setup
+       or hold slack. A wrong connection is left to sign-off ``equiv``,
+       which proves the final netlist against the patched RTL's synthesis.
+     - Sign-off ``goals`` and ``equiv`` of ECO 1.
+   * - E6
+     - Changing the RTL patch re-ran the patched synthesis but not the ECO
+       stage.
+     - low
+     - The RTL patch is an input of the stage's content stamp.
+     - ``eco/fst_top_eco1.mk``.
+   * - S1
+     - The quiet time keeps readings before and after a reset apart only for
+       a sensor latency between 12 and 28 cycles (29 for a one-cycle pulse).
+       With 30 cycles, a command written in the cycle after ``rst_n`` falls
+       is answered when the port has opened again, and the reading leaves.
+       Neither the requirements nor the sensor's views give a latency; only
+       the behavioural model's 20 cycles is known.
+     - high
+     - Open. The bound is written into the interface document and the
+       integration notes as an assumption that the sensor's owners must
+       confirm. A design that needs no bound would hold a ``SENSOR_CMD`` write
+       until the quiet time ends and size the quiet time from the confirmed
+       latency; that is left for the next base.
+     - Bench ``sensor`` with the model's 20 cycles only.
+   * - S2
+     - The ``[frozen]`` table listed eight fillers under ``except`` that the
+       stage no longer removed, and none of the 40 that the sensor's gates
+       took.
+     - medium
+     - Sign-off's placement check counts no filler (it failed on the listed
+       names as matching no change), so ``except`` is empty. The stage lists
+       the fillers it gives way in its report and stops if any other start
+       cell moves, changes or goes.
+     - Sign-off ``frozen`` of ECO 1.
+   * - S3
+     - The interface document and the RTL comment gave the quiet time as 15
+       cycles after the internal reset ends. It is 13 (for a one-cycle pulse
+       the top leaves reset in cycle 20 and takes readings from cycle 33).
+     - low
+     - Both say 13 cycles, with the bounds on the sensor's latency, and that
+       a command outstanding at a reset gets no answer.
+     - Reading only.
+   * - S4
+     - The open flag crosses about 170 um from the reset logic to the sensor
+       port. Driven by an AND2x2 it reached 353.9 ps of slew against 320 ps,
+       and the stage did not stop on it.
+     - low
+     - AND2x6 drives it, and the stage stops when the final database has
+       more slew misses than the start.
+     - ECO 1's run and sign-off ``electrical``.

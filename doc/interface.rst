@@ -103,6 +103,16 @@ leaves reset in the same cycle. The pins of the top therefore behave as follows.
   processed normally, against an empty table.
 - The occupancy seen by the top restarts from zero together with the tables,
   so a reset in mid-traffic leaves no stale occupancy or credit behind.
+- The sensor has no reset and still answers a command sent just before one.
+  From Release 1.2 the top drops every sensor reading that arrives from the
+  second cycle after ``rst_n`` falls until 13 cycles after the internal reset
+  ends. No command can leave for the sensor later than the third cycle after
+  ``rst_n`` falls, and none before the cycle after the internal reset
+  ends, so readings before and after a reset stay apart while the sensor's
+  latency lies between 12 and 28 cycles (the model's is 20). A command
+  outstanding at a reset gets no answer and must be sent again. Release 1.1
+  lets the reading of a command sent a few cycles before a short ``rst_n``
+  pulse leave after the reset.
 
 Descriptors
 -----------
@@ -310,7 +320,8 @@ Words from one bank leave in the order in which that bank wrote its table.
 The order between banks, and between records and status words, is free within
 one bound: while a bank, the status queue or the sensor slot has a word waiting
 in the merge, at most seven words of other sources leave on ``exp_data`` before
-its next word. Read answers leave in the order of the reads.
+its next word. Read answers and threshold reports leave in the order in which
+they were handled.
 
 Configuration registers
 -----------------------
@@ -353,7 +364,8 @@ and get no answer.
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 purge running.
+     - Bit 0 purge running. Bit 1 ``THRESHOLD`` is 0xFFFF (Release 1.2 on). Bits
+       31:2 read zero.
    * - 0x05
      - ``SENSOR_CMD``
      - RW
@@ -429,6 +441,11 @@ and get no answer.
 Counters are 32 bits and wrap. Export counters count words as they leave on
 ``exp_data``. A read is a snapshot taken when the read is handled, so events
 still inside the pipelines (at most 40 cycles of them) may be missing from it.
+
+``STATUS`` bit 1 tells software that no further raise will be taken, since a
+raise is never taken at 0xFFFF. It follows ``THRESHOLD`` alone, so it reads 1
+after a raise that saturated and after a write of 0xFFFF, and 0 again after a
+write below it. Release 1.1 reads bit 1 as zero.
 
 Configuration packets are handled in arrival order, one per cycle. A raise
 and a packet are never handled in the same cycle: the raise goes first and the

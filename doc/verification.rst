@@ -22,7 +22,10 @@ Bench runs
        in bank 0 with a purge running. The flows repeat, and their sampling
        hashes stay above the final threshold, so the figures count descriptors
        that the banks handle. Prints ``desc_per_cycle`` and
-       ``bank_desc_per_cycle`` and gives the power activity.
+       ``bank_desc_per_cycle`` and gives the power activity. Then the front
+       end alone: flows below a threshold of 0xF000 mixed with unknown types,
+       which no bank sees, must pass at one descriptor per cycle
+       (``front_desc_per_cycle``).
    * - ``reset``
      - Long resets and one-cycle ``rst_n`` pulses in mid-traffic, a pulse during
        the table clear and during a purge, the high-water mark written to zero
@@ -47,9 +50,30 @@ Bench runs
      - The model's case, every register, unknown types, and writes to
        ``THRESHOLD`` and ``HIGH_WATER`` in mid-traffic.
    * - ``sensor``
-     - Readings with the link moving and with it stalled.
+     - Readings with the link moving and with it stalled. A reset 0 to 30
+       cycles after a command, once with the link stalled, after which no
+       reading of that command may leave, and a command in the first cycle
+       after each reset, which must be answered. Fails on Release 1.1
+       (review row I21).
    * - ``capture``
      - The two-cycle delay of the capture bus in every cycle, through resets.
+   * - ``purge_traffic``
+     - Descriptors that meet records below a new threshold during a purge.
+       Three hits to each of 24 records below the new threshold follow the
+       crossing descriptor, a new flow goes into each of 24 full sets during
+       the scan, and ``THRESHOLD`` is lowered from 0x3000 to 0x1000 at three
+       points of a purge. The scoreboard accepts every order that the
+       interface document leaves free: a purge word may carry any prefix of
+       the hits in flight, the lowest record of a full set may be evicted
+       instead of purged, and records between the two thresholds are kept
+       from one set index on in each bank. Every record leaves exactly once,
+       none below the bank's threshold is left once the purge ends, and the
+       counters add up to the export words.
+   * - ``status`` (ECO 1's patch only)
+     - ``STATUS`` bit 1 from reset and in the first cycle after a reset,
+       after a raise that saturates (also one that lands on 0xFFFF), after
+       writes of 0xFFFF and below it, with both bits read while a purge runs,
+       and a write of ``THRESHOLD`` at 16 offsets around a saturating raise.
 
 The bank bench adds five runs: exact credit balance on both links with the
 request FIFO full behind a stalled export link (``credits``), no request
@@ -71,6 +95,11 @@ commit 4a45fed, on a fresh clone. The top's were measured again after the
 merge's grant changed (review row I13) and the fairness check joined the
 ``backpressure`` run, with the same counts and the same survivors; before that
 check, two mutants of the grant's hold condition survived.
+With the new ``sensor`` run, which fails on Release 1.1, neither figure can be
+taken on the base top any more, since both need every run to pass. The row of
+ECO 1's sources comes from a development run of sign-off on its patched
+sources (``--only design,bench,coverage,mutants``, 13 runs), with the same
+survivors.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +120,11 @@ check, two mutants of the grant's hold condition survived.
      - 100%
      - 100%
    * - ``fst_top``
+     - 27 of 30
+     - 18 of 20
+     - 100%
+     - 100%
+   * - ``fst_top``, ECO 1's sources
      - 27 of 30
      - 18 of 20
      - 100%
@@ -145,6 +179,9 @@ from their RTL beneath it. The partitions' own runs simulate their netlists.
 Own checks
 ----------
 
+Figures from the release run of Release 1.1 (record Release 1.1), unless a row
+names another run. ECO 1's own checks are in its record.
+
 .. list-table::
    :header-rows: 1
 
@@ -154,56 +191,78 @@ Own checks
    * - ``xcheck``
      - Four-state Icarus run from unknown state: no control output of the top
        or at the partition pins is unknown after reset.
-     - Passes on the RTL, 1,500 cycles. Fails on a sender without reset.
+     - Passes on the RTL. Fails on a sender without reset.
    * - ``scan-check``
      - Shifts a pattern through every chain of a level's netlist.
-     - Passes on both signed-off partition netlists (four chains each, every
-       flop on a chain). At the top, the eight chains of 2,830 and 2,831 flops
-       run through the partitions' segments as the RTL joins them, then
-       through the top's own flops. They shift intact on the top's placed
-       netlist with provisional partition netlists (about 20 minutes in
-       Icarus). The final top netlist is checked by ``make signoff``.
+     - Passes at every level on the final netlists. The top's eight chains of
+       2,836 and 2,837 flops run through the partitions' segments and shift
+       2,901 bits intact. Fails on a tied scan enable and on an open link.
    * - ``flat-timing``
      - Both levels' final netlists and SPEF in one STA session, SS and FF,
        both modes.
-     - Runs on the sign-off outputs of all three levels. Fails: setup
-       -605.0 ps at SS in ``func`` (the front end's request wires to the east
-       banks), hold -14.3 ps at FF in both modes; ``shift`` setup passes.
-       Fails as expected on its bad case (an unannotated net).
+     - Passes: setup +22.6 ps at SS and hold +8.7 ps at FF in ``func``,
+       +2,718.1 ps and +8.7 ps in ``shift``, every register with a clock
+       arrival. Fails on an unannotated net and on a gated clock.
    * - ``vt-share``
      - SLVT share of cells at most 25%.
-     - 0% on both signed-off partitions and over the final top's hierarchy
-       (0 of 152,075 cells).
+     - Passes: 0 of 147,738 cells over the hierarchy. Fails on a netlist of
+       half SLVT cells.
    * - ``clock-report``
      - Insertion delay and skew of each level.
-     - Reported on both signed-off partitions: bank 288.7 / 175.4 ps mean
-       insertion at SS / FF, skew 80.7 / 69.6 ps; front end 163.7 / 98.3 ps,
-       skew 22.6 / 17.0 ps. On the final top its registers read 497.9 /
-       305.0 ps mean insertion and 167.8 / 159.3 ps skew.
+     - Bank 267.2 / 158.0 ps mean insertion at SS / FF, skew 53.5 /
+       38.5 ps; front end 163.2 / 97.9 ps, 23.2 / 18.5 ps; top 468.9 /
+       278.4 ps, 97.7 / 68.4 ps. Fails on a clock pin without arrival.
    * - ``ir-split``
      - Each level's static IR drop within its share (0.5% per partition, 1.5%
        at the top) and their sum within 2%, on VDD, VSS and VDDA, and the
        bump map equal to the top database's bumps.
-     - Fails: the top's drop is 6.90% on VDD and 7.84% on VSS against its
-       1.5%; the partitions are within their 0.5%, and the bump map equals the
-       final top's bumps. Fails as expected on its bad cases (a share
-       exceeded, a figure missing, a sum over 2%, a moved bump).
+     - Passes: top 1.02% VDD, 0.92% VSS, 0.03% VDDA; sums 1.275% and
+       1.159%. Fails on a share exceeded, a figure missing, a sum over 2%
+       and a moved bump.
+   * - ``liberty-check``
+     - The top's timing model against flat timing at its ports, SS and FF,
+       within 8 ps below and 25 ps above.
+     - Passes; inputs within 0.0 ps, clock-to-output +13.3 to +17.7 ps at SS
+       and +6.3 to +7.6 ps at FF. Fails on a model with a setup 40 ps low and
+       a clock-to-output 40 ps high.
+   * - ``counter-wrap``
+     - Icarus run of the top's RTL with four event counters preloaded near
+       2\ :sup:`32` by hierarchical assignment, the only run that reaches
+       inside the top. Events then come through the pins and the counters
+       are read through configuration reads.
+     - Passes on the RTL (development run on Release 1.1's sources): after
+       the wrap ``CNT_ACCEPT`` reads 4, ``CNT_DISCARD`` 2, ``CNT_HIT`` 4 and
+       ``CNT_INSERT`` 3. Fails on counters that saturate.
+   * - ``eco-checks``
+     - ``flat-timing``, ``scan-check``, ``vt-share``, ``ir-split``, the
+       timing model and ``liberty-check`` on ECO 1's top.
+     - See record ECO 1.
    * - Stage gate (``flow/stage_gate.tcl``)
      - Unmatched constraint queries, check_timing findings, illegal macros,
        open supplies.
      - Passes on the placed bank. Fails on an SDC with a misnamed port.
    * - Floorplan check (``make LEVEL-check``)
      - Utilization, pin sides, macro orientation, chains, routing layers.
-     - Passes on both partitions. Fails on a bad DEF.
+     - Passes on both partitions and the top. Fails on a bad DEF.
    * - Sensor check (``make fst_top-check``)
      - Keep-out free of cells and foreign wiring, VDDA apart from VDD.
-     - Passes on the final top. Fails on a bad DEF.
+     - Passes on the placed top. Fails on a bad DEF.
+
+Misses
+------
+
+The ``sensor`` run fails on Release 1.1: a reading of a command written four
+or six cycles before a one-cycle ``rst_n`` pulse leaves after the reset (cycle
+1797, reading 0x6218). It stays in the bench, and the base top's sign-off
+lists it, with the gate-level runs and the coverage and mutant runs that need
+every run to pass, as open. ECO 1 fixes it (review row I21), and its run
+passes.
 
 Not checked yet
 ---------------
 
-Counter wrap at 2\ :sup:`32`, sensor readings across a reset, and the throughput of
-the front end alone. The bench scoreboard purges atomically at
-the raise, so the runs avoid descriptors that meet records below the new
-threshold during a purge. Counter reads taken during traffic are checked as a
-range.
+A write of 0xFFFF in the cycle of a raise that does not saturate, hits on a
+record whose purge a lowering write leaves open, a count that saturates during
+a purge, and the sensor's own count across a reset. Counter reads taken during
+traffic are checked as a range. The acceptance rules of ``purge_traffic`` were
+each seen in use by a passing run, but no mutant has been aimed at them.

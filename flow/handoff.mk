@@ -10,66 +10,105 @@ TOP_FINAL ?= build/fst_top/6_final
 TOP_SPEF ?= $(TOP_FINAL).spef
 TOP_ABSTRACT := build/fst_top/abstract
 
+# ECO of the top, on its own database and sign-off run, with the same module and partitions
+ECO ?= fst_top_eco1
+ECO_FINAL ?= build/$(ECO)/6_final
+ECO_ABSTRACT ?= build/$(ECO)/abstract
+ECO_SIGNOFF ?= $(HANDOFF_SIGNOFF)/$(ECO)
+
 handoff_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 handoff_empty :=
 handoff_space := $(handoff_empty) $(handoff_empty)
 level_final = $(if $(filter fst_top,$(1)),$(TOP_FINAL),$(PARTITION_ROOT)/$(1)/6_final)
 level_views = $(if $(filter fst_top,$(1)),$(TOP_ABSTRACT),$(PARTITION_ROOT)/$(1)/abstract)
 
-.PHONY: handoff fst_top-abstract liberty-check liberty-check-bad rebuilt-views
+.PHONY: handoff fst_top-abstract eco-abstract liberty-check liberty-check-bad rebuilt-views
 
 # Top views: the timing model at each corner from flat timing in a session of its own, on the partitions'
-# netlists and parasitics, then the abstract LEF
-TOP_MODEL_LEVELS = fst_top $(TOP_FINAL).v $(TOP_SPEF) {{}} \
-	fst_front $(TOP_ABSTRACT)/netlists/fst_front.v $(PARTITION_ROOT)/fst_front/6_final.spef u_front \
-	fst_bank $(TOP_ABSTRACT)/netlists/fst_bank.v $(PARTITION_ROOT)/fst_bank/6_final.spef {u_bank0 u_bank1 u_bank2 u_bank3}
+# netlists and parasitics, then the abstract LEF. The base top and its ECO share the recipe, each with its own
+# database, flow parasitics and log folder.
+TOP_MODEL_LEVELS = fst_top $(model_final).v $(model_spef) {{}} \
+	fst_front $(@D)/netlists/fst_front.v $(PARTITION_ROOT)/fst_front/6_final.spef u_front \
+	fst_bank $(@D)/netlists/fst_bank.v $(PARTITION_ROOT)/fst_bank/6_final.spef {u_bank0 u_bank1 u_bank2 u_bank3}
+TOP_MODEL_INPUTS := flow/handoff/top_abstract.tcl flow/handoff/top_model.tcl flow/blocks/fst_top/views.tcl \
+	$(PARTITION_ROOT)/fst_bank/abstract/fst_bank.lef $(PARTITION_ROOT)/fst_front/abstract/fst_front.lef
 
-$(TOP_ABSTRACT)/fst_top.lef: $(TOP_FINAL).odb flow/handoff/top_abstract.tcl flow/handoff/top_model.tcl \
-		flow/blocks/fst_top/views.tcl $(PARTITION_ROOT)/fst_bank/abstract/fst_bank.lef \
-		$(PARTITION_ROOT)/fst_front/abstract/fst_front.lef
-	@mkdir -p $(TOP_ABSTRACT)/netlists build/fst_top/logs
-	@rm -f $@
-	@for level in $(HANDOFF_PARTITIONS); do \
-	  DATABASE=$(PARTITION_ROOT)/$$level/6_final.odb NETLIST=$(TOP_ABSTRACT)/netlists/$$level.v $(OPENROAD) \
-	    scripts/write_netlist.tcl > build/fst_top/logs/abstract_netlist_$$level.log 2>&1 \
-	    || { tail -20 build/fst_top/logs/abstract_netlist_$$level.log; exit 1; }; \
-	done
-	@for corner in SS TT FF; do \
-	  CORNER=$$corner OUT=$(TOP_ABSTRACT) LEVELS='$(TOP_MODEL_LEVELS)' $(STA) flow/handoff/top_model.tcl \
-	    > build/fst_top/logs/abstract_$$corner.log 2>&1 || { tail -20 build/fst_top/logs/abstract_$$corner.log; exit 1; }; \
-	  grep -h '^top_model:' build/fst_top/logs/abstract_$$corner.log; \
-	done
-	@DATABASE=$(TOP_FINAL).odb OUT=$(TOP_ABSTRACT) $(OPENROAD) flow/handoff/top_abstract.tcl \
-	  > build/fst_top/logs/abstract_lef.log 2>&1 || { rm -f $@; tail -20 build/fst_top/logs/abstract_lef.log; exit 1; }
-	@grep -h '^abstract:' build/fst_top/logs/abstract_lef.log
+define top_views
+@mkdir -p $(@D)/netlists $(model_logs)
+@rm -f $@
+@for level in $(HANDOFF_PARTITIONS); do \
+  DATABASE=$(PARTITION_ROOT)/$$level/6_final.odb NETLIST=$(@D)/netlists/$$level.v $(OPENROAD) \
+    scripts/write_netlist.tcl > $(model_logs)/abstract_netlist_$$level.log 2>&1 \
+    || { tail -20 $(model_logs)/abstract_netlist_$$level.log; exit 1; }; \
+done
+@for corner in SS TT FF; do \
+  CORNER=$$corner OUT=$(@D) LEVELS='$(TOP_MODEL_LEVELS)' $(STA) flow/handoff/top_model.tcl \
+    > $(model_logs)/abstract_$$corner.log 2>&1 || { tail -20 $(model_logs)/abstract_$$corner.log; exit 1; }; \
+  grep -h '^top_model:' $(model_logs)/abstract_$$corner.log; \
+done
+@DATABASE=$(model_final).odb OUT=$(@D) $(OPENROAD) flow/handoff/top_abstract.tcl \
+  > $(model_logs)/abstract_lef.log 2>&1 || { rm -f $@; tail -20 $(model_logs)/abstract_lef.log; exit 1; }
+@grep -h '^abstract:' $(model_logs)/abstract_lef.log
+endef
+
+$(TOP_ABSTRACT)/fst_top.lef: private model_final = $(TOP_FINAL)
+$(TOP_ABSTRACT)/fst_top.lef: private model_spef = $(TOP_SPEF)
+$(TOP_ABSTRACT)/fst_top.lef: private model_logs = build/fst_top/logs
+$(TOP_ABSTRACT)/fst_top.lef: $(TOP_FINAL).odb $(TOP_MODEL_INPUTS)
+	$(top_views)
 
 fst_top-abstract: $(TOP_ABSTRACT)/fst_top.lef
 
-# Files of the hand-off: kind, name in the folder, source and the database it came from. Kind copy is copied,
-# signoff is copied from a sign-off run that read this very database, written is made by the recipe below.
-HANDOFF_FILES := copy|gds/fst_top.gds|$(TOP_FINAL).gds|$(TOP_FINAL).odb
-HANDOFF_FILES += copy|netlist/fst_top.v|$(TOP_FINAL).v|$(TOP_FINAL).odb
-HANDOFF_FILES += $(foreach level,$(HANDOFF_PARTITIONS),written|netlist/$(level).v|$(call level_final,$(level)).odb|$(call level_final,$(level)).odb)
+# The ECO's model files keep the module's name (fst_top_ss.lib) in a folder of their own. With ECO_ABSTRACT set
+# to the base's folder, the base's rule serves both.
+ifneq ($(ECO_ABSTRACT),$(TOP_ABSTRACT))
+$(ECO_ABSTRACT)/fst_top.lef: private model_final = $(ECO_FINAL)
+$(ECO_ABSTRACT)/fst_top.lef: private model_spef = $(ECO_FINAL).spef
+$(ECO_ABSTRACT)/fst_top.lef: private model_logs = $(ECO_ABSTRACT)/logs
+$(ECO_ABSTRACT)/fst_top.lef: $(ECO_FINAL).odb $(TOP_MODEL_INPUTS)
+	$(top_views)
+endif
+
+eco-abstract: $(ECO_ABSTRACT)/fst_top.lef
+
+# Files of the hand-off: kind, name in the folder, source, the database it came from and the design it belongs
+# to. Kind copy is copied, signoff is copied from a sign-off run that read this very database, written is made by
+# the recipe below.
+HANDOFF_FILES := copy|gds/fst_top.gds|$(TOP_FINAL).gds|$(TOP_FINAL).odb|fst_top
+HANDOFF_FILES += copy|netlist/fst_top.v|$(TOP_FINAL).v|$(TOP_FINAL).odb|fst_top
+HANDOFF_FILES += $(foreach level,$(HANDOFF_PARTITIONS),written|netlist/$(level).v|$(call level_final,$(level)).odb|$(call level_final,$(level)).odb|$(level))
 HANDOFF_FILES += $(foreach level,$(HANDOFF_LEVELS), \
-	copy|lef/$(level).lef|$(call level_views,$(level))/$(level).lef|$(call level_final,$(level)).odb \
+	copy|lef/$(level).lef|$(call level_views,$(level))/$(level).lef|$(call level_final,$(level)).odb|$(level) \
 	$(foreach corner,$(HANDOFF_CORNERS), \
-	  copy|lib/$(level)_$(call handoff_lower,$(corner)).lib|$(call level_views,$(level))/$(level)_$(call handoff_lower,$(corner)).lib|$(call level_final,$(level)).odb \
-	  signoff|spef/$(level)_$(corner).spef|$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef|$(call level_final,$(level)).odb) \
-	$(foreach mode,$(HANDOFF_MODES),written|sdc/$(level)_$(mode).sdc|constraints/$(level).sdc|$(call level_final,$(level)).odb))
-HANDOFF_FILES += written|budgets/partition_budgets.csv|$(subst $(handoff_space),;,$(patsubst %,sdc/%.sdc,$(foreach level,$(HANDOFF_PARTITIONS),$(addprefix $(level)_,$(HANDOFF_MODES)))))|-
-HANDOFF_FILES += copy|sensor/fst_sensor.lef|views/fst_sensor.lef|views/fst_sensor_views.py \
-	copy|sensor/fst_sensor.gds|views/fst_sensor.gds|views/fst_sensor_views.py \
-	$(foreach corner,ss tt ff,copy|sensor/fst_sensor_$(corner).lib|views/fst_sensor_$(corner).lib|views/fst_sensor_views.py) \
-	copy|sensor/fst_sensor_model.sv|tb/models/fst_sensor_model.sv|-
+	  copy|lib/$(level)_$(call handoff_lower,$(corner)).lib|$(call level_views,$(level))/$(level)_$(call handoff_lower,$(corner)).lib|$(call level_final,$(level)).odb|$(level) \
+	  signoff|spef/$(level)_$(corner).spef|$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef|$(call level_final,$(level)).odb|$(level)) \
+	$(foreach mode,$(HANDOFF_MODES),written|sdc/$(level)_$(mode).sdc|constraints/$(level).sdc|$(call level_final,$(level)).odb|$(level)))
+HANDOFF_FILES += written|budgets/partition_budgets.csv|$(subst $(handoff_space),;,$(patsubst %,sdc/%.sdc,$(foreach level,$(HANDOFF_PARTITIONS),$(addprefix $(level)_,$(HANDOFF_MODES)))))|-|$(subst $(handoff_space),;,$(HANDOFF_PARTITIONS))
+HANDOFF_FILES += copy|sensor/fst_sensor.lef|views/fst_sensor.lef|views/fst_sensor_views.py|fst_sensor \
+	copy|sensor/fst_sensor.gds|views/fst_sensor.gds|views/fst_sensor_views.py|fst_sensor \
+	$(foreach corner,ss tt ff,copy|sensor/fst_sensor_$(corner).lib|views/fst_sensor_$(corner).lib|views/fst_sensor_views.py|fst_sensor) \
+	copy|sensor/fst_sensor_model.sv|tb/models/fst_sensor_model.sv|-|fst_sensor
+
+# The ECO top's views carry its name, while the cell inside every view is still fst_top
+HANDOFF_FILES += copy|gds/$(ECO).gds|$(ECO_FINAL).gds|$(ECO_FINAL).odb|$(ECO) \
+	copy|netlist/$(ECO).v|$(ECO_FINAL).v|$(ECO_FINAL).odb|$(ECO) \
+	copy|lef/$(ECO).lef|$(ECO_ABSTRACT)/fst_top.lef|$(ECO_FINAL).odb|$(ECO) \
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  copy|lib/$(ECO)_$(call handoff_lower,$(corner)).lib|$(ECO_ABSTRACT)/fst_top_$(call handoff_lower,$(corner)).lib|$(ECO_FINAL).odb|$(ECO) \
+	  signoff|spef/$(ECO)_$(corner).spef|$(ECO_SIGNOFF)/parasitics/$(corner).spef|$(ECO_FINAL).odb|$(ECO)) \
+	$(foreach mode,$(HANDOFF_MODES),written|sdc/$(ECO)_$(mode).sdc|constraints/fst_top.sdc|$(ECO_FINAL).odb|$(ECO))
+
+HANDOFF_DESIGNS := --design 'fst_top=base top of Release 1.1' \
+	--design '$(ECO)=ECO of the base top on its own database, module fst_top over the same partitions'
 
 # Every view of the final databases. The folder is made afresh, and a missing input stops the run before any
-# session starts.
-handoff: $(TOP_FINAL).gds $(TOP_ABSTRACT)/fst_top.lef \
+# session starts. The ECO's database is named first, so that a hand-off without it stops before any work.
+handoff: $(ECO_FINAL).odb $(ECO_FINAL).gds $(ECO_ABSTRACT)/fst_top.lef $(TOP_FINAL).gds $(TOP_ABSTRACT)/fst_top.lef \
 		$(foreach level,$(HANDOFF_PARTITIONS),$(PARTITION_ROOT)/$(level)/abstract/$(level).lef)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/logs $(HANDOFF)/netlist $(HANDOFF)/sdc $(HANDOFF)/budgets
 	@printf '%s\n' $(foreach file,$(HANDOFF_FILES),'$(file)') | tr '|' '\t' > $(HANDOFF)/logs/files.tsv
-	@$(PYTHON) flow/handoff/manifest.py $(HANDOFF) $(HANDOFF)/logs/files.tsv --check
+	@$(PYTHON) flow/handoff/manifest.py $(HANDOFF) $(HANDOFF)/logs/files.tsv $(HANDOFF_DESIGNS) --check
 
 	@for level in $(HANDOFF_PARTITIONS); do \
 	  DATABASE=$(PARTITION_ROOT)/$$level/6_final.odb NETLIST=$(HANDOFF)/netlist/$$level.v $(OPENROAD) \
@@ -92,7 +131,15 @@ handoff: $(TOP_FINAL).gds $(TOP_ABSTRACT)/fst_top.lef \
 	  cat $(foreach level,$(HANDOFF_PARTITIONS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/logs/budgets_$(level)_$(mode).csv)); \
 	} > $(HANDOFF)/budgets/partition_budgets.csv
 
-	@$(PYTHON) flow/handoff/manifest.py $(HANDOFF) $(HANDOFF)/logs/files.tsv
+	@for mode in $(HANDOFF_MODES); do \
+	  LEVEL=fst_top MODE=$$mode DATABASE=$(ECO_FINAL).odb SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef \
+	    SDC_OUT=$(HANDOFF)/sdc/$(ECO)_$$mode.sdc $(OPENROAD) flow/handoff/constraints.tcl \
+	    > $(HANDOFF)/logs/sdc_$(ECO)_$$mode.log 2>&1 \
+	    || { grep -e '^constraints' -e ERROR -e Error $(HANDOFF)/logs/sdc_$(ECO)_$$mode.log | tail -20; exit 1; }; \
+	  echo "constraints: $(ECO) $$mode from $(ECO_FINAL).odb"; \
+	done
+
+	@$(PYTHON) flow/handoff/manifest.py $(HANDOFF) $(HANDOFF)/logs/files.tsv $(HANDOFF_DESIGNS)
 
 # Timing model against flat timing at the top's ports, at SS and FF, on sign-off's netlists and parasitics as
 # flat-timing reads them. The model may read at most 8 ps below flat timing and 25 ps above it.
@@ -132,11 +179,10 @@ liberty-check-bad:
 		LIBERTY_LEVELS="case_top {{}} case_part u_part" LIBERTY_OUT=$(CHECKS)/bad/liberty > $(CHECKS)/bad/liberty.log 2>&1; then \
 		echo "liberty-check passed on its bad model, see $(CHECKS)/bad/liberty.log"; exit 1; fi
 	@for finding in $(LIBERTY_BAD_FINDINGS); do \
-		grep -q "$$finding" $(CHECKS)/bad/liberty.log || { tail -20 $(CHECKS)/bad/liberty.log; \
+		line=$$(grep -m1 -e "$$finding" $(CHECKS)/bad/liberty.log) || { tail -20 $(CHECKS)/bad/liberty.log; \
 			echo "liberty-check missed: $$finding"; exit 1; }; \
+		echo "liberty-check failed on its bad model as expected: $$line"; \
 	done
-	@echo "liberty-check failed on its bad model as expected:"
-	@grep -e 'din input setup rise' -e 'dout clock-to-output rise' $(CHECKS)/bad/liberty.log
 
 # Committed views as their generators write them now, for sign-off's rebuilt check of the top
 REBUILT := build/generated
@@ -150,4 +196,4 @@ rebuilt-views: $(TOP_FINAL).odb
 	DATABASE=$(TOP_FINAL).odb OUT=$(REBUILT)/fst_top_bumps.toml $(OPENROAD) scripts/bump_sources.tcl \
 		> $(REBUILT)/bumps.log 2>&1 || { tail -20 $(REBUILT)/bumps.log; exit 1; }
 
-fst_top-signoff: rebuilt-views
+fst_top-signoff-run: rebuilt-views

@@ -158,13 +158,14 @@ VT_LIMIT := 25
 VT_LEVEL ?= $(or $(LEVEL),fst_top)
 VT_NETLISTS ?= $(call level_netlist,$(VT_LEVEL)) \
 	$(if $(filter fst_top,$(VT_LEVEL)),$(call level_netlist,fst_front) $(call level_netlist,fst_bank))
+VT_OUT ?= $(CHECKS)/vt
 
 vt-share: $(filter $(CHECKS)/netlists/%,$(VT_NETLISTS))
-	@mkdir -p $(CHECKS)/vt
+	@mkdir -p $(VT_OUT)
 	LEVEL=$(VT_LEVEL) NETLISTS="$(VT_NETLISTS)" LIMIT=$(VT_LIMIT) $(OPENROAD_CHECK) scripts/vt_share.tcl \
-		> $(CHECKS)/vt/$(VT_LEVEL).log 2>&1 || { grep -e '^VT' -e ERROR $(CHECKS)/vt/$(VT_LEVEL).log; exit 1; }
-	@grep '^VT' $(CHECKS)/vt/$(VT_LEVEL).log
-	@tail -1 $(CHECKS)/vt/$(VT_LEVEL).log | grep -qx 'VT PASS'
+		> $(VT_OUT)/$(VT_LEVEL).log 2>&1 || { grep -e '^VT' -e ERROR $(VT_OUT)/$(VT_LEVEL).log; exit 1; }
+	@grep '^VT' $(VT_OUT)/$(VT_LEVEL).log
+	@tail -1 $(VT_OUT)/$(VT_LEVEL).log | grep -qx 'VT PASS'
 
 vt-share-bad:
 	$(call expect_failure,vt-share VT_LEVEL=vt_case VT_NETLISTS=tests/cases/checks/vt_heavy.v,$(CHECKS)/bad/vt.log,SLVT (50.0%))

@@ -148,6 +148,7 @@ module fst_tb;
 
   // sensor
   logic [7:0] sensor_list [$];
+  logic [7:0] sensor_before_reset [$];
   int sensor_next;
   int sensor_base;
   bit sensor_base_known;
@@ -168,6 +169,10 @@ module fst_tb;
   int purge_last_index [BANKS];
   longint purge_last_cycle [BANKS];
   longint purge_interval_max [BANKS];
+
+  // A purge step needs a slot of two cycles, so a bank whose last purged word was set N when a
+  // lowering THRESHOLD write is taken has the write before it reaches set N + LAG.
+  int contest_limit [BANKS];
 
   // export fairness per bank
   bit fair_on;
@@ -211,6 +216,7 @@ module fst_tb;
       end
       REG_OCCUPANCY: begin
         high = low + 32'(model.purge_slack + model.uncertain_slack);
+        low = low - 32'(model.contested_count());
       end
       REG_STATUS: begin
         high = purge_unconfirmed ? 32'd1 : 32'd0;
@@ -218,7 +224,7 @@ module fst_tb;
       CNT_RAISE: begin
         low = low - 32'(reports.size());
       end
-      CNT_ACCEPT, CNT_SAMPLE_DROP, CNT_BANK_DROP, CNT_INSERT: begin
+      CNT_ACCEPT, CNT_SAMPLE_DROP, CNT_BANK_DROP, CNT_HIT, CNT_INSERT: begin
         high = low + 32'(model.uncertain_slack);
       end
       CNT_EVICTED: begin
@@ -345,15 +351,36 @@ module fst_tb;
     end
 
     kind = word[DESC_TYPE_MSB:DESC_TYPE_LSB];
+    if ($test$plusargs("trace") && kind != TYPE_FLOW) begin
+      $display("TRACE cycle %0d descriptor type %0d address %02h data %08h taken", cycle, kind,
+               word[DESC_ADDR_MSB:DESC_ADDR_LSB], word[DESC_WDATA_MSB:DESC_WDATA_LSB]);
+    end
     case (kind)
       TYPE_FLOW: begin
+        logic [63:0] flow_hash;
+        logic [15:0] shash;
         flows_accepted++;
         check_timing_hazard(word[KEY_W-1:0], offer.uncertain);
+        flow_hash = flow_hash_of(word[KEY_W-1:0]);
+        shash = sample_hash_of(word[KEY_W-1:0]);
+        if (purge_unconfirmed && !offer.uncertain && shash >= model.threshold) begin
+          model.note_new_flow(int'(flow_hash[1:0]), int'(flow_hash[9:2]), flow_hash[63:10], shash);
+        end
         model.flow(word[KEY_W-1:0], word[DESC_LEN_MSB:DESC_LEN_LSB], word[DESC_TS_MSB:DESC_TS_LSB],
                    offer.uncertain);
       end
       TYPE_CFG_WRITE: begin
-        if (word[DESC_ADDR_MSB:DESC_ADDR_LSB] == REG_THRESHOLD) note_threshold_change(word[47:32]);
+        if (word[DESC_ADDR_MSB:DESC_ADDR_LSB] == REG_THRESHOLD) begin
+          note_threshold_change(word[47:32]);
+          if (purge_unconfirmed && word[47:32] < model.threshold) begin
+            if (model.contest(word[47:32]) != 0) begin
+              fail("bench: a record that a THRESHOLD write keeps has lost its way to a descriptor during the purge");
+            end
+            for (int bank = 0; bank < BANKS; bank++) begin
+              contest_limit[bank] = (purge_words[bank] > 0 ? purge_last_index[bank] : -1) + LAG;
+            end
+          end
+        end
         model.write(word[DESC_ADDR_MSB:DESC_ADDR_LSB], word[DESC_WDATA_MSB:DESC_WDATA_LSB]);
       end
       TYPE_CFG_READ: begin
@@ -469,7 +496,11 @@ module fst_tb;
           && (!sensor_base_known || count == 8'(sensor_base + index))) found = index;
     end
     if (found < 0) begin
-      fail($sformatf("sensor reading %04h matches no command sent and not yet exported", word[15:0]));
+      foreach (sensor_before_reset[i]) begin
+        if (sensor_before_reset[i] == command) found = i;
+      end
+      if (found >= 0) fail($sformatf("sensor reading %04h of a command sent before the reset left after it", word[15:0]));
+      else fail($sformatf("sensor reading %04h matches no command sent and not yet exported", word[15:0]));
       return;
     end
     if (!sensor_base_known) begin
@@ -504,14 +535,21 @@ module fst_tb;
     int bank;
     bit purge_word;
     bit matched;
+    int contested_before;
     word_t case_word;
     bank = int'(word[63:62]);
     purge_word = word[127:126] == KIND_PURGED;
     matched = 1'b0;
     if (purge_word) begin
-      if (model.purged[bank].size() > 0 && model.purged[bank][0] == word) begin
-        void'(model.purged[bank].pop_front());
-        matched = 1'b1;
+      contested_before = model.contested_purged;
+      if (model.take_purged(bank, word)) matched = 1'b1;
+      if (model.contested_purged != contested_before && purge_words[bank] > 0
+          && int'(word[71:64]) < purge_last_index[bank]) begin
+        fail($sformatf("bank %0d purged set %0d after set %0d in one scan", bank, word[71:64], purge_last_index[bank]));
+      end
+      if (model.contested_purged != contested_before && int'(word[71:64]) > contest_limit[bank]) begin
+        fail($sformatf("bank %0d purged set %0d against the threshold from before a write, though its scan had only reached set %0d when the write was taken",
+                       bank, word[71:64], contest_limit[bank] - LAG));
       end
       foreach (model.optional[bank][i]) begin
         if (!matched && model.optional[bank][i] == word) begin
@@ -529,6 +567,8 @@ module fst_tb;
     end else begin
       if (model.expected[bank].size() > 0 && model.expected[bank][0] == word) begin
         void'(model.expected[bank].pop_front());
+      end else if (word[127:126] == KIND_EVICTED && model.take_evicted(bank, word)) begin
+        matched = 1'b1;
       end else if (model.expected[bank].size() > 0) begin
         fail($sformatf("bank %0d export word %032h, the scoreboard expects %032h next", bank, word,
                        model.expected[bank][0]));
@@ -590,6 +630,7 @@ module fst_tb;
   // reset
 
   function automatic void confirm_reset();
+    sensor_before_reset = sensor_list;
     model.reset();
     offers.delete();
     reads.delete();
@@ -620,6 +661,7 @@ module fst_tb;
     case (reset_state)
       RUNNING: begin
         if (!rst_n) begin
+          if ($test$plusargs("trace")) $display("TRACE cycle %0d rst_n low", cycle);
           reset_state = WINDOW;
           ready_low_run = 0;
           window_cycles = 0;
@@ -645,6 +687,7 @@ module fst_tb;
         end
         if (exp_valid) fail("exp_valid high during reset");
         if (rst_n && desc_ready) begin
+          if ($test$plusargs("trace")) $display("TRACE cycle %0d desc_ready high after reset, rst_n high since cycle %0d", cycle, rise_cycle);
           first_ready_cycle = cycle;
           if (cycle - rise_cycle > 25) begin
             fail($sformatf("desc_ready rose %0d cycles after rst_n", cycle - rise_cycle));
@@ -870,6 +913,13 @@ module fst_tb;
     end
   endtask
 
+  task automatic wait_report(input int count);
+    longint start;
+    start = cycle;
+    while (reports_seen < count && cycle - start < QUIET_LIMIT) @(posedge clk);
+    if (reports_seen < count) fail("no threshold report after the crossing");
+  endtask
+
   task automatic restore_defaults();
     post_write(REG_HIGH_WATER, 32'(HIGH_WATER_RESET));
     post_write(REG_THRESHOLD, 32'd0);
@@ -938,11 +988,14 @@ module fst_tb;
 
   // runs
 
+  // A patched copy of the sources names its own case folder with +cases=DIR/
   task automatic load_case(input string name);
+    string folder;
+    if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases/";
     for (int i = 0; i < CASE_STEPS; i++) case_steps[i] = '0;
     for (int i = 0; i < CASE_WORDS; i++) case_words[i] = '0;
-    $readmemh({"tests/cases/", name, "_stimulus.hex"}, case_steps);
-    $readmemh({"tests/cases/", name, "_expected.hex"}, case_words);
+    $readmemh({folder, name, "_stimulus.hex"}, case_steps);
+    $readmemh({folder, name, "_expected.hex"}, case_words);
     for (int i = 0; i < CASE_WORDS; i++) begin
       word_t word;
       word = case_words[i][127:0];
@@ -1030,6 +1083,8 @@ module fst_tb;
     int pick;
     real spread_rate;
     real bank_rate;
+    real front_rate;
+    longint start_cycle;
     logic [15:0] status_tag;
     logic [31:0] value;
     logic [31:0] counts [5];
@@ -1089,6 +1144,31 @@ module fst_tb;
                      flows_accepted, counts[0], counts[1], counts[2], counts[3], counts[4] + value));
     end
     note($sformatf("%0d flow descriptors taken and handled by the banks", flows_accepted));
+
+    // The front end alone takes one descriptor per cycle: flows below the threshold and unknown
+    // types, which never reach a bank.
+    post_write(REG_THRESHOLD, 32'hF000);
+    settle(LAG);
+    base = accepted_total;
+    for (int i = 0; i < 6000; i++) begin
+      if (i % 8 == 5) begin
+        desc_t word;
+        word = {rng.key(), rng.next()};
+        word[DESC_TYPE_MSB:DESC_TYPE_LSB] = (i % 16 == 5) ? 4'd0 : 4'(rng.between(4, 15));
+        offer(word);
+      end else begin
+        offer(make_flow(rng.next(), 16'(rng.between(0, 32'hEFFF)), random_length()));
+      end
+    end
+    while (accepted_total < base + 400) @(posedge clk);
+    start_cycle = cycle;
+    while (accepted_total < base + 5600) @(posedge clk);
+    front_rate = 5200.0 / real'(cycle - start_cycle);
+    wait_quiet();
+    $display("FIGURE front_desc_per_cycle %0.4f", front_rate);
+    if (front_rate < 1.0) fail($sformatf("the front end alone takes %0.4f descriptors per cycle, not one", front_rate));
+    read_register(CNT_SAMPLE_DROP, value);
+    read_register(CNT_DISCARD, value);
     finish_run();
   endtask
 
@@ -1641,6 +1721,7 @@ module fst_tb;
     logic [15:0] shashes [$];
     logic [31:0] value;
     int first;
+    int lost;
 
     // each reading leaves while the link moves
     for (int i = 0; i < 8; i++) begin
@@ -1680,6 +1761,38 @@ module fst_tb;
     end
     wait_quiet();
     idle(40);
+
+    // A reset 0 to 30 cycles after a command, so that its reading is anywhere between the
+    // command register and the export link, one with the link stalled. No reading of a command
+    // from before a reset may leave after it. Each command is the first access after the reset
+    // before it.
+    exp_ready_percent = 100;
+    lost = 0;
+    for (int offset = 0; offset <= 30; offset++) begin
+      if (offset > 0) expect_first_accept = 1'b1;
+      post_write(REG_SENSOR_CMD, 32'h60 + 32'(offset));
+      wait_offered();
+      if (offset == 30) begin
+        exp_stall = 1'b1;
+        idle(60);
+      end else begin
+        idle(offset);
+      end
+      if (sensor_exported == 0) lost++;
+      apply_reset(offset % 2 == 0 ? 1 : 6);
+      exp_stall = 1'b0;
+    end
+    note($sformatf("31 resets after a sensor command: %0d readings lost", lost));
+
+    // a command in the first cycle after a reset ends is answered
+    expect_first_accept = 1'b1;
+    post_write(REG_SENSOR_CMD, 32'h7E);
+    void'(post_read(REG_SENSOR_CMD));
+    settle(100);
+    wait_quiet();
+    if (expect_first_accept || sensor_exported != 1 || sensor_last != 0) begin
+      fail($sformatf("a sensor command in the first cycle after a reset: %0d readings exported", sensor_exported));
+    end
     finish_run();
   endtask
 
@@ -1697,6 +1810,138 @@ module fst_tb;
     first_access_after_reset();
     finish_run();
     note($sformatf("capture bus compared in %0d cycles", cycle - 4));
+  endtask
+
+  // Purges that meet traffic and a THRESHOLD write. Records below 0x1000 get hits in flight at
+  // the raise, full sets hold one record below it and get a new flow during the scan, and a
+  // second purge has THRESHOLD lowered under it at three points of the scan.
+  task automatic run_purge_traffic();
+    logic [63:0] low_hashes [$];
+    logic [15:0] low_shashes [$];
+    int full_banks [$];
+    int full_sets [$];
+    logic [7:0] watched [5];
+    logic [31:0] after [5];
+    int added [5];
+    logic [31:0] value;
+    int uncertain;
+    int bank;
+    int index;
+    int reports_before;
+    int delays [3];
+
+    // records of one packet in their own sets, and full sets with one record below 0x1000
+    for (int i = 0; i < 24; i++) begin
+      bank = i % BANKS;
+      low_hashes.push_back(flow_hash_in(bank, free_set(bank)));
+      low_shashes.push_back(16'(rng.between(32'h0100, 32'h0FFF)));
+      offer(make_flow(low_hashes[i], low_shashes[i], 16'd64));
+    end
+    for (int i = 0; i < 24; i++) begin
+      bank = i % BANKS;
+      index = free_set(bank);
+      full_banks.push_back(bank);
+      full_sets.push_back(index);
+      offer(make_flow(flow_hash_in(bank, index), 16'(rng.between(32'h0100, 32'h0FFF)), 16'd64));
+      for (int way = 1; way < WAYS; way++) begin
+        offer(make_flow(flow_hash_in(bank, index), 16'(rng.between(32'h4000, 32'h7FFF)), 16'd64));
+      end
+    end
+    wait_quiet();
+
+    // Three hits on every low record follow the crossing descriptor back to back. Each may hit
+    // before the threshold reaches the bank, or be dropped in the bank or at the front end.
+    post_write(REG_HIGH_WATER, 32'(model.occupancy + 1));
+    wait_quiet();
+    reports_before = reports_seen;
+    bank = rng.below(BANKS);
+    offer(make_flow(flow_hash_in(bank, free_set(bank)), 16'(rng.between(32'h8000, 32'hFFFE)), 16'd64));
+    uncertain = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 24; i++) begin
+        offer(make_flow(low_hashes[i], low_shashes[i], 16'(rng.between(40, 1500))), 1'b1);
+        uncertain++;
+      end
+    end
+    wait_offered();
+    wait_report(reports_before + 1);
+    post_write(REG_HIGH_WATER, 32'(HIGH_WATER_RESET));
+    settle(LAG);
+
+    // one new flow for each full set, spread over the scan, with hits on the records above 0x1000
+    for (int i = 0; i < 24; i++) begin
+      offer(make_flow(flow_hash_in(full_banks[i], full_sets[i]), 16'(rng.between(32'h8000, 32'hFFFE)), 16'd64));
+      offer(make_flow(low_hashes[i], low_shashes[i], 16'd64));
+      settle(rng.between(10, 30));
+    end
+    wait_purge_done();
+    wait_quiet();
+
+    // the hits that the purge words carry, and the drops, account for every uncertain descriptor
+    watched = '{CNT_HIT, CNT_ACCEPT, CNT_BANK_DROP, CNT_SAMPLE_DROP, CNT_INSERT};
+    foreach (watched[i]) begin
+      read_register(watched[i], after[i]);
+      added[i] = int'(after[i] - model.counters[watched[i][3:0]]);
+      model.counters[watched[i][3:0]] = after[i];
+    end
+    if (added[0] != model.choice_hits || added[1] != added[0] + added[2] || added[1] + added[3] != uncertain
+        || added[4] != 0) begin
+      fail($sformatf("%0d descriptors in flight at a raise: purge words carry %0d hits, counters add %0d hits, %0d accepted, %0d dropped in a bank, %0d at the front end, %0d inserted",
+                     uncertain, model.choice_hits, added[0], added[1], added[2], added[3], added[4]));
+    end
+    note($sformatf("%0d descriptors in flight at a raise: %0d hit before the purge, %0d dropped in a bank, %0d at the front end",
+                   uncertain, added[0], added[2], added[3]));
+    note($sformatf("new flows in 24 full sets during the scan: %0d evicted the record below the threshold first",
+                   model.evicted_instead));
+    model.uncertain_slack = 0;
+    read_register(REG_OCCUPANCY, value);
+    if (model.records_below(model.threshold) != 0) fail("the model kept records below the raised threshold");
+
+    // THRESHOLD lowered from 0x3000 to 0x1000 at three points of a purge. Records between the two
+    // stay in their sets from some index on in each bank, and those below 0x1000 all leave.
+    delays = '{40, 200, 420};
+    foreach (delays[d]) begin
+      post_write(REG_THRESHOLD, 32'd0);
+      wait_quiet();
+      idle(LAG);
+      for (int i = 0; i < 64; i++) begin
+        bank = i % BANKS;
+        case (i % 3)
+          0: offer(make_flow(flow_hash_in(bank, free_set(bank)), 16'(rng.between(32'h0100, 32'h0FFF)), 16'd64));
+          1: offer(make_flow(flow_hash_in(bank, free_set(bank)), 16'(rng.between(32'h1000, 32'h2FFF)), 16'd64));
+          default: offer(make_flow(flow_hash_in(bank, free_set(bank)), 16'(rng.between(32'h3000, 32'hFFFE)), 16'd64));
+        endcase
+      end
+      wait_quiet();
+      post_write(REG_THRESHOLD, 32'h2000);
+      wait_quiet();
+      reports_before = reports_seen;
+      post_write(REG_HIGH_WATER, 32'(model.occupancy));
+      wait_offered();
+      wait_report(reports_before + 1);
+      post_write(REG_HIGH_WATER, 32'(HIGH_WATER_RESET));
+      idle(delays[d]);
+      post_write(REG_THRESHOLD, 32'h1000);
+      wait_offered();
+
+      // new flows after the write meet the lowered threshold in the sets still to be scanned
+      settle(LAG);
+      for (int i = 0; i < 16; i++) begin
+        bank = rng.below(BANKS);
+        offer(make_flow(flow_hash_in(bank, free_set(bank)), 16'(rng.between(32'h0100, 32'h2FFF)), 16'd64));
+      end
+      wait_purge_done();
+      wait_quiet();
+      idle(100);
+      if (model.settle_contested() != 0) fail("a bank kept a record between 0x1000 and 0x3000 in a set below one that it purged");
+      if (model.records_below(16'h1000) != 0) fail("the model kept records below 0x1000");
+      read_register(REG_OCCUPANCY, value);
+      read_register(CNT_PURGED, value);
+      read_register(REG_THRESHOLD, value);
+    end
+    note($sformatf("THRESHOLD lowered in three purges: %0d records between the values purged, %0d kept",
+                   model.contested_purged, model.contested_kept));
+    finish_run();
   endtask
 
   // main
@@ -1785,6 +2030,7 @@ module fst_tb;
       "config": run_config();
       "sensor": run_sensor();
       "capture": run_capture();
+      "purge_traffic": run_purge_traffic();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -227,9 +227,10 @@ package fst_tb_pkg;
     logic [15:0] high_water;
   } raise_t;
 
-  // The tracker as the specification describes it, one descriptor at a time. A purge is
-  // done as one atomic scan at the raise, which is exact only while no descriptor meets a
-  // record below the new threshold during the purge; the runs keep to that.
+  // The tracker as the specification describes it, one descriptor at a time. A purge is done
+  // as one atomic scan at the raise. Where the hardware may order a purge step differently
+  // against descriptors or a THRESHOLD write, the model keeps each legal outcome open and
+  // the scoreboard settles it from the export words.
   class tracker_model;
     record_t table_records [BANKS][SETS][WAYS];
     logic [15:0] threshold;
@@ -256,6 +257,25 @@ package fst_tb_pkg;
     int uncertain_slack;
     word_t optional [BANKS][$];
 
+    // Records of the running purge. A descriptor in flight at the raise may still hit such a
+    // record before the bank sees the new threshold, so its purge word may carry any prefix of
+    // those hits. A new flow in its full set may evict it before the purge step comes.
+    record_t purge_record [word_t];
+    int purge_way [word_t];
+    bit purged_flow [logic [63:0]];
+    word_t hit_last [logic [63:0]];
+    bit hit_choice [word_t];
+    bit evictable [word_t];
+    int choice_hits;
+    int evicted_instead;
+
+    // Records of the running purge at or above a THRESHOLD written lower during the purge. The
+    // scan leaves each bank's sets below some index purged and the rest kept.
+    word_t contested [BANKS][$];
+    int contested_purged_max [BANKS];
+    int contested_kept;
+    int contested_purged;
+
     function new();
       reset();
     endfunction
@@ -270,7 +290,14 @@ package fst_tb_pkg;
         expected[bank].delete();
         purged[bank].delete();
         optional[bank].delete();
+        contested[bank].delete();
+        contested_purged_max[bank] = -1;
       end
+      forget_purge();
+      choice_hits = 0;
+      evicted_instead = 0;
+      contested_kept = 0;
+      contested_purged = 0;
       threshold = '0;
       high_water = HIGH_WATER_RESET;
       raise_step = RAISE_STEP_RESET;
@@ -311,12 +338,25 @@ package fst_tb_pkg;
     endfunction
 
     // A descriptor that may be dropped at the front end, dropped in its bank, or inserted
-    // and then purged. It must go to an empty set of its bank.
+    // and then purged. It must go to an empty set of its bank, or to a flow whose record the
+    // running purge removes, which it may then hit.
     function void add_uncertain(input logic [63:0] flow_hash, input logic [15:0] shash,
                                 input logic [15:0] length, input logic [31:0] timestamp);
       int bank;
       bank = int'(flow_hash[1:0]);
       uncertain_slack++;
+      if (purged_flow.exists(flow_hash)) begin
+        if (hit_last.exists(flow_hash)) begin
+          word_t word;
+          word = hit_last[flow_hash];
+          word[56:47] = word[56:47] + 10'd1;
+          word[46:24] = word[46:24] + 23'(length);
+          word[11:0] = timestamp[31:20];
+          hit_last[flow_hash] = word;
+          hit_choice[word] = 1'b1;
+        end
+        return;
+      end
       optional[bank].push_back(record_export(KIND_PURGED, bank, int'(flow_hash[9:2]),
                                              new_record(flow_hash[63:10], shash, length, timestamp[31:20])));
     endfunction
@@ -387,13 +427,20 @@ package fst_tb_pkg;
 
     function int purge();
       int removed;
+      word_t word;
       removed = 0;
+      forget_purge();
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int index = 0; index < SETS; index++) begin
           for (int way = 0; way < WAYS; way++) begin
             if (table_records[bank][index][way][REC_VALID]
                 && table_records[bank][index][way][REC_SHASH_MSB:REC_SHASH_LSB] < threshold) begin
-              purged[bank].push_back(record_export(KIND_PURGED, bank, index, table_records[bank][index][way]));
+              word = record_export(KIND_PURGED, bank, index, table_records[bank][index][way]);
+              purged[bank].push_back(word);
+              purge_record[word] = table_records[bank][index][way];
+              purge_way[word] = way;
+              purged_flow[word[125:62]] = 1'b1;
+              hit_last[word[125:62]] = word;
               table_records[bank][index][way] = '0;
               occupancy--;
               removed++;
@@ -402,6 +449,135 @@ package fst_tb_pkg;
         end
       end
       return removed;
+    endfunction
+
+    function void forget_purge();
+      purge_record.delete();
+      purge_way.delete();
+      purged_flow.delete();
+      hit_last.delete();
+      hit_choice.delete();
+      evictable.delete();
+    endfunction
+
+    // A purged word is taken at the head of its bank's queue, as the head itself or as the head
+    // with some of the hits in flight at the raise, or else as a contested record.
+    function bit take_purged(input int bank, input word_t word);
+      word_t head;
+      if (purged[bank].size() > 0) begin
+        head = purged[bank][0];
+        if (word == head || (word[125:62] == head[125:62] && hit_choice.exists(word))) begin
+          void'(purged[bank].pop_front());
+          if (word != head) choice_hits += int'(word[56:47] - head[56:47]);
+          hit_last.delete(word[125:62]);
+          return 1'b1;
+        end
+      end
+      foreach (contested[bank][i]) begin
+        if (contested[bank][i] == word) begin
+          int index;
+          int way;
+          index = int'(word[71:64]);
+          way = purge_way[word];
+          contested[bank].delete(i);
+          if (table_records[bank][index][way] == purge_record[word]) begin
+            table_records[bank][index][way] = '0;
+            occupancy--;
+          end
+          if (index > contested_purged_max[bank]) contested_purged_max[bank] = index;
+          contested_purged++;
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // A new flow that reaches a set which was full at the raise may replace the lowest record
+    // there before the purge step removes it.
+    function void note_new_flow(input int bank, input int index, input logic [53:0] tag, input logic [15:0] shash);
+      int pending;
+      int first;
+      first = -1;
+      pending = 0;
+      for (int way = 0; way < WAYS; way++) begin
+        if (table_records[bank][index][way][REC_VALID] && table_records[bank][index][way][REC_TAG_MSB:REC_TAG_LSB] == tag) return;
+      end
+      foreach (purged[bank][i]) begin
+        if (int'(purged[bank][i][71:64]) == index && purge_record.exists(purged[bank][i])) begin
+          pending++;
+          if (first < 0 || purge_record[purged[bank][i]][REC_SHASH_MSB:REC_SHASH_LSB]
+                           < purge_record[purged[bank][first]][REC_SHASH_MSB:REC_SHASH_LSB]) first = i;
+        end
+      end
+      if (first >= 0 && valid_ways(bank, index) + pending >= WAYS
+          && shash > purge_record[purged[bank][first]][REC_SHASH_MSB:REC_SHASH_LSB]) begin
+        evictable[purged[bank][first]] = 1'b1;
+      end
+    endfunction
+
+    function bit take_evicted(input int bank, input word_t word);
+      word_t purge_word;
+      purge_word = word;
+      purge_word[127:126] = KIND_PURGED;
+      if (!evictable.exists(purge_word)) return 1'b0;
+      foreach (purged[bank][i]) begin
+        if (purged[bank][i] == purge_word) begin
+          purged[bank].delete(i);
+          evictable.delete(purge_word);
+          evicted_instead++;
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // THRESHOLD written lower while a purge runs: the records of that purge at or above the new
+    // value go back into the table until their purge word comes. Returns how many it could not
+    // put back because a descriptor has used their way since the raise.
+    function int contest(input logic [15:0] limit);
+      int blocked;
+      blocked = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int i = purged[bank].size() - 1; i >= 0; i--) begin
+          word_t word;
+          word = purged[bank][i];
+          if (purge_record.exists(word) && purge_record[word][REC_SHASH_MSB:REC_SHASH_LSB] >= limit) begin
+            int index;
+            index = int'(word[71:64]);
+            if (table_records[bank][index][purge_way[word]][REC_VALID]) begin
+              blocked++;
+            end else begin
+              table_records[bank][index][purge_way[word]] = purge_record[word];
+              occupancy++;
+              contested[bank].push_front(word);
+              purged[bank].delete(i);
+            end
+          end
+        end
+      end
+      return blocked;
+    endfunction
+
+    // After the purge and its words: every bank keeps its contested records from one set index on
+    function int settle_contested();
+      int misordered;
+      misordered = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        foreach (contested[bank][i]) begin
+          if (int'(contested[bank][i][71:64]) <= contested_purged_max[bank]) misordered++;
+          contested_kept++;
+        end
+        contested[bank].delete();
+        contested_purged_max[bank] = -1;
+      end
+      return misordered;
+    endfunction
+
+    function int contested_count();
+      int total;
+      total = 0;
+      for (int bank = 0; bank < BANKS; bank++) total += contested[bank].size();
+      return total;
     endfunction
 
     // top

@@ -1,7 +1,7 @@
 # Top-level bench: build and run with Verilator, regenerate the model's cases
 
 TB_DIR := build/tb
-TB_TESTS := workload reset table purge backpressure config sensor capture
+TB_TESTS := workload reset table purge backpressure config sensor capture purge_traffic
 TB_PERIOD_NS := 0.952
 
 # the SRAM and sensor models stand in for the kit's model and the sensor stub
@@ -50,3 +50,39 @@ bench-cases-check:
 	@mkdir -p $(TB_DIR)/cases
 	$(PYTHON) model/fst_cases.py $(TB_DIR)/cases > /dev/null
 	for file in tests/cases/*.hex; do cmp $$file $(TB_DIR)/cases/$$(basename $$file) || exit 1; done
+
+# Counter wrap, an Icarus run of the top with counters preloaded near 2^32. It is the only run that reaches
+# inside the top, so it stays out of the bench. The RTL list is the design file's, with the sensor stub and
+# the kit SRAM replaced by the bench models and the kit's model of the clock gate cell.
+PYTHON ?= python3
+IVERILOG ?= iverilog -g2012
+WRAP_OUT ?= build/checks/counter_wrap
+WRAP_SWAP ?=
+WRAP_RTL = $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])' || echo unreadable-design.json)
+WRAP_CELLS = $(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v) missing-kit-SEQ-model)
+wrap_swapped = $(or $(word 2,$(subst =, ,$(filter $(1)=%,$(WRAP_SWAP)))),$(1))
+WRAP_FILES = $(foreach file,$(filter-out rtl/fst_sensor.sv,$(WRAP_RTL)),$(call wrap_swapped,$(file))) \
+	tb/models/fakeram_256x128.sv tb/models/fst_sensor_model.sv tb/fst_counter_wrap_tb.sv $(WRAP_CELLS)
+WRAP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: counter-wrap counter-wrap-bad
+
+counter-wrap:
+	@mkdir -p $(WRAP_OUT)
+	@rm -f $(WRAP_OUT)/run.log
+	$(IVERILOG) -s fst_counter_wrap_tb -o $(WRAP_OUT)/wrap.vvp $(WRAP_FILES) > $(WRAP_OUT)/compile.log 2>&1 \
+		|| { grep -v -e 'sorry: constant selects' -e 'sorry: ifnone' $(WRAP_OUT)/compile.log | tail -20; exit 1; }
+	vvp -n $(WRAP_OUT)/wrap.vvp > $(WRAP_OUT)/run.log 2>&1 || { tail -20 $(WRAP_OUT)/run.log; exit 1; }
+	@grep -e '^ERROR' -e 'after the wrap' -e '^COUNTER WRAP' $(WRAP_OUT)/run.log
+	@grep '^COUNTER WRAP' $(WRAP_OUT)/run.log | tail -1 | grep -qx 'COUNTER WRAP PASS'
+
+# Counters that saturate instead of wrapping must fail the run, and for that reason
+counter-wrap-bad:
+	@mkdir -p $(WRAP_OUT)/bad
+	@if $(WRAP_MAKE) counter-wrap WRAP_OUT=$(WRAP_OUT)/bad \
+		WRAP_SWAP="rtl/fst_top_counters.sv=tests/cases/checks/fst_top_counters_saturating.sv" \
+		> $(WRAP_OUT)/bad/make.log 2>&1; then \
+		echo "counter-wrap passed on saturating counters, see $(WRAP_OUT)/bad/make.log"; exit 1; fi
+	@grep -q 'reads ffffffff, expected' $(WRAP_OUT)/bad/run.log 2>/dev/null \
+		|| { tail -20 $(WRAP_OUT)/bad/make.log; echo "counter-wrap failed, but not on a saturated counter"; exit 1; }
+	@echo "counter-wrap failed on saturating counters as expected: $$(grep -m1 'reads ffffffff' $(WRAP_OUT)/bad/run.log)"

@@ -19,13 +19,13 @@ def sha256(path):
 
 
 def read_list(path):
-    # kind, file in the hand-off folder, source, database: one a line, tab-separated
+    # kind, file in the hand-off folder, source, database, design: one a line, tab-separated
     rows = []
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         if not line.strip():
             continue
         fields = line.split("\t")
-        if len(fields) != 4 or fields[0] not in ("copy", "written", "signoff"):
+        if len(fields) != 5 or fields[0] not in ("copy", "written", "signoff") or not fields[4]:
             sys.exit(f"manifest: {path} line {number} unreadable: {line}")
         rows.append(fields)
     if not rows:
@@ -59,13 +59,23 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("list")
+    parser.add_argument("--design", action="append", default=[], metavar="NAME=TEXT",
+                        help="what a design named in the list is, for the manifest's head")
     parser.add_argument("--check", action="store_true", help="only check that every source is there")
     args = parser.parse_args()
     folder = pathlib.Path(args.folder)
     rows = read_list(args.list)
+    designs = {}
+    for item in args.design:
+        name, separator, text = item.partition("=")
+        if not separator or not name or name in designs:
+            sys.exit(f"manifest: --design '{item}' must be NAME=TEXT, once for each design")
+        designs[name] = text
 
     problems = []
-    for kind, name, source, database in rows:
+    names = [row[1] for row in rows]
+    problems += [f"{name} is named twice in {args.list}" for name in sorted(set(names)) if names.count(name) > 1]
+    for kind, name, source, database, design in rows:
         found = []
         if kind != "written" and not pathlib.Path(source).is_file():
             found.append(f"missing file {source}")
@@ -83,14 +93,16 @@ def main():
     if args.check:
         return
 
-    lines = [f"# fst_top hand-off, commit {commit()}", "file,sha256,source,database,database_sha256"]
-    for kind, name, source, database in rows:
+    lines = [f"# fst_top hand-off, commit {commit()}"]
+    lines += [f"# {name}: {text}" for name, text in designs.items()]
+    lines.append("file,design,sha256,source,database,database_sha256")
+    for kind, name, source, database, design in rows:
         target = folder / name
         if kind != "written":
             target.parent.mkdir(parents=True, exist_ok=True)
             shutil.copyfile(source, target)
         database_hash = sha256(database) if database != "-" else "-"
-        lines.append(",".join([name, sha256(target), source, database, database_hash]))
+        lines.append(",".join([name, design, sha256(target), source, database, database_hash]))
     (folder / "manifest.csv").write_text("\n".join(lines) + "\n")
     print(f"handoff: {len(rows)} files in {folder}, manifest {folder / 'manifest.csv'}")
 

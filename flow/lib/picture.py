@@ -37,6 +37,17 @@ for layer in view.each_layer():
     name = layer.source.split()[0].split("/")[0]
     layer.visible = name in ("M4", "M4.PIN", "M4.OBS", "V4", "M5", "M5.PIN")
 
+# Marked places, such as an ECO's new cells: PICTURE_MARKS="x,y x,y" in um, each drawn as a red frame of 8 um
+markers = []
+for mark in os.environ.get("PICTURE_MARKS", "").split():
+    x, y = (float(value) for value in mark.split(","))
+    marker = lay.Marker(view)
+    marker.set(db.DBox(x - 4, y - 4, x + 4, y + 4))
+    marker.color = 0xE00000
+    marker.frame_color = 0xE00000
+    marker.line_width = 3
+    markers.append(marker)
+
 height = max(1, round(width * view.box().height() / max(view.box().width(), 1e-9)))
 view.save_image(png_path, width, height)
 print(f"picture: {png_path}, {width} x {height} px")
