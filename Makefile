@@ -59,8 +59,8 @@ signoff-levels: $(addsuffix -signoff,$(LEVELS) fst_top_eco1)
 
 # Each level's run records its two exit codes and never stops make, so that a level that fails still lets the
 # later ones run in order; the level's own target then fails on those codes.
-fst_bank-signoff-run: fst_bank-gds fst_bank-abstract
-fst_front-signoff-run: fst_front-gds fst_front-abstract
+fst_bank-signoff-run: fst_bank-gds fst_bank-abstract fst_top_eco1-sources
+fst_front-signoff-run: fst_front-gds fst_front-abstract fst_top_eco1-sources
 fst_top-signoff-run: fst_top-gds | fst_bank-signoff-run fst_front-signoff-run
 
 $(addsuffix -signoff-run,$(LEVELS) fst_top_eco1): %-signoff-run:

@@ -436,6 +436,19 @@ value, with no mismatch.
        sensor's own specification must confirm.
      - Bench ``sensor`` on ECO 1's sources and netlists; it fails on Release
        1.1 and is listed there as a miss.
+   * - I22
+     - With the counter running on to 31, the partitions' reset ended on its
+       top bit alone, so a counter that powered up at 16 or more let them run
+       from random state in the first cycle, before the first reset had
+       acted. The front end's gate-level runs from random starts failed on a
+       credit assertion in bank 3's request receiver at 2 ns (seed 2). The
+       same window existed in Release 1.1 at a count of exactly 16.
+     - medium
+     - The partitions' reset also takes ``rst_n`` as the pin register sees
+       it, so they stay in reset from the first edge of a reset. The reset
+       now reaches the partitions and the top's logic one cycle sooner, within
+       the interface document's four cycles.
+     - Sign-off ``gatesim`` of ``fst_front`` beneath ECO 1's top.
    * - E1
      - The stage named the new cell and its output net alike
        (``eco1_status_bit1``). The written netlist then declares a wire and

@@ -191,6 +191,31 @@ lists the input or output delay of every partition port in each mode, read
 from the partitions' resolved SDCs, and those SDCs (``sdc/fst_bank_*.sdc``,
 ``sdc/fst_front_*.sdc``) carry the budgets themselves.
 
+ECO 1 (Release 1.2)
+-------------------
+
+Release 1.2 is the Release 1.1 top with twelve cells added by an ECO on its
+routed database (record ECO 1). The pins, the outline, the placement of every
+start cell and the clock tree are those of Release 1.1, so the LEF, the pin
+positions, the bumps and the clock insertion are unchanged. The netlist, GDS,
+SPEF and timing models change, and the hand-off carries them as
+``fst_top_eco1.*`` beside the base's ``fst_top.*`` (the cell inside is
+``fst_top`` in both). Two things change at the pins:
+
+- ``STATUS`` bit 1 reads 1 while ``THRESHOLD`` is 0xFFFF.
+- Sensor readings that arrive from the second cycle after ``rst_n`` falls
+  until 13 cycles after the internal reset ends are dropped. A command that is
+  outstanding at a reset therefore gets no answer, and software must send it
+  again. This separates readings before and after a reset only while the
+  sensor answers within 12 to 28 cycles. Only the behavioural model's 20
+  cycles is known, so the sensor's owners must confirm its latency (review
+  row S1).
+
+``rst_n`` must be pulsed after power-up and after scan shift. The reset
+stretch counter has no reset of its own, and it can power up, or be left by a
+shift, at any count; before the first pulse the sensor port may already be
+open and the partitions out of reset.
+
 Views and corners
 -----------------
 

@@ -12,7 +12,7 @@ ECO1_COPIED := design.json rtl tb model tests/cases flow constraints views
 $(ECO1)/sources.inputs: flow-force
 	@mkdir -p $(ECO1)
 	@find $(ECO1_COPIED) -type f | LC_ALL=C sort | xargs sha256sum > $@.new
-	@sha256sum $(ECO1_PATCHES) tools/eco_design.py >> $@.new
+	@sha256sum $(ECO1_PATCHES) tools/eco_design.py designs/*.json >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "fst_top_eco1: sources or patches changed"; fi
 
 $(ECO1)/design.json: $(ECO1)/sources.inputs
@@ -25,6 +25,10 @@ $(ECO1)/design.json: $(ECO1)/sources.inputs
 	    || { echo "fst_top_eco1: $$patch does not apply"; exit 1; }; \
 	done
 	$(PYTHON) tools/eco_design.py $(ECO1_SOURCE) $@
+	@mkdir -p $(ECO1)/designs
+	@for level in fst_bank fst_front; do \
+	  $(PYTHON) tools/eco_design.py $(ECO1_SOURCE) $(ECO1)/designs/$$level.json designs/$$level.json || exit 1; \
+	done
 
 .PHONY: fst_top_eco1-sources
 fst_top_eco1-sources: $(ECO1)/design.json

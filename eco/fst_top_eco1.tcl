@@ -351,7 +351,7 @@ move_pin $data_gate_1 $answer_pin $new_answer
 # old D logic, with the new term ORed or ANDed behind it:
 #   count[0]          old | (pin AND count == 16) | (pin AND count full), since 16 now goes on to 17 and 31 holds
 #   count[4:1]        old | (pin AND count full), since only 31 changes (it held at 16 and wrapped from 31 before)
-#   partition_rst_n   pin AND count[4], in place of pin AND count == 16
+#   partition_rst_n   rst_n AND pin AND count[4], in place of pin AND count == 16
 #   reading_valid_pin old AND count full
 set count_qn [lmap bit {0 1 2 3 4} {input_net [find_register "u_reset.count\[$bit\]"] QN}]
 set count_d [lmap bit {0 1 2 3 4} {input_net [find_register "u_reset.count\[$bit\]"] D}]
@@ -431,10 +431,25 @@ foreach bit {1 2 3 4} {
   move_pin [find_register "u_reset.count\[$bit\]"] D $next
 }
 
-set gate [new_cell NOR2x1_ASAP7_75t_R reset_partition_next]
+# The partitions' reset also takes rst_n as the pin register sees it, so that they stay in reset from the first
+# edge of a reset whatever count the counter powered up at
+set count_high ""
+foreach load [[lindex $count_qn 4] getITerms] {
+  if {[$load isInputSignal] && [string match INVx* [master_of [$load getInst]]]} {
+    set count_high [gate_output [$load getInst]]
+  }
+}
+if {$count_high eq ""} {
+  error "eco1: no inverter on count\[4\]'s QN"
+}
+set reset_input [input_net [find_register u_reset.pin] D]
+note "eco1: count\[4\] true [$count_high getName], rst_n at the pin register [$reset_input getName]"
+
+set gate [new_cell AND3x1_ASAP7_75t_R reset_partition_next]
 set next [new_net reset_partition_next]
-join_pin $gate A [lindex $count_qn 4]
-join_pin $gate B $pin_low
+join_pin $gate A $count_high
+join_pin $gate B $pin_high
+join_pin $gate C $reset_input
 join_pin $gate Y $next
 move_pin $partition_flop D $next
 

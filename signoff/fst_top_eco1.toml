@@ -34,12 +34,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Thirty nets: the twelve new cells' outputs, and eighteen start nets that gain a pin (the threshold ANDs, the
-# STATUS decode, the old bit 1 answer, the counter's QN and D nets, the reset pin, the old partition and reading
-# D nets)
+# Thirty-one nets: the twelve new cells' outputs, and nineteen start nets that gain a pin (the threshold ANDs, the
+# STATUS decode, the old bit 1 answer, the counter's QN and D nets, the reset pin's true form, rst_n at the pin
+# register, count[4]'s true form, the old partition and reading D nets)
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 31
 
 [[mode]]
 name = "func"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Design file of a patched source copy, for sign-off from the project's root.
+"""Design file of a patched source copy, or of a partition tested beneath it, for sign-off from the project's root.
 
 Every path that the copy's design file names is kept where the copy's file equals the checkout's or the copy
 lacks it (the documents), and points into the copy where the patch changed or added it, so that unchanged
@@ -24,11 +24,19 @@ def relocate(path, copy):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: eco_design.py COPY OUTPUT")
-    copy, output = sys.argv[1:]
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: eco_design.py COPY OUTPUT [LEVEL_DESIGN]")
+    copy, output = sys.argv[1:3]
     with open(os.path.join(copy, "design.json")) as handle:
         design = json.load(handle)
+
+    # A partition's design file keeps its own RTL and takes the patched top, bench and runs as the level above
+    if len(sys.argv) == 4:
+        with open(sys.argv[3]) as handle:
+            level = json.load(handle)
+        level["bench"]["plusargs"] = design["bench"]["plusargs"]
+        level["bench"]["data"] = design["bench"]["data"]
+        design = level
 
     moved = []
     for key in ("files", "inc"):
@@ -36,7 +44,7 @@ def main():
     for key in ("files", "inc", "data"):
         design["bench"][key] = [relocate(path, copy) for path in design["bench"][key]]
     for key in ("spec", "model"):
-        if design.get(key):
+        if isinstance(design.get(key), str):
             design[key] = relocate(design[key], copy)
     # The bench reads its cases from the copy where the patch changed any of them
     cases = os.path.join(copy, "tests/cases/")
@@ -46,7 +54,7 @@ def main():
                                    else path for path in design["bench"]["data"]]
     for group in (design["files"], design["bench"]["files"], design["bench"]["data"]):
         moved += [path for path in group if path.startswith(copy)]
-    if design.get("model", "").startswith(copy):
+    if isinstance(design.get("model"), str) and design["model"].startswith(copy):
         moved.append(design["model"])
 
     with open(output, "w") as handle:

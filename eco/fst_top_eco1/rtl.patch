@@ -39,7 +39,7 @@
  );
  
    localparam int COUNT_W = $clog2(RESET_STRETCH + 1);
-@@ -20,22 +21,30 @@
+@@ -20,22 +21,33 @@
  
    // stretch
    // Every low sample restarts the count, so reset stays on for RESET_STRETCH
@@ -69,7 +69,10 @@
    // and leaves reset in the same cycle.
    always_ff @(posedge clk) begin
 -    partition_rst_n <= pin && (count == COUNT_W'(RESET_STRETCH));
-+    partition_rst_n <= pin && (count >= COUNT_W'(RESET_STRETCH));
++    // The rst_n term holds the partitions in reset from the first edge of a
++    // reset, whatever count the counter powered up at, since from 16 up its
++    // top bit alone would let them run before the first reset has acted.
++    partition_rst_n <= rst_n && pin && (count >= COUNT_W'(RESET_STRETCH));
      reset_n <= partition_rst_n;
    end
  
