@@ -2,8 +2,9 @@ name,figure,value
 fst_bank,bench_activity_from_ns,909.6
 fst_bank,bench_activity_to_ns,6240.8
 fst_bank,bench_bank_desc_per_cycle,0.4961
-fst_bank,bench_cycles,25737
+fst_bank,bench_cycles,31865
 fst_bank,bench_desc_per_cycle,1
+fst_bank,bench_front_desc_per_cycle,1
 fst_bank,cell_area_um2,3059.85
 fst_bank,core_area_um2,14776.4
 fst_bank,die_area_um2,15306.3
@@ -11,7 +12,7 @@ fst_bank,excepted_endpoints,0
 fst_bank,exceptions,2
 fst_bank,hold_slack_ns,0.012234
 fst_bank,period_ns,0.952
-fst_bank,power_mw,32.5242
+fst_bank,power_mw,31.4606
 fst_bank,setup_slack_ns,0.004758
 fst_bank,synth_cells,18710
 fst_bank,timed_endpoints,15140
@@ -19,8 +20,9 @@ fst_bank,wire_length_um,205629
 fst_front,bench_activity_from_ns,909.6
 fst_front,bench_activity_to_ns,6240.8
 fst_front,bench_bank_desc_per_cycle,0.4961
-fst_front,bench_cycles,25737
+fst_front,bench_cycles,31865
 fst_front,bench_desc_per_cycle,1
+fst_front,bench_front_desc_per_cycle,1
 fst_front,cell_area_um2,4147.78
 fst_front,core_area_um2,7794.47
 fst_front,die_area_um2,8339.76
@@ -28,7 +30,7 @@ fst_front,excepted_endpoints,0
 fst_front,exceptions,2
 fst_front,hold_slack_ns,0.010089
 fst_front,period_ns,0.952
-fst_front,power_mw,15.8796
+fst_front,power_mw,16.2678
 fst_front,setup_slack_ns,0.003019
 fst_front,synth_cells,27248
 fst_front,timed_endpoints,17204
@@ -50,3 +52,21 @@ fst_top,setup_slack_ns,0.039188
 fst_top,synth_cells,21313
 fst_top,timed_endpoints,22982
 fst_top,wire_length_um,463274
+fst_top_eco1,bench_activity_from_ns,909.6
+fst_top_eco1,bench_activity_to_ns,6240.8
+fst_top_eco1,bench_bank_desc_per_cycle,0.4961
+fst_top_eco1,bench_cycles,31865
+fst_top_eco1,bench_desc_per_cycle,1
+fst_top_eco1,bench_front_desc_per_cycle,1
+fst_top_eco1,cell_area_um2,3953.48
+fst_top_eco1,core_area_um2,98316.1
+fst_top_eco1,die_area_um2,101057
+fst_top_eco1,excepted_endpoints,0
+fst_top_eco1,exceptions,3
+fst_top_eco1,hold_slack_ns,0.008712
+fst_top_eco1,period_ns,0.952
+fst_top_eco1,power_mw,161.522
+fst_top_eco1,setup_slack_ns,0.039118
+fst_top_eco1,synth_cells,21222
+fst_top_eco1,timed_endpoints,22982
+fst_top_eco1,wire_length_um,463507

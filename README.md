@@ -11,21 +11,27 @@ and a temperature and voltage sensor sits among the banks on its own supply.
 It is built in ASAP7 at 1.05 GHz as a top level (`fst_top`) with a front-end
 partition (`fst_front`) and four instances of a bank partition (`fst_bank`).
 
-![Top floorplan: partitions, sensor keep-out and top cells by group](runs/fst_top_floorplan.png)
+![Final top of the Release 1.1 release run, M4 and M5 with the partitions and SRAMs](runs/fst_top_release_1_1.png)
 
-**Release 1.1 is signed off at every level.** One `make signoff` on a fresh
-clone (record Release 1.1) gave SIGNOFF PASS at `fst_bank`, `fst_front` and
-`fst_top`, in the run that records the figures and in the run under
-`signoff run --release`. The run's design, constraints and flow are those of
-4aa7c92; later commits change only records and documents. The top's setup
-and hold pass (+39.2 ps at SS, +8.7 ps at FF), port skew is 35.7, 25.5 and
-28.6 ps at SS, TT and FF against 47.6 ps, and no pin exceeds the slew limit
-(worst 302.1 ps at SS against 320 ps). The own checks' results are in the
-section Release 1.1. Release 1.0 (374282b) left the top open on port skew and
-capture-bus slew; their causes, the timing model's and the ECO's are in the
-records Top causes and Top ECO. The RTL was frozen at 8fc868a and changed
-since for two reasons from the top's sign-off: the merge's select (review
-rows I13, I14) and the scan chain order.
+**Release 1.2 is ECO 1 on the Release 1.1 top** (section Release 1.2, record
+ECO 1). `STATUS` bit 1 now reads 1 while `THRESHOLD` is 0xFFFF, and the top
+drops sensor readings for a short quiet time after a reset, which answers a
+fault that the bench's new `sensor` run found in Release 1.1: the reading of a
+command sent just before a short reset left after it. The change is a patch
+to a copy of the sources and twelve new cells in filler sites of the routed
+top, with pins, outline, placement and clock tree unchanged. In the
+development run of Release 1.2 (record ECO 1) `fst_bank` and `fst_front` gave SIGNOFF PASS under `--record` and
+`--release`, and the ECO top `fst_top_eco1` SIGNOFF PASS under `--record`
+(its `--release` run was not made). The Release 1.1 top `fst_top` has its
+`sensor` run listed as a miss. The one clean release run of Release 1.2 (`make -k -j2 signoff` on a
+fresh clone at the release commit) has not been made yet.
+
+Release 1.1 (tag `release-1.1`) was signed off at every level by its release
+run. Its top's setup and hold pass (+39.2 ps at SS, +8.7 ps at FF), port skew
+is 35.7, 25.5 and 28.6 ps at SS, TT and FF against 47.6 ps, and no pin
+exceeds the slew limit (worst 302.1 ps at SS against 320 ps). The RTL was
+frozen at 8fc868a and changed since for two reasons from the top's sign-off:
+the merge's select (review rows I13, I14) and the scan chain order.
 
 ## Targets and results
 
@@ -61,7 +67,22 @@ estimates. Flat timing reads every level's own netlist and parasitics.
 
 ## What is closed and what is open
 
-Closed, each shown by the release run of Release 1.1 unless named otherwise:
+Closed, each shown by the release run of Release 1.1 unless named otherwise
+(the Release 1.2 items by its development run, record ECO 1):
+
+- ECO 1 (Release 1.2): `STATUS` bit 1 and the sensor's quiet time after a
+  reset, as patches in `eco/fst_top_eco1/` applied to a copy of the sources
+  and a scripted stage (`eco/fst_top_eco1.tcl`) on the Release 1.1 top that
+  finds its nets by query, adds twelve cells in filler sites, routes only the
+  31 nets it changes, and checks that no start cell and no clock wire moved.
+  Its own sign-off configuration (`signoff/fst_top_eco1.toml`) holds ports,
+  pins, pin order, outline, placement and clock tree to the base database,
+  with goals on cells added, moved and resized and on nets rerouted. Two
+  independent reviews (rows E1 to E6 and S1 to S4) and their fixes.
+- The bench's listed gaps: descriptors meeting a purge (`purge_traffic`),
+  the front end's throughput alone, sensor readings across a reset, and a
+  counter's wrap at 2^32 (`counter-wrap`, an Icarus run with a preload, and
+  its bad case).
 
 - The specification ([doc/interface.rst](doc/interface.rst)), the plan with
   its sizes, mesh budget and scan chains ([doc/plan.rst](doc/plan.rst)), the
@@ -91,6 +112,22 @@ Closed, each shown by the release run of Release 1.1 unless named otherwise:
 
 Open:
 
+- The one clean release run of Release 1.2, `make -k -j2 signoff` on a fresh
+  clone at the release commit where sign-off judges `lock`, and `make
+  handoff` on it, have not been made. The figures of Release 1.2 come from a
+  development run on the base databases of the Release 1.1 release run.
+- Release 1.1's top (`fst_top`) is no longer signed off: the new `sensor`
+  run fails on it (a reading of a command sent 4 or 6 cycles before a
+  one-cycle `rst_n` pulse leaves after the reset), and its bench, gate-level
+  runs, coverage and mutants stand open in `signoff/pending`. ECO 1 fixes it.
+- The sensor's quiet time holds for a sensor latency between 12 and 28
+  cycles. Only the model's 20 cycles is known, and the sensor's owners must
+  confirm a figure (review row S1).
+- Release 1.1 has no spare cells, so ECO 1 changes the base layers (twelve
+  new cells and their wires) and a metal-only change was not possible. The
+  record ECO 1 gives the spare-cell plan for the next base: about 200 cells
+  in ten clusters, with scan flops among them.
+
 - The edge clock trees keep long trunk wires and delay buffers tuned at one
   corner, so port registers behind them move about 15 ps later against the
   mean from SS to FF (record Top causes). Port skew passes with 11.9 ps to
@@ -105,6 +142,29 @@ Open:
   the detailed route.
 - Mutant survivors that no test at the pins reaches, listed in
   [doc/verification.rst](doc/verification.rst).
+
+## Release 1.2
+
+Release 1.2 is ECO 1 on the Release 1.1 top (record ECO 1). Its figures come
+from a development run at the sources of 6231a9f: the partitions' and the
+tops' sign-off runs on the base databases of the Release 1.1 release run
+(copied into a build folder of their own, which make found up to date by
+content), and the ECO stage run by make on them. The clean release run of
+Release 1.2 is still to be made.
+
+| Level | `signoff run --record` | `signoff run --release` |
+|---|---|---|
+| `fst_bank` | SIGNOFF PASS | SIGNOFF PASS |
+| `fst_front` | SIGNOFF PASS | SIGNOFF PASS |
+| `fst_top` (Release 1.1 top) | SIGNOFF FAIL in a run without `--record`: bench, coverage, mutants and gate-level runs open (the `sensor` miss), and `record` failed on the bench figures that the new runs changed | not run |
+| `fst_top_eco1` (ECO 1 top) | SIGNOFF PASS (31 checks passed, among them equiv, rtl, frozen, goals, drc, lvs, ir and slack) | not run |
+
+The partitions are tested beneath the ECO top: their design files are written
+from ECO 1's copy of the sources, so their benches run the patched top and
+its ten runs. The ECO's flow figures (extracted parasitics): setup +39.1 ps at
+SS and hold +8.7 ps at FF (base +39.2 and +8.6 ps), no slew miss, 28,618
+cells, and the new paths at least +113.7 ps of setup and +9.2 ps of hold.
+The own checks on the ECO top (`make eco-checks`), the ECO's `--release` run and `make handoff` were not run on the final ECO database; `eco-checks` passed on the Release 1.1 top when it was written.
 
 ## Release 1.1
 
@@ -181,7 +241,10 @@ Debian's packages for `make model`.
 | `make model` | The rumur models, outside CI. |
 | `make bench` | The testbench with Verilator, every run. |
 | `make script-checks` | The project's own checks: four-state reset run, scan shift at every level, flat timing, Vt share, clock report and the IR split between levels. `make script-checks-bad` shows each failing on its bad input. |
-| `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last) twice, first with `--record` and then with `--release`, then the project's own checks, whatever the levels' verdicts. On a fresh clone (record Release 1.1) the partitions reached their views in 55 min, the top's detailed route took 51 min and its ECO 40 min on a shared machine, and the last verdict came 3 h 47 min after the start. |
+| `make fst_top_eco1-STAGE` | ECO 1: `sources` (the patched copy under `build/fst_top_eco1/src` and the design files), `synth` (the reference for equivalence), `eco` (the stage on the base's final database), `gds` and `picture`. |
+| `make eco-checks` | The own checks on the ECO top: flat timing, scan shift, Vt share, IR split, its timing model and the liberty check. |
+| `make counter-wrap` | The counters' wrap at 2^32 in Icarus with a preload; `make counter-wrap-bad` shows it failing on saturating counters. |
+| `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last) twice, first with `--record` and then with `--release`, then ECO 1's top the same way, then the project's own checks (the ECO's among them), whatever the levels' verdicts. On a fresh clone (record Release 1.1) the partitions reached their views in 55 min, the top's detailed route took 51 min and its ECO 40 min on a shared machine, and the last verdict came 3 h 47 min after the start. |
 
 `build/` holds every database, netlist and log. It is never committed.
 
