@@ -21,8 +21,7 @@ command sent just before a short reset left after it. The change is a patch
 to a copy of the sources and twelve new cells in filler sites of the routed
 top, with pins, outline, placement and clock tree unchanged. In the
 development run of Release 1.2 (record ECO 1) `fst_bank` and `fst_front` gave SIGNOFF PASS under `--record` and
-`--release`, and the ECO top `fst_top_eco1` SIGNOFF PASS under `--record`
-(its `--release` run was not made). The Release 1.1 top `fst_top` has its
+`--release`, and so did the ECO top `fst_top_eco1` (32 checks under `--release`). The Release 1.1 top `fst_top` has its
 `sensor` run listed as a miss. The one clean release run of Release 1.2 (`make -k -j2 signoff` on a
 fresh clone at the release commit) has not been made yet.
 
@@ -157,14 +156,14 @@ Release 1.2 is still to be made.
 | `fst_bank` | SIGNOFF PASS | SIGNOFF PASS |
 | `fst_front` | SIGNOFF PASS | SIGNOFF PASS |
 | `fst_top` (Release 1.1 top) | SIGNOFF FAIL in a run without `--record`: bench, coverage, mutants and gate-level runs open (the `sensor` miss), and `record` failed on the bench figures that the new runs changed | not run |
-| `fst_top_eco1` (ECO 1 top) | SIGNOFF PASS (31 checks passed, among them equiv, rtl, frozen, goals, drc, lvs, ir and slack) | not run |
+| `fst_top_eco1` (ECO 1 top) | SIGNOFF PASS (31 checks passed, among them equiv, rtl, frozen, goals, drc, lvs, ir and slack) | SIGNOFF PASS (32 checks, record included) |
 
 The partitions are tested beneath the ECO top: their design files are written
 from ECO 1's copy of the sources, so their benches run the patched top and
 its ten runs. The ECO's flow figures (extracted parasitics): setup +39.1 ps at
 SS and hold +8.7 ps at FF (base +39.2 and +8.6 ps), no slew miss, 28,618
 cells, and the new paths at least +113.7 ps of setup and +9.2 ps of hold.
-The own checks on the ECO top (`make eco-checks`), the ECO's `--release` run and `make handoff` were not run on the final ECO database; `eco-checks` passed on the Release 1.1 top when it was written.
+The own checks on the ECO top (`make eco-checks`) and `make handoff` were not run on the final ECO database; `eco-checks` passed on the Release 1.1 top when it was written.
 
 ## Release 1.1
 
