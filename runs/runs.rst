@@ -514,6 +514,16 @@ marked so use the views of the signed-off partitions.
      - 19
      - 0
      - 16.9%
+   * - eco1-dev
+     - 6231a9f (Release 1.1's databases, copied)
+     - ``fst_top_eco1`` (ECO 1 on Release 1.1's top)
+     - ECO (12 cells, 31 nets routed, one attempt), filled, sign-off and release run
+     - 0 (+39.1)
+     - 0
+     - +8.7
+     - 
+     - 0
+     - 16.9%
 
 Records of the runs that decided something:
 
@@ -537,3 +547,4 @@ Records of the runs that decided something:
 - Top causes: port registers, capture detours, the timing model and shift-mode clocks.
 - Top ECO: a route of the round's own nets, with the clock nets fixed.
 - Release 1.1: make signoff from a clean clone, every level signed off.
+- ECO 1: STATUS bit 1 and the sensor's quiet time as new cells on the routed top.

@@ -12,16 +12,19 @@ kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.read_lef_with_def = False
+# klayout takes a relative LEF path from the DEF's folder, so the blocks' views are given as absolute paths
 config.lef_files = [os.path.join(kit, name) for name in (
     "asap7_tech_1x_201209.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram_256x128.lef",
-)] + os.environ.get("PICTURE_LEFS", "").split()
+)] + [os.path.abspath(path) for path in os.environ.get("PICTURE_LEFS", "").split()]
 config.produce_cell_outlines = True
 # The SRAM has no layout in the kit, so cells are drawn from their LEF geometry
 config.macro_resolution_mode = 1
+# Each instance keeps its DEF name as property 1, for the blocks' labels
+config.instance_property_name = 1
 
 view = lay.LayoutView()
 view.load_layout(def_path, options, True)
@@ -47,6 +50,25 @@ for mark in os.environ.get("PICTURE_MARKS", "").split():
     marker.frame_color = 0xE00000
     marker.line_width = 3
     markers.append(marker)
+
+# Hardened blocks and SRAMs placed at this level, each framed in dark grey with its instance name, since their
+# abstracts draw no wires of their own
+for instance in view.active_cellview().layout().top_cell().each_inst():
+    cell = instance.cell
+    if cell.name.startswith("fst_") or cell.name.startswith("fakeram"):
+        box = instance.dbbox()
+        marker = lay.Marker(view)
+        marker.set(box)
+        marker.color = 0x404040
+        marker.frame_color = 0x404040
+        marker.line_width = 2
+        marker.dither_pattern = 1
+        markers.append(marker)
+        label = lay.Marker(view)
+        label.set(db.DText(str(instance.property(1) or cell.name),
+                           db.DTrans(box.left + 2, box.top - 6)))
+        label.color = 0x404040
+        markers.append(label)
 
 height = max(1, round(width * view.box().height() / max(view.box().width(), 1e-9)))
 view.save_image(png_path, width, height)
