@@ -179,8 +179,9 @@ from their RTL beneath it. The partitions' own runs simulate their netlists.
 Own checks
 ----------
 
-Figures from the release run of Release 1.1 (record Release 1.1), unless a row
-names another run. ECO 1's own checks are in its record.
+Figures from the release run of Release 1.2 (record Release 1.2), which gave
+the same figures as Release 1.1's for the base top, unless a row names
+another run.
 
 .. list-table::
    :header-rows: 1
@@ -230,17 +231,26 @@ names another run. ECO 1's own checks are in its record.
        2\ :sup:`32` by hierarchical assignment, the only run that reaches
        inside the top. Events then come through the pins and the counters
        are read through configuration reads.
-     - Passes on the RTL (development run on Release 1.1's sources): after
+     - Passes on the RTL: after
        the wrap ``CNT_ACCEPT`` reads 4, ``CNT_DISCARD`` 2, ``CNT_HIT`` 4 and
        ``CNT_INSERT`` 3. Fails on counters that saturate.
    * - ``eco-checks``
      - ``flat-timing``, ``scan-check``, ``vt-share``, ``ir-split``, the
-       timing model and ``liberty-check`` on ECO 1's top.
-     - See record ECO 1.
+       timing model and ``liberty-check`` on ECO 1's top, each the base's
+       own check with the ECO top's netlist, parasitics and sign-off run in
+       place of the base's.
+     - Passes: flat setup +24.8 ps at SS and hold +8.7 ps at FF in
+       ``func``, +2,720.2 ps and +8.7 ps in ``shift``; the eight chains
+       shift 2,901 bits intact; 0 of 147,750 cells SLVT; IR sums 1.285% and
+       1.165%; the timing model within the base's margins at SS and FF. The
+       bad inputs are the base checks' own, which do not
+       depend on the top.
    * - Stage gate (``flow/stage_gate.tcl``)
      - Unmatched constraint queries, check_timing findings, illegal macros,
        open supplies.
-     - Passes on the placed bank. Fails on an SDC with a misnamed port.
+     - Passes on the placed bank (CI). Fails on an SDC with a misnamed port,
+       and the bad run passes only on that fault's message: before, any
+       error passed it, and a run without ``FLOW_HOME`` did.
    * - Floorplan check (``make LEVEL-check``)
      - Utilization, pin sides, macro orientation, chains, routing layers.
      - Passes on both partitions and the top. Fails on a bad DEF.

@@ -20,10 +20,13 @@ sources. The copy's synthesis is the reference for sign-off's equivalence
 check. The stage ``eco/fst_top_eco1.tcl`` runs on the base's final database,
 and the partitions do not change.
 
-Figures below come from the development run of this session on the base
+The stage's figures below come from its development run on the base
 databases of the Release 1.1 release run, copied into a build folder of their
-own, at the sources of the commit named in runs.rst. The one clean release run
-of Release 1.2 has not been made yet.
+own, at the sources of 6231a9f (row eco1-dev of the runs table). The release
+run of Release 1.2 (record Release 1.2) rebuilt the base from a fresh clone
+of a8553c8 and ran the stage again: its DEF is byte for byte the development
+run's, and only the route's time differs (42.5 min). The sign-off figures
+come from the release run.
 
 Cells chosen
 ------------
@@ -125,9 +128,10 @@ two-site fillers, so NOR3x2 stands in for NOR3x1, which is 11 sites wide.
 .. image:: fst_top_eco1.png
    :width: 480
 
-The picture shows the final top of the run with the new cells framed in red:
-the reset cluster at the west edge, the STATUS gate in the spine and the
-sensor port's gate east of it.
+The picture shows the final top of the release run, M4 and M5, with the
+partitions and the sensor framed under their instance names and the new cells
+in red frames: the reset cluster at the west edge, the STATUS gate in the
+spine and the sensor port's gate east of it.
 
 Route
 -----
@@ -165,6 +169,50 @@ found no free site. Fill, extraction, the netlist, DEF and GDS follow.
    * - Worst hold through a new net
      -
      - +9.2 ps (``rst_n`` through its hold buffers to ``partition_rst_n``)
+
+Sign-off
+--------
+
+``signoff run`` on ``signoff/fst_top_eco1.toml`` in the release run gave
+SIGNOFF PASS under ``--record`` (31 checks) and ``--release`` (32). Before is
+the base top's run in the same make, after the ECO top's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (Release 1.1 top)
+     - ECO 1
+   * - Setup at SS, hold at FF (``slack``)
+     - +39.2 ps, +8.7 ps
+     - +39.1 ps, +8.7 ps
+   * - Port skew at SS, TT, FF (``clocks``)
+     - 35.7, 25.5, 28.6 ps, 1,193 port registers
+     - 46.7, 35.5, 29.3 ps, 1,194 port registers
+   * - Worst slew at SS (``electrical``)
+     - 302.1 ps
+     - 302.1 ps
+   * - IR drop VDD, VSS (``ir``)
+     - 1.02%, 0.92%
+     - 1.03%, 0.93%
+   * - ``frozen`` against the base's ``6_final``
+     -
+     - 0 changes to ports, pins, pin order, outline, placement and clock
+       tree; cells added 12, removed 0, resized 0, moved 0; nets rerouted 31
+   * - ``goals`` (set before the first run from the stage's plan)
+     -
+     - cells_added 12 of at most 12, cells_moved 0 of 0, cells_resized 0 of
+       0, nets_rerouted 31 of 31
+   * - ``equiv`` against the patched RTL's synthesis
+     -
+     - 658 outputs, 4,950 registers and 1,056 macro inputs proved equal
+
+The port skew at SS rose because the AND3 in front of
+``u_reset.partition_rst_n`` brings ``rst_n`` from the pin register's input
+to its D, which makes it a port register. Its clock arrives 46.7 ps after
+the mean of 457.9 ps, 0.9 ps inside the limit of 47.6 ps. Taking ``rst_n``
+from the pin register's output instead would have kept it off the port
+registers, at the cost of one cycle more before the partitions enter reset.
 
 How the stage got here
 ----------------------

@@ -524,6 +524,46 @@ marked so use the views of the signed-off partitions.
      - 
      - 0
      - 16.9%
+   * - release-1.2
+     - a8553c8 (clean clone, release)
+     - ``fst_bank``
+     - final, sign-off and release run
+     - 0 (+4.8)
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 62.9%
+   * - release-1.2
+     - a8553c8 (clean clone, release)
+     - ``fst_front``
+     - final, sign-off and release run
+     - 0 (+3.0)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 54.0%
+   * - release-1.2
+     - a8553c8 (clean clone, release)
+     - ``fst_top`` (Release 1.1 top)
+     - ECO (one route attempt), filled, sign-off OPEN and release run FAIL on the ``sensor`` miss
+     - 0 (+39.2)
+     - 0
+     - +8.7
+     - 19
+     - 0
+     - 16.9%
+   * - release-1.2
+     - a8553c8 (clean clone, release)
+     - ``fst_top_eco1`` (ECO 1)
+     - ECO 1 (12 cells, 31 nets, one attempt), filled, sign-off and release run
+     - 0 (+39.1)
+     - 0
+     - +8.7
+     - 
+     - 0
+     - 16.9%
 
 Records of the runs that decided something:
 
@@ -548,3 +588,4 @@ Records of the runs that decided something:
 - Top ECO: a route of the round's own nets, with the clock nets fixed.
 - Release 1.1: make signoff from a clean clone, every level signed off.
 - ECO 1: STATUS bit 1 and the sensor's quiet time as new cells on the routed top.
+- Release 1.2: make signoff from a clean clone, ECO 1 signed off.

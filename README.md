@@ -11,31 +11,33 @@ and a temperature and voltage sensor sits among the banks on its own supply.
 It is built in ASAP7 at 1.05 GHz as a top level (`fst_top`) with a front-end
 partition (`fst_front`) and four instances of a bank partition (`fst_bank`).
 
-![Final top of the Release 1.1 release run, M4 and M5 with the partitions and SRAMs](runs/fst_top_release_1_1.png)
+![Final top of the Release 1.2 release run (ECO 1 on the Release 1.1 top), M4 and M5, the partitions and the sensor framed, the ECO's twelve cells in red frames](runs/fst_top_eco1.png)
 
-**Release 1.2 is ECO 1 on the Release 1.1 top** (section Release 1.2, record
-ECO 1). `STATUS` bit 1 now reads 1 while `THRESHOLD` is 0xFFFF, and the top
-drops sensor readings for a short quiet time after a reset, which answers a
-fault that the bench's new `sensor` run found in Release 1.1: the reading of a
-command sent just before a short reset left after it. The change is a patch
-to a copy of the sources and twelve new cells in filler sites of the routed
-top, with pins, outline, placement and clock tree unchanged. In the
-development run of Release 1.2 (record ECO 1) `fst_bank` and `fst_front` gave SIGNOFF PASS under `--record` and
-`--release`, and so did the ECO top `fst_top_eco1` (32 checks under `--release`). The Release 1.1 top `fst_top` has its
-`sensor` run listed as a miss. The one clean release run of Release 1.2 (`make -k -j2 signoff` on a
-fresh clone at the release commit) has not been made yet.
+**Release 1.2 is ECO 1 on the Release 1.1 top** (section Release 1.2, records
+ECO 1 and Release 1.2). `STATUS` bit 1 now reads 1 while `THRESHOLD` is
+0xFFFF, and the top drops sensor readings for a short quiet time after a
+reset, which answers a fault that the bench's new `sensor` run found in
+Release 1.1: the reading of a command sent just before a short reset left
+after it. The change is a patch to a copy of the sources and twelve new cells
+in filler sites of the routed top, with pins, outline, placement and clock
+tree unchanged. In the release run of Release 1.2, one `make -k -j2 signoff`
+on a fresh clone at a8553c8, `fst_bank`, `fst_front` and the ECO top
+`fst_top_eco1` gave SIGNOFF PASS under `--record` and `--release`, and
+every own check passed, the ECO top's among them. The Release 1.1 top `fst_top` is not signed off: its `sensor`
+run is the listed miss that ECO 1 fixes, so that level gave SIGNOFF OPEN and,
+under `--release`, SIGNOFF FAIL, and `make signoff` exits non-zero.
 
 Release 1.1 (tag `release-1.1`) was signed off at every level by its release
-run. Its top's setup and hold pass (+39.2 ps at SS, +8.7 ps at FF), port skew
-is 35.7, 25.5 and 28.6 ps at SS, TT and FF against 47.6 ps, and no pin
-exceeds the slew limit (worst 302.1 ps at SS against 320 ps). The RTL was
-frozen at 8fc868a and changed since for two reasons from the top's sign-off:
-the merge's select (review rows I13, I14) and the scan chain order.
+run, with the bench of its time. The RTL was frozen at 8fc868a and changed
+since for two reasons from the top's sign-off: the merge's select (review
+rows I13, I14) and the scan chain order.
 
 ## Targets and results
 
-Every figure comes from the release run of Release 1.1, `make signoff` on a
-fresh clone at 4aa7c92 (record Release 1.1), unless a row names another run. The bank's
+Every figure comes from the release run of Release 1.2, `make -k -j2 signoff`
+on a fresh clone at a8553c8 (record Release 1.2), unless a row names another
+run. The top's figures are those of the ECO top `fst_top_eco1`, with the base
+top's beside them where they differ. The bank's
 timing and power rest on the kit's typical-only SRAM model (derated 10%), and
 the top's timing on the partitions' timing models, so those figures are
 estimates. Flat timing reads every level's own netlist and parasitics.
@@ -44,30 +46,29 @@ estimates. Flat timing reads every level's own netlist and parasitics.
 |---|---|---|---|
 | Descriptors per cycle, flows spread over the banks | at least 0.99 | 1.000 | bench `workload` |
 | Descriptors per cycle into one bank, purge running | at least 0.495 | 0.4961 | bench `workload` |
-| Cells, whole block | about 120,000 | 123,401 at synthesis (bank 18,710 x 4, front end 27,248, top 21,313), WAYS = 4 | synthesis |
+| Cells, whole block | about 120,000 | 123,401 at synthesis (bank 18,710 x 4, front end 27,248, top 21,313), WAYS = 4; ECO 1 adds 12 cells to the routed top | synthesis, ECO stage |
 | Setup at SS, hold at FF, `fst_bank` | no negative slack | +4.8 ps, +12.2 ps | bank sign-off (PASS) |
 | Setup at SS, hold at FF, `fst_front` | no negative slack | +3.0 ps, +10.1 ps | front-end sign-off (PASS) |
-| Setup at SS, hold at FF, `fst_top` | no negative slack | +39.2 ps, +8.7 ps | top sign-off `slack` (PASS) |
-| Flat timing, both levels | no negative slack | setup +22.6 ps at SS, hold +8.7 ps at FF in `func`; setup +2,718.1 ps, hold +8.7 ps in `shift`; every register has a clock arrival in both modes (passes) | `flat-timing` |
+| Setup at SS, hold at FF, top | no negative slack | ECO top +39.1 ps, +8.7 ps (base +39.2 ps, +8.7 ps) | ECO top's sign-off `slack` (PASS) |
+| Flat timing, both levels | no negative slack | ECO top: setup +24.8 ps at SS, hold +8.7 ps at FF in `func`, +2,720.2 ps and +8.7 ps in `shift`; base: +22.6 ps, +8.7 ps in `func`, +2,718.1 ps, +8.7 ps in `shift`; every register has a clock arrival in both modes (passes) | `flat-timing`, `eco-checks` |
 | Utilization, banks | 52% | 53.6% at the floorplan, 55.0% placed, 62.9% final (hold cells and clock tree, record Partitions rebuilt) | bank flow |
 | Utilization, front end | 50% | 50.7% at the floorplan, 51.5% placed, 54.0% final | front-end flow |
 | Plain channels | at most 12 um | bank channels 12 um; top: widest area without top logic 10 um (passes) | floorplan checks |
 | Top outline | about 1.2 wide to tall, within the RTL-freeze outline | 350.784 x 288.090 um, 1.22 | top floorplan check |
-| SLVT share | at most 25% | 0% at every level (0 of 147,738 cells over the hierarchy) | `vt-share` |
-| Routing layers | partitions M5, top M7 | partitions M5, top M7; no marker after the top's detailed route or its ECO | flow, sign-off `routing` |
-| Static IR drop | 0.5% per partition, 1.5% top, 2% in all | bank 0.26% / 0.24%, front end 0.16% / 0.16% (VDD / VSS); top 1.02% VDD, 0.92% VSS, 0.03% VDDA; sums 1.275% and 1.159% | sign-off `ir`, `ir-split` passes |
+| SLVT share | at most 25% | 0% at every level (0 of 147,750 cells over the hierarchy with the ECO top) | `vt-share`, `eco-checks` |
+| Routing layers | partitions M5, top M7 | partitions M5, top M7; no marker after the top's detailed route, its ECO or ECO 1's route | flow, sign-off `routing` |
+| Static IR drop | 0.5% per partition, 1.5% top, 2% in all | bank 0.26% / 0.24%, front end 0.165% / 0.158% (VDD / VSS); ECO top 1.03% VDD, 0.93% VSS, 0.03% VDDA (base 1.02%, 0.92%); sums with the ECO top 1.285% and 1.165% (base 1.275%, 1.159%) | sign-off `ir`, `ir-split` and `eco-checks` pass |
 | Sensor keep-out, VDDA apart | clear, clean in LVS | keep-out clear and VDDA joined to no other net on the placed top | `fst_top-check` |
-| Bench coverage | 90% lines and branches | 100% and 100% at every level | sign-off `coverage` in CI |
-| Mutants | 85% of 30, 70% of 20 in control | bank 30, 20; front end 29, 19; top 27, 18 | sign-off `mutants` |
-| Scan | full scan, clock gating | four chains per partition shifted intact on their netlists; top: eight chains of 2,836 and 2,837 flops (22,692 in all), the partitions' segments chained in the RTL, shifted intact on the final top netlist | `scan-check` |
+| Bench coverage | 90% lines and branches | 100% and 100% at the partitions and the ECO top (497 lines, 195 branches); not measured on the base top, whose `sensor` run fails | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | bank 30, 20; front end 29, 19; ECO top 27, 18; not measured on the base top | sign-off `mutants` |
+| Scan | full scan, clock gating | four chains per partition shifted intact on their netlists; top: eight chains of 2,836 and 2,837 flops (22,692 in all), the partitions' segments chained in the RTL, shifted intact on the final netlists of the base and the ECO top | `scan-check`, `eco-checks` |
 | Clock tree | insertion and skew recorded | at SS / FF on the final databases: bank 267.2 / 158.0 ps mean insertion, skew 53.5 / 38.5 ps; front end 163.2 / 97.9 ps, 23.2 / 18.5 ps; top 468.9 / 278.4 ps, 97.7 / 68.4 ps | `clock-report` |
-| Port skew and clock slew at the top | 47.6 ps, 60 ps at TT | port skew 35.7 ps at SS, 25.5 ps at TT, 28.6 ps at FF over 1,193 port registers; clock-pin slew 26.2 ps at TT (Release 1.0: 58.4, 69.0, 72.7 ps, causes in record Top causes) | top sign-off `clocks` (PASS) |
-| Slew at the top | 320 ps | no pin over, worst 302.1 ps at SS (Release 1.0: 26 capture pins up to 873 ps, cause in record Top causes) | top sign-off `electrical` (PASS) |
+| Port skew and clock slew at the top | 47.6 ps, 60 ps at TT | ECO top: port skew 46.7 ps at SS, 35.5 ps at TT, 29.3 ps at FF over 1,194 port registers, the worst on `u_reset.partition_rst_n`, which ECO 1 made a port register (record Release 1.2); base 35.7, 25.5, 28.6 ps over 1,193; clock-pin slew 26.2 ps at TT | sign-off `clocks` (PASS) |
+| Slew at the top | 320 ps | no pin over, worst 302.1 ps at SS in both tops (Release 1.0: 26 capture pins up to 873 ps, cause in record Top causes) | sign-off `electrical` (PASS) |
 
 ## What is closed and what is open
 
-Closed, each shown by the release run of Release 1.1 unless named otherwise
-(the Release 1.2 items by its development run, record ECO 1):
+Closed, each shown by the release run of Release 1.2 unless named otherwise:
 
 - ECO 1 (Release 1.2): `STATUS` bit 1 and the sensor's quiet time after a
   reset, as patches in `eco/fst_top_eco1/` applied to a copy of the sources
@@ -76,12 +77,15 @@ Closed, each shown by the release run of Release 1.1 unless named otherwise
   31 nets it changes, and checks that no start cell and no clock wire moved.
   Its own sign-off configuration (`signoff/fst_top_eco1.toml`) holds ports,
   pins, pin order, outline, placement and clock tree to the base database,
-  with goals on cells added, moved and resized and on nets rerouted. Two
-  independent reviews (rows E1 to E6 and S1 to S4) and their fixes.
+  with goals on cells added, moved and resized and on nets rerouted: SIGNOFF
+  PASS under `--record` and `--release`, with 0 changes in every frozen item.
+  Two independent reviews (rows E1 to E6 and S1 to S4) and their fixes.
 - The bench's listed gaps: descriptors meeting a purge (`purge_traffic`),
   the front end's throughput alone, sensor readings across a reset, and a
   counter's wrap at 2^32 (`counter-wrap`, an Icarus run with a preload, and
   its bad case).
+- The project's own checks on the ECO top (`eco-checks`): flat timing, scan
+  shift, Vt share, IR split, timing model and liberty check.
 
 - The specification ([doc/interface.rst](doc/interface.rst)), the plan with
   its sizes, mesh budget and scan chains ([doc/plan.rst](doc/plan.rst)), the
@@ -90,13 +94,14 @@ Closed, each shown by the release run of Release 1.1 unless named otherwise
   independent review of the merge's new select (rows I13, I14).
 - Rumur models of the raise and purge handshake and of the bank pipeline
   ([model/murphi/findings.rst](model/murphi/findings.rst)).
-- The RTL of every level, a reference model and a testbench whose eight runs
-  pass in sign-off at every level, with coverage and mutants in CI; the
-  four-state reset run (`xcheck`) passes.
-- Every level: SIGNOFF PASS, in the run that records its figures in
-  `runs/signoff.csv` and under `signoff run --release`. At the top that
-  includes port skew at every corner, slew, setup and hold, equivalence, the
-  RTL check, IR drop, DRC and LVS.
+- The RTL of every level, a reference model and a testbench whose runs pass
+  in sign-off at the partitions and the ECO top (ten runs there, `status`
+  among them), with coverage and mutants; on the base top the `sensor` run
+  fails (Open). The four-state reset run (`xcheck`) passes.
+- The partitions and the ECO top: SIGNOFF PASS, in the run that records
+  their figures in `runs/signoff.csv` and under `signoff run --release`. At
+  the top that includes port skew at every corner, slew, setup and hold,
+  equivalence, the RTL check, the frozen check, IR drop, DRC and LVS.
 - The project's own checks: flat timing across both levels (`func` and
   `shift`, no register without a clock), the scan shift through every chain
   of every level, the Vt share, the clock report, the IR split, the liberty
@@ -105,20 +110,20 @@ Closed, each shown by the release run of Release 1.1 unless named otherwise
   as the route made it (957 compared) and routed clean in one attempt
   (record Top ECO).
 - The hand-off views (`make handoff`) built on the release clone.
-- The limits in `signoff/` equal the specification's (`signoff lock` passes
-  in the working checkout; the release clone lay where the command has
-  nothing to compare, so its runs read `lock` as not applicable).
+- The limits in `signoff/` equal the specification's: every sign-off run of
+  the release judged `lock` and passed it.
 
 Open:
 
-- The one clean release run of Release 1.2, `make -k -j2 signoff` on a fresh
-  clone at the release commit where sign-off judges `lock`, and `make
-  handoff` on it, have not been made. The figures of Release 1.2 come from a
-  development run on the base databases of the Release 1.1 release run.
-- Release 1.1's top (`fst_top`) is no longer signed off: the new `sensor`
-  run fails on it (a reading of a command sent 4 or 6 cycles before a
-  one-cycle `rst_n` pulse leaves after the reset), and its bench, gate-level
-  runs, coverage and mutants stand open in `signoff/pending`. ECO 1 fixes it.
+- Release 1.1's top (`fst_top`) is not signed off: the new `sensor` run
+  fails on it (a reading of a command sent 4 or 6 cycles before a one-cycle
+  `rst_n` pulse leaves after the reset), and its bench, gate-level runs,
+  coverage and mutants stand open in `signoff/pending`. Its `--record` run
+  gives SIGNOFF OPEN, its `--release` run SIGNOFF FAIL, so `make signoff`
+  exits non-zero. ECO 1 fixes the fault, and the ECO top is signed off.
+- ECO 1 made `u_reset.partition_rst_n` a port register (it now takes `rst_n`
+  beside the pin register), and its clock arrives 46.7 ps after the mean at
+  SS, 0.9 ps inside the port-skew limit of 47.6 ps (record Release 1.2).
 - The sensor's quiet time holds for a sensor latency between 12 and 28
   cycles. Only the model's 20 cycles is known, and the sensor's owners must
   confirm a figure (review row S1).
@@ -130,7 +135,7 @@ Open:
 - The edge clock trees keep long trunk wires and delay buffers tuned at one
   corner, so port registers behind them move about 15 ps later against the
   mean from SS to FF (record Top causes). Port skew passes with 11.9 ps to
-  spare at SS, but a tree with matched wire on every branch, derived in the
+  spare at SS on the base top (0.9 ps on the ECO top, above), but a tree with matched wire on every branch, derived in the
   plan and reviewed independently, was not built.
 - The flow's hold on paths from input ports reads about 6 ps below sign-off's
   at FF, so the top's ECO adds about a hundred hold buffers that sign-off
@@ -144,26 +149,33 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is ECO 1 on the Release 1.1 top (record ECO 1). Its figures come
-from a development run at the sources of 6231a9f: the partitions' and the
-tops' sign-off runs on the base databases of the Release 1.1 release run
-(copied into a build folder of their own, which make found up to date by
-content), and the ECO stage run by make on them. The clean release run of
-Release 1.2 is still to be made.
+Release 1.2 is ECO 1 on the Release 1.1 top (records ECO 1 and Release 1.2).
+Its figures come from its release run: one `make -k -j2 signoff` on a fresh
+clone at a8553c8 with an empty `build/`, uninterrupted, laid where the
+sign-off command judges `lock`. It took 5 h 17 min from its start to its last
+verdict and ended with `signoff: levels exit 2, own checks exit 0`:
+the levels' part fails on the base top alone. The commits after a8553c8
+change the CI's stage-gate case, the layout picture's script and the records.
 
 | Level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
-| `fst_bank` | SIGNOFF PASS | SIGNOFF PASS |
-| `fst_front` | SIGNOFF PASS | SIGNOFF PASS |
-| `fst_top` (Release 1.1 top) | SIGNOFF FAIL in a run without `--record`: bench, coverage, mutants and gate-level runs open (the `sensor` miss), and `record` failed on the bench figures that the new runs changed | not run |
-| `fst_top_eco1` (ECO 1 top) | SIGNOFF PASS (31 checks passed, among them equiv, rtl, frozen, goals, drc, lvs, ir and slack) | SIGNOFF PASS (32 checks, record included) |
+| `fst_bank` | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29) |
+| `fst_front` | SIGNOFF PASS (27) | SIGNOFF PASS (28) |
+| `fst_top` (Release 1.1 top) | SIGNOFF OPEN (26 passed; bench, coverage, mutants, gatesim open: the `sensor` miss) | SIGNOFF FAIL (the same four) |
+| `fst_top_eco1` (ECO 1 top) | SIGNOFF PASS (31, among them equiv, rtl, frozen, goals, drc, lvs, ir and slack) | SIGNOFF PASS (32) |
 
 The partitions are tested beneath the ECO top: their design files are written
 from ECO 1's copy of the sources, so their benches run the patched top and
-its ten runs. The ECO's flow figures (extracted parasitics): setup +39.1 ps at
-SS and hold +8.7 ps at FF (base +39.2 and +8.6 ps), no slew miss, 28,618
-cells, and the new paths at least +113.7 ps of setup and +9.2 ps of hold.
-The own checks on the ECO top (`make eco-checks`) and `make handoff` were not run on the final ECO database; `eco-checks` passed on the Release 1.1 top when it was written.
+its ten runs. The ECO stage rebuilt on the fresh clone gave a DEF byte for
+byte equal to the development run's. Its sign-off: setup +39.1 ps at SS and
+hold +8.7 ps at FF (base +39.2 and +8.7 ps), 12 cells added, 0 moved,
+removed or resized, 31 nets rerouted, and 0 changes to ports, pins, pin
+order, outline, placement and clock tree. Every own check passed, on the
+base top and, in `eco-checks`, on the ECO top: flat timing (setup +24.8 ps
+at SS, hold +8.7 ps at FF), the scan shift through all eight chains, the Vt
+share, the IR split (sums 1.285% and 1.165%), the timing model and the
+liberty check. `make handoff` then wrote 49 files on the same clone, the ECO
+top's views as `fst_top_eco1.*` beside the base's (record Release 1.2).
 
 ## Release 1.1
 
@@ -243,7 +255,7 @@ Debian's packages for `make model`.
 | `make fst_top_eco1-STAGE` | ECO 1: `sources` (the patched copy under `build/fst_top_eco1/src` and the design files), `synth` (the reference for equivalence), `eco` (the stage on the base's final database), `gds` and `picture`. |
 | `make eco-checks` | The own checks on the ECO top: flat timing, scan shift, Vt share, IR split, its timing model and the liberty check. |
 | `make counter-wrap` | The counters' wrap at 2^32 in Icarus with a preload; `make counter-wrap-bad` shows it failing on saturating counters. |
-| `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last) twice, first with `--record` and then with `--release`, then ECO 1's top the same way, then the project's own checks (the ECO's among them), whatever the levels' verdicts. On a fresh clone (record Release 1.1) the partitions reached their views in 55 min, the top's detailed route took 51 min and its ECO 40 min on a shared machine, and the last verdict came 3 h 47 min after the start. |
+| `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last) twice, first with `--record` and then with `--release`, then ECO 1's top the same way, then the project's own checks (the ECO's among them), whatever the levels' verdicts. On a fresh clone (record Release 1.2) the partitions reached their views in 54 and 70 min, the top reached its final database 2 h 42 min after the start, ECO 1's stage took 44 min beside the base top's sign-off, and the last verdict came 5 h 17 min after the start, 77 min of it the own checks. Exits 2 while the base top's `sensor` miss stands. |
 
 `build/` holds every database, netlist and log. It is never committed.
 
