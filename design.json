@@ -63,7 +63,8 @@
       "+test=config",
       "+test=sensor",
       "+test=capture",
-      "+test=purge_traffic"
+      "+test=purge_traffic",
+      "+test=status"
     ],
     "timescale": "1ns/1ps"
   },

@@ -273,7 +273,8 @@ class Tracker:
         if address == OCCUPANCY:
             return self.occupancy
         if address == STATUS:
-            return 0
+            # bit 0 (purge running) is always clear here, because the model purges at the raise
+            return 2 if self.registers[THRESHOLD] == 0xFFFF else 0
         if address == CAPACITY:
             return WAYS * 1024
         if address in self.counters:

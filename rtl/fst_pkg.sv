@@ -88,6 +88,10 @@ package fst_pkg;
   // reset stretch, longer than any reset depth difference plus a link latency
   localparam int RESET_STRETCH = 16;
 
+  // Longest time from a command on the sensor's cmd pins to its reading, in
+  // cycles, as the sensor's interface states it
+  localparam int SENSOR_LATENCY_MAX = 32;
+
   // purge starvation limit in slots
   localparam int PURGE_WAIT_LIMIT = 128;
 

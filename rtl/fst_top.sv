@@ -32,6 +32,7 @@ module fst_top
 
   logic                         partition_rst_n;
   logic                         reset_n;
+  logic                         sensor_open;
 
   logic [BANKS-1:0]             req_valid;
   logic [BANKS-1:0][REQ_W-1:0]  req_data;
@@ -83,7 +84,8 @@ module fst_top
     .clk             (clk),
     .rst_n           (rst_n),
     .partition_rst_n (partition_rst_n),
-    .reset_n         (reset_n)
+    .reset_n         (reset_n),
+    .sensor_open     (sensor_open)
   );
 
   // front end
@@ -229,6 +231,7 @@ module fst_top
     .status_valid    (status_valid),
     .status_ready    (status_ready),
     .status_entry    (status_entry),
+    .sensor_open     (sensor_open),
     .command_write   (command_write),
     .command_value   (command_value)
   );
@@ -244,6 +247,7 @@ module fst_top
   fst_top_sensor u_sensor_port (
     .clk           (clk),
     .rst_n         (reset_n),
+    .open          (sensor_open),
     .command_write (command_write),
     .command_value (command_value),
     .cmd           (sensor_cmd),

@@ -39,7 +39,8 @@ module fst_top_control
   input  logic                 status_ready,
   output logic [59:0]          status_entry,
 
-  // sensor command
+  // sensor command, taken only while the sensor port is open
+  input  logic                 sensor_open,
   output logic                 command_write,
   output logic [7:0]           command_value
 );
@@ -86,6 +87,7 @@ module fst_top_control
   logic [15:0]                   head_tag;
   logic [7:0]                    head_address;
   logic [15:0]                   head_value;
+  logic                          command_held;
   logic                          write;
   logic                          read;
   logic [31:0]                   read_value;
@@ -100,6 +102,7 @@ module fst_top_control
   logic                          raise;
   logic [16:0]                   raised_sum;
   logic [15:0]                   raised_threshold;
+  logic                          threshold_max;
 
   logic                          status_push;
   logic                          status_free;
@@ -159,9 +162,13 @@ module fst_top_control
   logic unused_write_bits;
   assign unused_write_bits = ^head[31:16];
 
+  // A SENSOR_CMD write waits in the link FIFO during the sensor's quiet time
+  // after a reset, so that its reading cannot be taken for one from before it.
+  assign command_held = !head_read && (head_address == ADDR_SENSOR_CMD) && !sensor_open;
+
   // A raise takes the cycle, so a packet never meets it in the status queue
   // or on the THRESHOLD register.
-  assign head_ready = !raise && (!head_read || (status_count < READ_LIMIT));
+  assign head_ready = !raise && !command_held && (!head_read || (status_count < READ_LIMIT));
   assign write = head_valid && head_ready && !head_read;
   assign read = head_valid && head_ready && head_read;
 
@@ -188,6 +195,9 @@ module fst_top_control
   assign command_write = write && (head_address == ADDR_SENSOR_CMD);
   assign command_value = head_value[7:0];
 
+  // No raise is taken at 0xFFFF. A write can still lower the threshold, and bit 1 then clears.
+  assign threshold_max = (ctl_threshold == 16'hFFFF);
+
   // read answers
   always_comb begin
     read_value = '0;
@@ -196,7 +206,7 @@ module fst_top_control
       ADDR_HIGH_WATER: read_value = {16'h0000, high_water};
       ADDR_RAISE_STEP: read_value = {16'h0000, raise_step};
       ADDR_OCCUPANCY: read_value = {16'h0000, occupancy};
-      ADDR_STATUS: read_value = {31'd0, busy};
+      ADDR_STATUS: read_value = {30'd0, threshold_max, busy};
       ADDR_SENSOR_CMD: read_value = {24'd0, sensor_command};
       ADDR_CAPACITY: read_value = 32'(WAYS * 1024);
       default: begin

@@ -2,6 +2,7 @@
 module fst_top_sensor (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        open,
 
   // command written to SENSOR_CMD
   input  logic        command_write,
@@ -39,7 +40,7 @@ module fst_top_sensor (
     if (!rst_n) begin
       reading_valid_pin <= 1'b0;
     end else begin
-      reading_valid_pin <= reading_valid;
+      reading_valid_pin <= reading_valid && open;
     end
   end
 

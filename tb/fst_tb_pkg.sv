@@ -651,7 +651,7 @@ package fst_tb_pkg;
         REG_HIGH_WATER: return 32'(high_water);
         REG_RAISE_STEP: return 32'(raise_step);
         REG_OCCUPANCY: return 32'(occupancy);
-        REG_STATUS: return 32'd0;
+        REG_STATUS: return {30'd0, threshold == 16'hFFFF, 1'b0};
         REG_SENSOR_CMD: return 32'(sensor_cmd);
         REG_CAPACITY: return 32'(WAYS * 1024);
         default: begin

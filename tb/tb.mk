@@ -1,7 +1,7 @@
 # Top-level bench: build and run with Verilator, regenerate the model's cases
 
 TB_DIR := build/tb
-TB_TESTS := workload reset table purge backpressure config sensor capture purge_traffic
+TB_TESTS := workload reset table purge backpressure config sensor capture purge_traffic status
 TB_PERIOD_NS := 0.952
 
 # the SRAM and sensor models stand in for the kit's model and the sensor stub
