@@ -104,15 +104,20 @@ leaves reset in the same cycle. The pins of the top therefore behave as follows.
 - The occupancy seen by the top restarts from zero together with the tables,
   so a reset in mid-traffic leaves no stale occupancy or credit behind.
 - The sensor has no reset and still answers a command sent just before one.
-  From Release 1.2 the top drops every sensor reading that arrives from the
-  second cycle after ``rst_n`` falls until 13 cycles after the internal reset
-  ends. No command can leave for the sensor later than the third cycle after
-  ``rst_n`` falls, and none before the cycle after the internal reset
-  ends, so readings before and after a reset stay apart while the sensor's
-  latency lies between 12 and 28 cycles (the model's is 20). A command
-  outstanding at a reset gets no answer and must be sent again. Release 1.1
-  lets the reading of a command sent a few cycles before a short ``rst_n``
-  pulse leave after the reset.
+  The last command that can reach it before a reset is on ``cmd`` in the
+  cycle after ``rst_n`` is first low. The top then keeps a quiet time that
+  ends 33 cycles after that cycle, one more than the longest sensor latency
+  (see Sensor). During the quiet time every reading is dropped, and a write
+  to ``SENSOR_CMD`` waits at the head of the configuration link, with the
+  packets behind it, until the quiet time ends. A command outstanding at a
+  reset therefore gets no answer and must be sent again, and every reading
+  that leaves after a reset answers a command written after it, whatever
+  the sensor's latency within its bound.
+
+For example, with ``rst_n`` low in cycle t alone, the logic is in reset from
+cycle t+2 to t+18 and runs from cycle t+19. Readings in cycles t+1 to t+33 are
+dropped, and a held ``SENSOR_CMD`` write is taken in cycle t+34 at the
+earliest, so its command is on ``cmd`` in cycle t+35.
 
 Descriptors
 -----------
@@ -364,14 +369,16 @@ and get no answer.
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 purge running. Bit 1 ``THRESHOLD`` is 0xFFFF (Release 1.2 on). Bits
-       31:2 read zero.
+     - Bit 0 purge running. Bit 1 ``THRESHOLD`` is 0xFFFF. Bits 31:2 read
+       zero.
    * - 0x05
      - ``SENSOR_CMD``
      - RW
      - 0x00
      - A write of a non-zero byte sends it to the sensor as a command for one
-       cycle. A read returns the last byte written, zero included.
+       cycle, the cycle after the write is taken. After a reset the write
+       waits for the sensor's quiet time to end (see Reset). A read returns
+       the last byte written, zero included.
    * - 0x06
      - ``CAPACITY``
      - RO
@@ -465,14 +472,21 @@ two older ones.
 Sensor
 ------
 
-The sensor ``fst_sensor`` takes a command byte on ``cmd`` and answers with
-``reading_valid`` high for one cycle and a 16-bit ``reading``. The top registers
-both outputs and turns each reading into a status word of subtype 2. The
-command is held at zero except in the cycle after a write to ``SENSOR_CMD``.
+The sensor ``fst_sensor`` takes a command byte on ``cmd`` and answers each
+non-zero command with ``reading_valid`` high for one cycle and a 16-bit
+``reading``. The top registers both outputs and turns each reading into a
+status word of subtype 2. The command is held at zero except in the cycle
+after a write to ``SENSOR_CMD`` is taken.
 
-The behavioural model used in simulation answers every non-zero command 20
-cycles later with ``reading = {cmd, count}``, where ``count`` is the number of
-commands that the model has received before this one, modulo 256.
+The top relies on one figure of the sensor's interface, which the sensor's
+owners must confirm: a command on ``cmd`` in cycle c is answered in a cycle
+from c+1 to c+32, and never later. No shortest latency is assumed. The quiet
+time after a reset (see Reset) is derived from this bound alone.
+
+The behavioural model used in simulation answers every non-zero command a
+fixed L cycles later with ``reading = {cmd, count}``, where ``count`` is the
+number of commands that the model has received before this one, modulo 256. L
+is 20 unless the run sets it, from 1 to the bound of 32.
 
 Capture bus
 -----------

@@ -87,12 +87,31 @@ test pin, and the timer then drops the kit's only rising arc through the gate,
 which leaves every gated register without a clock in that mode.
 
 The reset ``rst_n`` is synchronous, because no ASAP7 scan flop has an
-asynchronous reset. The top registers it, stretches any low pulse to at least
-16 cycles and sends it through equal register depth to its own logic and to
-each partition, which registers it again at its pin. Every level therefore
-leaves reset in the same cycle, and the credits and occupancy of the links
-start together. A bank then clears its table (256 slots) before it grants
-its first request credits.
+asynchronous reset. The top registers it in one pin register and stretches
+any low pulse to at least 16 cycles with a counter behind that register. The
+partitions' reset ``partition_rst_n`` is a gate on the pin register and the
+counter, not a register of its own, so it is low from the first edge that
+samples ``rst_n`` low, whatever state the counter powered up in, and the pin
+register stays the only register whose data input sees ``rst_n``. Each
+partition registers ``partition_rst_n`` at its pin and the top's logic takes
+it through one register too. Every level therefore enters and leaves reset in
+the same cycle, and the credits and occupancy of the links start together. A
+bank then clears its table (256 slots) before it grants its first request
+credits.
+
+The sensor has no reset, so the same counter runs on past the stretch to time
+the sensor's quiet time. We size it from the sensor's latency bound alone. A
+command written in the last cycle before the pin register sees ``rst_n`` low
+is on ``cmd`` one cycle later, in the first cycle in which the pin register
+is low, and its reading arrives at most 32 cycles after that. The counter
+restarts from zero in the next cycle and the port opens when it reaches 32,
+which is 33 cycles after that command, so the last possible reading from
+before the reset is dropped. A longer ``rst_n`` pulse only moves the opening
+later. A ``SENSOR_CMD`` write is taken only while the port is open, so its
+command and its reading both come after the opening, and no shortest latency
+is needed. For a one-cycle pulse the port opens 15 cycles after the internal
+reset ends. A six-bit counter covers a bound of up to 63 cycles, and a larger
+bound only widens it.
 
 The top's clock tree is balanced to the partitions' registers, not to their
 clock pins. Each partition's clock pin is a sink whose insertion delay is the
