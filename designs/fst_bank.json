@@ -62,7 +62,9 @@
       "+test=backpressure",
       "+test=config",
       "+test=sensor",
-      "+test=capture"
+      "+test=capture",
+      "+test=purge_traffic",
+      "+test=status"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0"

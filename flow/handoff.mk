@@ -10,22 +10,16 @@ TOP_FINAL ?= build/fst_top/6_final
 TOP_SPEF ?= $(TOP_FINAL).spef
 TOP_ABSTRACT := build/fst_top/abstract
 
-# ECO of the top, on its own database and sign-off run, with the same module and partitions
-ECO ?= fst_top_eco1
-ECO_FINAL ?= build/$(ECO)/6_final
-ECO_ABSTRACT ?= build/$(ECO)/abstract
-ECO_SIGNOFF ?= $(HANDOFF_SIGNOFF)/$(ECO)
-
 handoff_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 handoff_empty :=
 handoff_space := $(handoff_empty) $(handoff_empty)
 level_final = $(if $(filter fst_top,$(1)),$(TOP_FINAL),$(PARTITION_ROOT)/$(1)/6_final)
 level_views = $(if $(filter fst_top,$(1)),$(TOP_ABSTRACT),$(PARTITION_ROOT)/$(1)/abstract)
 
-.PHONY: handoff fst_top-abstract eco-abstract liberty-check liberty-check-bad rebuilt-views
+.PHONY: handoff fst_top-abstract liberty-check liberty-check-bad rebuilt-views
 
 # Top views: the timing model at each corner from flat timing in a session of its own, on the partitions'
-# netlists and parasitics, then the abstract LEF. The base top and its ECO share the recipe, each with its own
+# netlists and parasitics, then the abstract LEF. A later ECO of the top can use the same recipe with its own
 # database, flow parasitics and log folder.
 TOP_MODEL_LEVELS = fst_top $(model_final).v $(model_spef) {{}} \
 	fst_front $(@D)/netlists/fst_front.v $(PARTITION_ROOT)/fst_front/6_final.spef u_front \
@@ -59,18 +53,6 @@ $(TOP_ABSTRACT)/fst_top.lef: $(TOP_FINAL).odb $(TOP_MODEL_INPUTS)
 
 fst_top-abstract: $(TOP_ABSTRACT)/fst_top.lef
 
-# The ECO's model files keep the module's name (fst_top_ss.lib) in a folder of their own. With ECO_ABSTRACT set
-# to the base's folder, the base's rule serves both.
-ifneq ($(ECO_ABSTRACT),$(TOP_ABSTRACT))
-$(ECO_ABSTRACT)/fst_top.lef: private model_final = $(ECO_FINAL)
-$(ECO_ABSTRACT)/fst_top.lef: private model_spef = $(ECO_FINAL).spef
-$(ECO_ABSTRACT)/fst_top.lef: private model_logs = $(ECO_ABSTRACT)/logs
-$(ECO_ABSTRACT)/fst_top.lef: $(ECO_FINAL).odb $(TOP_MODEL_INPUTS)
-	$(top_views)
-endif
-
-eco-abstract: $(ECO_ABSTRACT)/fst_top.lef
-
 # Files of the hand-off: kind, name in the folder, source, the database it came from and the design it belongs
 # to. Kind copy is copied, signoff is copied from a sign-off run that read this very database, written is made by
 # the recipe below.
@@ -89,21 +71,11 @@ HANDOFF_FILES += copy|sensor/fst_sensor.lef|views/fst_sensor.lef|views/fst_senso
 	$(foreach corner,ss tt ff,copy|sensor/fst_sensor_$(corner).lib|views/fst_sensor_$(corner).lib|views/fst_sensor_views.py|fst_sensor) \
 	copy|sensor/fst_sensor_model.sv|tb/models/fst_sensor_model.sv|-|fst_sensor
 
-# The ECO top's views carry its name, while the cell inside every view is still fst_top
-HANDOFF_FILES += copy|gds/$(ECO).gds|$(ECO_FINAL).gds|$(ECO_FINAL).odb|$(ECO) \
-	copy|netlist/$(ECO).v|$(ECO_FINAL).v|$(ECO_FINAL).odb|$(ECO) \
-	copy|lef/$(ECO).lef|$(ECO_ABSTRACT)/fst_top.lef|$(ECO_FINAL).odb|$(ECO) \
-	$(foreach corner,$(HANDOFF_CORNERS), \
-	  copy|lib/$(ECO)_$(call handoff_lower,$(corner)).lib|$(ECO_ABSTRACT)/fst_top_$(call handoff_lower,$(corner)).lib|$(ECO_FINAL).odb|$(ECO) \
-	  signoff|spef/$(ECO)_$(corner).spef|$(ECO_SIGNOFF)/parasitics/$(corner).spef|$(ECO_FINAL).odb|$(ECO)) \
-	$(foreach mode,$(HANDOFF_MODES),written|sdc/$(ECO)_$(mode).sdc|constraints/fst_top.sdc|$(ECO_FINAL).odb|$(ECO))
-
-HANDOFF_DESIGNS := --design 'fst_top=base top of Release 1.1' \
-	--design '$(ECO)=ECO of the base top on its own database, module fst_top over the same partitions'
+HANDOFF_DESIGNS := --design 'fst_top=top over the partitions'
 
 # Every view of the final databases. The folder is made afresh, and a missing input stops the run before any
-# session starts. The ECO's database is named first, so that a hand-off without it stops before any work.
-handoff: $(ECO_FINAL).odb $(ECO_FINAL).gds $(ECO_ABSTRACT)/fst_top.lef $(TOP_FINAL).gds $(TOP_ABSTRACT)/fst_top.lef \
+# session starts.
+handoff: $(TOP_FINAL).gds $(TOP_ABSTRACT)/fst_top.lef \
 		$(foreach level,$(HANDOFF_PARTITIONS),$(PARTITION_ROOT)/$(level)/abstract/$(level).lef)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/logs $(HANDOFF)/netlist $(HANDOFF)/sdc $(HANDOFF)/budgets
@@ -130,14 +102,6 @@ handoff: $(ECO_FINAL).odb $(ECO_FINAL).gds $(ECO_ABSTRACT)/fst_top.lef $(TOP_FIN
 	@{ echo "partition,port,direction,mode,clock,max_ps,min_ps,reference_pin"; \
 	  cat $(foreach level,$(HANDOFF_PARTITIONS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/logs/budgets_$(level)_$(mode).csv)); \
 	} > $(HANDOFF)/budgets/partition_budgets.csv
-
-	@for mode in $(HANDOFF_MODES); do \
-	  LEVEL=fst_top MODE=$$mode DATABASE=$(ECO_FINAL).odb SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef \
-	    SDC_OUT=$(HANDOFF)/sdc/$(ECO)_$$mode.sdc $(OPENROAD) flow/handoff/constraints.tcl \
-	    > $(HANDOFF)/logs/sdc_$(ECO)_$$mode.log 2>&1 \
-	    || { grep -e '^constraints' -e ERROR -e Error $(HANDOFF)/logs/sdc_$(ECO)_$$mode.log | tail -20; exit 1; }; \
-	  echo "constraints: $(ECO) $$mode from $(ECO_FINAL).odb"; \
-	done
 
 	@$(PYTHON) flow/handoff/manifest.py $(HANDOFF) $(HANDOFF)/logs/files.tsv $(HANDOFF_DESIGNS)
 

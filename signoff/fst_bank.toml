@@ -1,7 +1,5 @@
 include = "signoff/fst_bank.limits.toml"
-# The partition is tested where it stands, beneath the top of the release (ECO 1's patched sources), whose bench
-# and top RTL make fst_top_eco1-sources writes; its own RTL is the checkout's
-design = "build/fst_top_eco1/designs/fst_bank.json"
+design = "designs/fst_bank.json"
 
 [files]
 synth = "build/fst_bank/1_synth.v"

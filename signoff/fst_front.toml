@@ -1,7 +1,5 @@
 include = "signoff/fst_front.limits.toml"
-# The partition is tested where it stands, beneath the top of the release (ECO 1's patched sources), whose bench
-# and top RTL make fst_top_eco1-sources writes; its own RTL is the checkout's
-design = "build/fst_top_eco1/designs/fst_front.json"
+design = "designs/fst_front.json"
 
 [files]
 synth = "build/fst_front/1_synth.v"
