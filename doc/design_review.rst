@@ -505,12 +505,13 @@ value, with no mismatch.
        Neither the requirements nor the sensor's views give a latency; only
        the behavioural model's 20 cycles is known.
      - high
-     - Open. The bound is written into the interface document and the
-       integration notes as an assumption that the sensor's owners must
-       confirm. A design that needs no bound would hold a ``SENSOR_CMD`` write
-       until the quiet time ends and size the quiet time from the confirmed
-       latency; that is left for the next base.
-     - Bench ``sensor`` with the model's 20 cycles only.
+     - Closed in Release 2.0. A ``SENSOR_CMD`` write is held until the quiet
+       time ends, so no shortest latency is needed, and the quiet time is
+       sized from an upper bound of 32 cycles, which the interface document
+       gives as the one figure of the sensor's interface that its owners must
+       confirm (review of Release 2.0).
+     - Bench ``sensor`` runs at the model's shortest latency (1) and at the
+       bound (32).
    * - S2
      - The ``[frozen]`` table listed eight fillers under ``except`` that the
        stage no longer removed, and none of the 40 that the sensor's gates
@@ -537,3 +538,62 @@ value, with no mismatch.
      - AND2x6 drives it, and the stage stops when the final database has
        more slew misses than the start.
      - ECO 1's run and sign-off ``electrical``.
+
+Review of Release 2.0
+---------------------
+
+Release 2.0 takes ECO 1 into the RTL and changes the reset and the sensor port
+at their cause. A ``SENSOR_CMD`` write waits for the quiet time to end, so the
+quiet time needs only the sensor's upper latency bound, and the partitions'
+reset is a gate on the pin register, so ``rst_n`` reaches no register but
+that one. A reviewer who had no part in the change got only the
+requirements, the interface document, the plan and the RTL diff, and worked
+resets of one and several cycles, resets inside the quiet time, random
+power-up states and both latency ends through small simulations of the
+changed modules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The interface document timed the end of the quiet time from the first
+       low cycle of ``rst_n``. The RTL counts from the last one, so with
+       ``rst_n`` low for two cycles the held write is taken in cycle t+35,
+       not t+34 as the document said, and a bench written from it fails.
+     - medium
+     - The document times every figure of the example from a pulse of n
+       cycles (reset from t+2 to t+n+17, readings dropped to t+n+32, a held
+       write taken at t+n+33 at the earliest).
+     - Bench ``sensor`` runs with pulses of one and several cycles.
+   * - B2
+     - The counter was sized from the sensor's bound alone, while it also
+       times the reset stretch. A bound below 16 cut the internal reset to
+       one cycle, and a stretch above the bound kept the block in reset.
+     - low
+     - The counter runs to the longer of the two figures, and the port opens
+       at a count of the bound or more.
+     - Reading only. Both figures keep their values in this release.
+   * - B3
+     - ``partition_rst_n`` became a gate on the pin register and a compare of
+       the count, so a combinational path from the ``rst_n`` edge tree crossed
+       the top to five partition pins, and the top's own header still said
+       that every partition input comes from a register or a port.
+     - low
+     - The compare is registered as a stretch flag, so the gate is one AND
+       of two registers. The header and the plan name this one exception,
+       and the path is timed like every other partition input.
+     - The top's sign-off ``slack`` and ``flat-timing``.
+   * - B4
+     - The interface document still gave the reset's depth as four cycles.
+       With one register fewer, the internal reset acts in the second cycle
+       after ``rst_n`` falls.
+     - low
+     - ``desc_ready`` and ``exp_valid`` fall at most three cycles after
+       ``rst_n`` falls.
+     - Bench ``reset``.

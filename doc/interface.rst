@@ -88,9 +88,9 @@ reset of at least 16 cycles. The internal reset reaches the top's logic and both
 partitions through the same number of register stages, so every level enters and
 leaves reset in the same cycle. The pins of the top therefore behave as follows.
 
-- ``desc_ready`` and ``exp_valid`` fall at most four cycles after ``rst_n``
-  falls, the depth of the reset pipeline, and stay low until up to 24 cycles
-  after it rises. A transfer in those first cycles is lost with the rest of
+- ``desc_ready`` and ``exp_valid`` fall at most three cycles after ``rst_n``
+  falls, since the internal reset acts from the second, and stay low until up
+  to 24 cycles after it rises. A transfer in those first cycles is lost with the rest of
   the block's contents. The capture bus is not affected.
 - Reset clears the table, the queues, the event counters and the status queue,
   and loads the configuration registers with their reset values. Descriptors,
@@ -106,18 +106,21 @@ leaves reset in the same cycle. The pins of the top therefore behave as follows.
 - The sensor has no reset and still answers a command sent just before one.
   The last command that can reach it before a reset is on ``cmd`` in the
   cycle after ``rst_n`` is first low. The top then keeps a quiet time that
-  ends 33 cycles after that cycle, one more than the longest sensor latency
-  (see Sensor). During the quiet time every reading is dropped, and a write
-  to ``SENSOR_CMD`` waits at the head of the configuration link, with the
-  packets behind it, until the quiet time ends. A command outstanding at a
-  reset therefore gets no answer and must be sent again, and every reading
-  that leaves after a reset answers a command written after it, whatever
-  the sensor's latency within its bound.
+  ends 33 cycles after the cycle that follows the last low cycle of
+  ``rst_n``, so at least one cycle after the longest sensor latency (see
+  Sensor) has passed since that command. During the quiet time every
+  reading is dropped, and a write to ``SENSOR_CMD`` waits at the head of the
+  configuration link, with the packets behind it, until the quiet time ends.
+  A command outstanding at a reset therefore gets no answer and must be sent
+  again, and every reading that leaves after a reset answers a command
+  written after it, whatever the sensor's latency within its bound.
 
-For example, with ``rst_n`` low in cycle t alone, the logic is in reset from
-cycle t+2 to t+18 and runs from cycle t+19. Readings in cycles t+1 to t+33 are
-dropped, and a held ``SENSOR_CMD`` write is taken in cycle t+34 at the
-earliest, so its command is on ``cmd`` in cycle t+35.
+For example, with ``rst_n`` low in cycles t to t+n-1 (n = 1 for a one-cycle
+pulse), the logic is in reset from cycle t+2 to t+n+17 and runs from cycle
+t+n+18. Readings in cycles t+1 to t+n+32 are dropped, and a held
+``SENSOR_CMD`` write is taken in cycle t+n+33 at the earliest, so its command
+is on ``cmd`` in cycle t+n+34. For n = 1 the logic runs from t+19 and the
+write is taken in t+34.
 
 Descriptors
 -----------

@@ -110,8 +110,15 @@ before the reset is dropped. A longer ``rst_n`` pulse only moves the opening
 later. A ``SENSOR_CMD`` write is taken only while the port is open, so its
 command and its reading both come after the opening, and no shortest latency
 is needed. For a one-cycle pulse the port opens 15 cycles after the internal
-reset ends. A six-bit counter covers a bound of up to 63 cycles, and a larger
-bound only widens it.
+reset ends. The counter runs to the longer of the stretch and the bound, six
+bits for the bound of 32, so a change of either figure resizes it.
+
+The partitions' reset is an AND of the pin register and a stretch flag, which
+is registered from the count, so the gate has only registers at its inputs.
+It is the one functional signal into a partition that does not come straight
+from a top register or port, so its path from the pin register across the top
+to the farthest bank is timed like any other partition input, in the top's
+flow and in flat timing.
 
 The top's clock tree is balanced to the partitions' registers, not to their
 clock pins. Each partition's clock pin is a sink whose insertion delay is the

@@ -1,7 +1,8 @@
 // Top level of the flow-state tracker: the front end, four banks and the
 // sensor, with the top's own reset, control, export merge and capture stages.
 // Every functional signal into a partition comes from a top register or a top
-// port, and the partitions register it again at their pins.
+// port, except the partitions' reset, an AND of two top registers, and the
+// partitions register each again at their pins.
 module fst_top
   import fst_pkg::*;
 (

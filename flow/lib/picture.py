@@ -1,5 +1,6 @@
 # Layout picture of a stage DEF for the run records: klayout's Python module, one PNG
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -69,6 +70,24 @@ for instance in view.active_cellview().layout().top_cell().each_inst():
                            db.DTrans(box.left + 2, box.top - 6)))
         label.color = 0x404040
         markers.append(label)
+
+# Spare-cell clusters (instances spare_CLUSTER_N and their ties), each framed in red
+clusters = {}
+for instance in view.active_cellview().layout().top_cell().each_inst():
+    name = str(instance.property(1) or "")
+    if name.startswith("spare_"):
+        cluster = re.sub(r"_(tie_[a-z]+|[0-9]+)$", "", name)
+        box = instance.dbbox()
+        clusters[cluster] = clusters[cluster] + box if cluster in clusters else box
+for box in clusters.values():
+    marker = lay.Marker(view)
+    marker.set(box.enlarged(1.5, 1.5))
+    marker.color = 0xE00000
+    marker.frame_color = 0xE00000
+    marker.line_width = 2
+    markers.append(marker)
+if clusters:
+    print(f"picture: {len(clusters)} spare clusters framed")
 
 height = max(1, round(width * view.box().height() / max(view.box().width(), 1e-9)))
 view.save_image(png_path, width, height)
