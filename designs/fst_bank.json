@@ -62,6 +62,8 @@
       "+test=backpressure",
       "+test=config",
       "+test=sensor",
+      "+test=sensor +sensor_latency=32",
+      "+test=sensor +sensor_latency=1",
       "+test=capture",
       "+test=purge_traffic",
       "+test=status"

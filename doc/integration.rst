@@ -11,12 +11,14 @@ tracker does at its pins is specified in the Flow-state tracker interface
 document. These notes cover what the chip needs to place, supply, clock, test
 and time it.
 
-The tracker is signed off at Release 1.1: every level gives SIGNOFF PASS,
-also under the release bars, and every own check passes (record Release
-1.1). Figures marked [Release] come from that release run, ``make signoff``
-on a fresh clone at commit 4aa7c92. Release 1.0 (commit 14d2762) missed the
-port skew limit and the slew limit on 26 capture-bus pins; the notes below
-give both where they differ.
+Release 1.1 was signed off at every level by its release run, ``make
+signoff`` on a fresh clone at commit 4aa7c92 (record Release 1.1), and
+Release 1.2 (commit a8553c8) added ECO 1 to its top. Release 2.0, the next
+base, is described below where it differs. It has no release run yet, so
+figures marked [Release] still come from the run of Release 1.1 and are
+replaced by those of Release 2.0 when its run is made. Release 1.0 (commit
+14d2762) missed the port skew limit and the slew limit on 26 capture-bus
+pins.
 
 Outline and pins
 ----------------
@@ -191,30 +193,32 @@ lists the input or output delay of every partition port in each mode, read
 from the partitions' resolved SDCs, and those SDCs (``sdc/fst_bank_*.sdc``,
 ``sdc/fst_front_*.sdc``) carry the budgets themselves.
 
-ECO 1 (Release 1.2)
--------------------
+Changes in Release 2.0
+----------------------
 
-Release 1.2 is the Release 1.1 top with twelve cells added by an ECO on its
-routed database (record ECO 1). The pins, the outline, the placement of every
-start cell and the clock tree are those of Release 1.1, so the LEF, the pin
-positions, the bumps and the clock insertion are unchanged. The netlist, GDS,
-SPEF and timing models change, and the hand-off carries them as
-``fst_top_eco1.*`` beside the base's ``fst_top.*`` (the cell inside is
-``fst_top`` in both). Two things change at the pins:
+Release 2.0 is a new base. It takes ECO 1 of Release 1.2 into the RTL and
+rebuilds every level, so the hand-off holds one top (``fst_top``) again. What
+changes at the pins:
 
-- ``STATUS`` bit 1 reads 1 while ``THRESHOLD`` is 0xFFFF.
-- Sensor readings that arrive from the second cycle after ``rst_n`` falls
-  until 13 cycles after the internal reset ends are dropped. A command that is
-  outstanding at a reset therefore gets no answer, and software must send it
-  again. This separates readings before and after a reset only while the
-  sensor answers within 12 to 28 cycles. Only the behavioural model's 20
-  cycles is known, so the sensor's owners must confirm its latency (review
-  row S1).
+- ``STATUS`` bit 1 reads 1 while ``THRESHOLD`` is 0xFFFF, as in Release 1.2.
+- The sensor must answer a command within 32 cycles (interface document,
+  Sensor). The top needs no shortest latency. After a reset it drops sensor
+  readings for a quiet time derived from that bound, and holds a
+  ``SENSOR_CMD`` write until the quiet time ends, so a reading from before a
+  reset never leaves after it. A command outstanding at a reset gets no
+  answer, and software must send it again. The sensor's owners must confirm
+  the bound.
+- The internal reset acts one cycle sooner than in Release 1.1, in the
+  second cycle after ``rst_n`` falls, at every level alike.
+
+Every level also carries spare cells in clusters near the logic most likely
+to change, for a later metal-only change (plan, Spare cells).
 
 ``rst_n`` must be pulsed after power-up and after scan shift. The reset
 stretch counter has no reset of its own, and it can power up, or be left by a
-shift, at any count; before the first pulse the sensor port may already be
-open and the partitions out of reset.
+shift, at any count. The partitions and the top's logic enter reset from the
+first edge that samples ``rst_n`` low, but before the first pulse the sensor
+port may already be open.
 
 Views and corners
 -----------------

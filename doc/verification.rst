@@ -49,12 +49,23 @@ Bench runs
    * - ``config``
      - The model's case, every register, unknown types, and writes to
        ``THRESHOLD`` and ``HIGH_WATER`` in mid-traffic.
-   * - ``sensor``
-     - Readings with the link moving and with it stalled. A reset 0 to 30
-       cycles after a command, once with the link stalled, after which no
-       reading of that command may leave, and a command in the first cycle
-       after each reset, which must be answered. Fails on Release 1.1
-       (review row I21).
+   * - ``sensor``, three times
+     - Runs with the sensor model answering after 20 cycles, after the bound
+       of 32 (``+sensor_latency=32``) and after one (``+sensor_latency=1``).
+       Readings with the link moving and with it stalled, and among traffic
+       and reads. Three resets in mid-traffic with commands queued, after
+       which every new command is answered exactly once. A one-cycle pulse
+       0 to 47 cycles after a command is taken on the descriptor link, one
+       cycle further each time, so that the top handles the write from well
+       before the pulse to after it. A reset 0 to 30 cycles after a command
+       that was itself held, once with the link stalled. No reading of a
+       command from before a reset may leave after it, and none may leave
+       before a command taken 34 cycles after the last low cycle of
+       ``rst_n`` could be answered. Two writes and two reads in the first
+       cycles after a reset wait out the quiet time, the read of
+       ``SENSOR_CMD`` sees the first write, and each command gets one
+       reading, in order, whose count follows on from the commands that the
+       sensor saw before the reset. Fails on Release 1.1 (review row I21).
    * - ``capture``
      - The two-cycle delay of the capture bus in every cycle, through resets.
    * - ``purge_traffic``
@@ -69,7 +80,7 @@ Bench runs
        from one set index on in each bank. Every record leaves exactly once,
        none below the bank's threshold is left once the purge ends, and the
        counters add up to the export words.
-   * - ``status`` (ECO 1's patch only)
+   * - ``status``
      - ``STATUS`` bit 1 from reset and in the first cycle after a reset,
        after a raise that saturates (also one that lands on 0xFFFF), after
        writes of 0xFFFF and below it, with both bits read while a purge runs,

@@ -20,6 +20,13 @@ module fst_tb;
   localparam int FAIR_TRANSIT = 2;
   localparam int FAIR_STREAM = 10;
 
+  // A held SENSOR_CMD write is taken 34 cycles after a low cycle of rst_n at the earliest. The top
+  // registers the reading and exp_data comes from a flop, so a reading that the sensor gives in
+  // cycle c reaches the link in cycle c + 2 at the earliest.
+  localparam int SENSOR_QUIET = 34;
+  localparam int SENSOR_EXPORT_MIN = 2;
+  localparam int SENSOR_SWEEP = 48;
+
   // clock
   real period_ns;
   logic clk;
@@ -155,6 +162,15 @@ module fst_tb;
   int sensor_exported;
   int sensor_skipped;
   int sensor_last;
+  int sensor_exported_at_reset;
+  int sensor_latency;
+  longint rst_low_cycle;
+  longint sensor_first_cycle;
+
+  // The sensor has no reset, so its count runs on. A command near a reset may or may not have
+  // reached it, so the count of the first reading after a reset is known only within these bounds.
+  int sensor_count_low;
+  int sensor_count_high;
 
   // cases from the reference model
   bit case_active;
@@ -523,8 +539,22 @@ module fst_tb;
       return;
     end
     if (!sensor_base_known) begin
+      int span;
+      int offset;
+      span = sensor_count_high - sensor_count_low;
+      offset = int'(8'(int'(count) - sensor_count_low - found));
+      if (span < 256 && offset > span) begin
+        fail($sformatf("sensor reading %04h counts %0d earlier commands, the sensor can have seen %0d to %0d",
+                       word[15:0], count, 8'(sensor_count_low + found), 8'(sensor_count_high + found)));
+      end
       sensor_base = int'(count) - found;
       sensor_base_known = 1'b1;
+    end
+    if (sensor_exported == 0) sensor_first_cycle = cycle;
+    if (cycle > rst_low_cycle && cycle < rst_low_cycle + SENSOR_QUIET + 1 + sensor_latency + SENSOR_EXPORT_MIN) begin
+      fail($sformatf("sensor reading %04h left %0d cycles after rst_n was low, %0d at the earliest at latency %0d",
+                     word[15:0], cycle - rst_low_cycle, SENSOR_QUIET + 1 + sensor_latency + SENSOR_EXPORT_MIN,
+                     sensor_latency));
     end
     sensor_skipped += found - sensor_next;
     sensor_next = found + 1;
@@ -649,7 +679,14 @@ module fst_tb;
   // reset
 
   function automatic void confirm_reset();
+    if (sensor_base_known) begin
+      sensor_count_low = sensor_base + sensor_last + 1;
+      sensor_count_high = sensor_base + sensor_list.size();
+    end else begin
+      sensor_count_high += sensor_list.size();
+    end
     sensor_before_reset = sensor_list;
+    sensor_exported_at_reset = sensor_exported;
     model.reset();
     offers.delete();
     reads.delete();
@@ -746,6 +783,7 @@ module fst_tb;
     logic [63:0] cap_ctrl_next;
     bit taken;
     cycle++;
+    if (!rst_n) rst_low_cycle = cycle;
     check_capture();
     track_reset();
 
@@ -1739,6 +1777,9 @@ module fst_tb;
     logic [63:0] hashes [$];
     logic [15:0] shashes [$];
     logic [31:0] value;
+    logic [15:0] command_tag;
+    logic [15:0] threshold_tag;
+    string map;
     int first;
     int lost;
 
@@ -1781,14 +1822,53 @@ module fst_tb;
     wait_quiet();
     idle(40);
 
-    // A reset 0 to 30 cycles after a command, so that its reading is anywhere between the
-    // command register and the export link, one with the link stalled. No reading of a command
-    // from before a reset may leave after it. Each command is the first access after the reset
-    // before it.
+    // resets in mid-traffic, with commands and reads among the descriptors
+    exp_ready_percent = 70;
+    for (int round = 0; round < 3; round++) begin
+      longint target;
+      for (int i = 0; i < 12; i++) begin
+        offer_picks(hashes, shashes, 40);
+        post_write(REG_SENSOR_CMD, 32'h90 + 32'(round * 16 + i));
+        void'(post_read(REG_SENSOR_CMD));
+      end
+      target = flows_accepted + 150 + 90 * round;
+      wait_flows(target);
+      apply_reset(round == 1 ? 6 : 1);
+    end
+    expect_first_accept = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      post_write(REG_SENSOR_CMD, 32'hC0 + 32'(i));
+      void'(post_read(REG_SENSOR_CMD));
+      offer_picks(hashes, shashes, 40);
+    end
+    wait_quiet();
+    idle(SENSOR_LATENCY_MAX + 20);
+    expect_every_reading("traffic after a reset");
+    note($sformatf("first reading after a reset in mid-traffic left %0d cycles after rst_n was low",
+                   sensor_first_cycle - rst_low_cycle));
+
+    // A one-cycle pulse 0 to SENSOR_SWEEP - 1 cycles after a command is taken on the descriptor link,
+    // with the port open, so that the top handles the write from well before the pulse to after it.
+    // In the map, r marks a reading that left before the pulse and a dot one that the reset lost.
     exp_ready_percent = 100;
+    map = "";
+    for (int offset = 0; offset < SENSOR_SWEEP; offset++) begin
+      while (cycle < rst_low_cycle + 2 * SENSOR_QUIET) @(posedge clk);
+      first = sensor_exported;
+      post_write(REG_SENSOR_CMD, 32'h10 + 32'(offset));
+      wait_offered();
+      idle(offset);
+      apply_reset(1);
+      if (sensor_exported_at_reset > first) map = {map, "r"};
+      else map = {map, "."};
+    end
+    note($sformatf("pulse 0 to %0d cycles after a command: %s", SENSOR_SWEEP - 1, map));
+
+    // A reset 0 to 30 cycles after a command that is the first access after the reset before it,
+    // so that it is held, in flight to the sensor or anywhere on the way out. One is on a stalled link.
     lost = 0;
     for (int offset = 0; offset <= 30; offset++) begin
-      if (offset > 0) expect_first_accept = 1'b1;
+      expect_first_accept = 1'b1;
       post_write(REG_SENSOR_CMD, 32'h60 + 32'(offset));
       wait_offered();
       if (offset == 30) begin
@@ -1803,17 +1883,37 @@ module fst_tb;
     end
     note($sformatf("31 resets after a sensor command: %0d readings lost", lost));
 
-    // a command in the first cycle after a reset ends is answered
+    // The last command before the reset is answered first, so the count is known exactly after it.
+    post_write(REG_SENSOR_CMD, 32'h7F);
+    settle(SENSOR_LATENCY_MAX + 20);
+    expect_every_reading("before the last reset");
+
+    // Two commands and two reads in the first cycles after the reset ends. Both writes wait out
+    // the quiet time with the reads behind them and are answered once each, in order.
+    apply_reset(1);
     expect_first_accept = 1'b1;
     post_write(REG_SENSOR_CMD, 32'h7E);
-    void'(post_read(REG_SENSOR_CMD));
-    settle(100);
+    command_tag = post_read(REG_SENSOR_CMD);
+    post_write(REG_SENSOR_CMD, 32'h7D);
+    threshold_tag = post_read(REG_THRESHOLD);
+    collect(command_tag, value);
+    if (value != 32'h7E) fail($sformatf("SENSOR_CMD read behind a held write answers %02h", value));
+    collect(threshold_tag, value);
+    settle(SENSOR_LATENCY_MAX + 20);
     wait_quiet();
-    if (expect_first_accept || sensor_exported != 1 || sensor_last != 0) begin
-      fail($sformatf("a sensor command in the first cycle after a reset: %0d readings exported", sensor_exported));
-    end
+    if (expect_first_accept) fail("the first SENSOR_CMD write after a reset was not taken in the first cycle");
+    expect_every_reading("commands in the first cycles after a reset");
+    note($sformatf("held command answered %0d cycles after rst_n was low at latency %0d",
+                   sensor_first_cycle - rst_low_cycle, sensor_latency));
     finish_run();
   endtask
+
+  function automatic void expect_every_reading(input string when);
+    if (sensor_exported != sensor_list.size() || sensor_skipped != 0) begin
+      fail($sformatf("%s: %0d sensor commands, %0d readings exported, %0d skipped", when, sensor_list.size(),
+                     sensor_exported, sensor_skipped));
+    end
+  endfunction
 
   task automatic run_capture();
     logic [63:0] hashes [$];
@@ -2134,6 +2234,12 @@ module fst_tb;
     resets_confirmed = 0;
     lost_descriptors = 0;
     next_tag = 16'h8000;
+    sensor_latency = 20;
+    void'($value$plusargs("sensor_latency=%d", sensor_latency));
+    rst_low_cycle = -1000;
+    sensor_first_cycle = 0;
+    sensor_count_low = 0;
+    sensor_count_high = 0;
     purge_unconfirmed = 1'b0;
     last_raise_cycle = 0;
     reports_seen = 0;

@@ -1,7 +1,7 @@
 # Top-level bench: build and run with Verilator, regenerate the model's cases
 
 TB_DIR := build/tb
-TB_TESTS := workload reset table purge backpressure config sensor capture purge_traffic status
+TB_TESTS := workload reset table purge backpressure config sensor sensor_32 sensor_1 capture purge_traffic status
 TB_PERIOD_NS := 0.952
 
 # the SRAM and sensor models stand in for the kit's model and the sensor stub
@@ -27,15 +27,19 @@ $(TB_DIR)/obj/Vfst_tb: $(TB_FILES) $(TB_DIR)/kit_cells.sv
 		--top-module fst_tb -Mdir $(TB_DIR)/obj $(TB_DIR)/kit_cells.sv $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \
 		|| { tail -30 $(TB_DIR)/build.log; exit 1; }
 
+# sensor_N is the sensor run with the model answering after N cycles
+tb_arguments = $(if $(filter sensor_%,$(1)),+test=sensor +sensor_latency=$(patsubst sensor_%,%,$(1)),+test=$(1))
+
 $(addprefix bench-,$(TB_TESTS)): bench-%: $(TB_DIR)/obj/Vfst_tb
-	$(TB_DIR)/obj/Vfst_tb +test=$* +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/$*.log 2>&1; \
+	$(TB_DIR)/obj/Vfst_tb $(call tb_arguments,$*) +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/$*.log 2>&1; \
 		grep -v '^- ' $(TB_DIR)/$*.log | tail -1 | grep -qx 'BENCH PASS' || { grep -m5 ERROR $(TB_DIR)/$*.log; tail -3 $(TB_DIR)/$*.log; exit 1; }
 
 # every run, each one to the end even when another fails
 bench: $(TB_DIR)/obj/Vfst_tb
 	@status=0; for test in $(TB_TESTS); do \
+		case $$test in sensor_*) arguments="+test=sensor +sensor_latency=$${test#sensor_}";; *) arguments="+test=$$test";; esac; \
 		start=$$(date +%s.%N); \
-		$(TB_DIR)/obj/Vfst_tb +test=$$test +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/$$test.log 2>&1; \
+		$(TB_DIR)/obj/Vfst_tb $$arguments +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/$$test.log 2>&1; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		printf '%-14s %-30s %5.1f s\n' $$test "$$(grep -v '^- ' $(TB_DIR)/$$test.log | tail -1)" $$seconds; \
 		grep -h '^FIGURE' $(TB_DIR)/$$test.log | sed 's/^/    /'; \
