@@ -596,4 +596,6 @@ changed modules.
      - low
      - ``desc_ready`` and ``exp_valid`` fall at most three cycles after
        ``rst_n`` falls.
-     - Bench ``reset``.
+     - Every reset of every bench run checks both pins from the third cycle
+       to the end of the internal reset. One register more in the reset's
+       distribution fails the ``reset`` run there.

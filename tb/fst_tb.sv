@@ -95,9 +95,15 @@ module fst_tb;
   logic [31:0] stamp_counter;
 
   // reset tracking
+  // With rst_n low in cycles t to t+n-1 the logic is in reset from cycle t+2 to t+n+17, so both
+  // desc_ready and exp_valid must be low from cycle t+3 to t+n+17 and may still move before that.
+  localparam int RESET_FALL = 3;
+  localparam int RESET_HOLD = 18;
+
   typedef enum int {RUNNING, WINDOW, INTERNAL} reset_state_t;
   reset_state_t reset_state;
   bit checks_on;
+  longint fall_cycle;
   int ready_low_run;
   int window_cycles;
   longint rise_cycle;
@@ -714,11 +720,17 @@ module fst_tb;
   endfunction
 
   function automatic void track_reset();
+    if (reset_state != RUNNING && cycle >= fall_cycle + RESET_FALL && cycle <= rst_low_cycle + RESET_HOLD) begin
+      if (desc_ready) fail($sformatf("desc_ready high %0d cycles after rst_n fell", cycle - fall_cycle));
+      if (exp_valid) fail($sformatf("exp_valid high %0d cycles after rst_n fell", cycle - fall_cycle));
+    end
+
     case (reset_state)
       RUNNING: begin
         if (!rst_n) begin
           if ($test$plusargs("trace")) $display("TRACE cycle %0d rst_n low", cycle);
           reset_state = WINDOW;
+          fall_cycle = cycle;
           ready_low_run = 0;
           window_cycles = 0;
         end
