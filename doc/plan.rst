@@ -346,6 +346,338 @@ port register in ``func``, and at the east end of a slab it stood up to 160 um
 inside the die and came 58 to 73 ps off the registers' mean. A flop that
 samples a top input port directly never ends a chain.
 
+Spare cells
+-----------
+
+Every level carries spare cells, so that a late change to the base release can
+be made in metal alone. The spares stand in clusters of 21 next to the logic
+that is most likely to change, with their inputs tied and their outputs open,
+and they are in every database from placement on. A metal-only ECO then
+rewires spares and leaves every cell of the base where it is.
+
+Counts
+~~~~~~
+
+Each level carries about 1% of its final cell count, in clusters of 21
+spares. At that share an ECO of the size of ECO 1 (twelve gates) fits in one or
+two clusters, with its AND and OR terms built from the NAND2, NOR2 and
+inverters, and its long wires driven by the BUFx4. A cluster with its tie
+cells takes 2.7 um2, which adds about 1% to each level's cell area and 0.6
+points to the bank's utilization, within the floorplan check's margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Final cells (own)
+     - Clusters
+     - Spares
+     - Tie cells
+     - Share
+   * - ``fst_bank`` (each of four)
+     - 22,400
+     - 11
+     - 231
+     - 22
+     - 1.03%
+   * - ``fst_front``
+     - 29,500
+     - 14
+     - 294
+     - 28
+     - 1.00%
+   * - ``fst_top``
+     - 28,600
+     - 14
+     - 294
+     - 28
+     - 1.03%
+
+With four banks, one tracker carries 1,512 spares.
+
+Mix
+~~~
+
+Every cluster has the same cells, all of the RVT flavour at x1 or x2 drive
+where the kit has it. SLVT is never used, so the spares leave the SLVT share
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied to
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 4
+     - low
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 4
+     - low
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 2
+     - high
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 2
+     - high
+   * - ``AO22x1_ASAP7_75t_R``
+     - 2
+     - high
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``BUFx4_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - D low, SE on ``scan_en``, SI on the chain
+
+Each cluster has one ``TIELOx1_ASAP7_75t_R`` and one ``TIEHIx1_ASAP7_75t_R``,
+placed with it. The low tie drives 24 pins and the high tie 20, so both
+constants stand in every cluster for an ECO that needs one. Every combinational
+spare and both tie cells and their nets are dont_touch, so that
+``repair_design``, ``repair_timing`` and resizing leave them alone.
+
+The spare scan flops are not dont_touch, because the tree builder stops on a
+dont_touch sink (ODB-0370). Their CLK is on the clock net before the tree is
+built, so each becomes a sink of a nearby leaf, and they join the scan chains
+through the normal stitching by location. Their QN therefore drives the next
+SI of a chain, which is the one spare output that is not open. A spare flop can
+be resized by the repair steps, so the check accepts any SDFH drive of the RVT
+or LVT flavour.
+
+Clusters
+~~~~~~~~
+
+The place stage (``flow/lib/spares.tcl``) inserts the spares after global
+placement and before scan stitching. Each level lists its groups in
+``flow/blocks/LEVEL/spares.tcl``: a group name, a regular expression on
+instance names and a number of clusters. Synthesis leaves the gates
+anonymous, so the patterns match the registers of the logic. For a group of n
+clusters, the matching cells are cut into n slices along their longer extent,
+and ten rounds of nearest-centre grouping move each site to the middle of the
+cells it serves. The cluster then takes the free box nearest its site that lies
+on rows, outside macros and their halos, hard placement blockages (the sensor
+keep-out at the top) and the clusters placed before it. Legal placement
+follows in the same stage.
+
+Spares are named ``spare_GROUP_K_N`` (for example ``spare_issue_2_14``), and
+tie cells ``spare_GROUP_K_tie_low`` and ``spare_GROUP_K_tie_high``.
+
+In the bank the groups follow the read-modify-write pipeline's control and
+the purge scan. The SRAM address and enable registers stand at the SRAM pins
+and are left out of the issue group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank group
+     - Registers matched
+     - Clusters
+     - Centres (um)
+   * - ``issue``
+     - ``u_issue`` hold and clear state, ``a_descriptor``, ``a_purge``,
+       ``a_clear``, ``a_forward``, ``a_set``, ``write_phase``, ``table_ready``
+       (27)
+     - 4
+     - (8.3, 9.6), (20.6, 31.3), (23.3, 12.3), (69.8, 38.7)
+   * - ``update``
+     - compare and update control ``b_*`` flags and ``b_set``, ``x_set``,
+       ``x_kind``, ``sts_*`` (43)
+     - 4
+     - (24.2, 9.7), (26.1, 7.3), (32.0, 17.3), (57.8, 2.6)
+   * - ``purge``
+     - ``u_issue.purge*``, ``purging``, ``purge_start``, ``threshold`` (34)
+     - 3
+     - (11.0, 11.2), (15.3, 11.1), (24.2, 4.7)
+
+In the front end the groups follow the steering into each bank's queue and
+sender, and the configuration decode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Front-end group
+     - Registers matched
+     - Clusters
+     - Centres (um)
+   * - ``steer_bank0``
+     - ``g_bank[0].u_queue`` count and pointers, ``g_bank[0].u_send`` credits,
+       valid and credit pin (12)
+     - 2
+     - (20.1, 100.5), (29.4, 121.3)
+   * - ``steer_bank1``
+     - the same for bank 1 (12)
+     - 2
+     - (18.5, 108.2), (24.9, 157.0)
+   * - ``steer_bank2``
+     - the same for bank 2 (12)
+     - 2
+     - (22.6, 65.0), (20.8, 92.5)
+   * - ``steer_bank3``
+     - the same for bank 3 (12)
+     - 2
+     - (26.3, 72.7), (18.1, 87.5)
+   * - ``config``
+     - ``u_config``, ``u_hash.out_side``, ``out_valid``, ``out_below``,
+       ``threshold``, ``sts_*`` (190)
+     - 6
+     - (34.7, 105.6), (19.1, 110.3), (33.2, 111.7), (17.7, 119.0),
+       (18.5, 136.9), (22.2, 178.9)
+
+At the top the groups follow control and status, reset, the sensor port, the
+export merge with its output buffer in the east column, and both capture-bus
+columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top group
+     - Registers matched
+     - Clusters
+     - Centres (um)
+   * - ``control``
+     - ``u_control`` (953)
+     - 5
+     - (66.1, 144.2), (180.1, 149.2), (194.1, 167.1), (210.4, 154.7),
+       (207.4, 139.5)
+   * - ``reset``
+     - ``u_reset`` (8)
+     - 1
+     - (78.2, 144.4)
+   * - ``sensor_port``
+     - ``u_sensor_port`` (42)
+     - 1
+     - (211.5, 157.4), south of the keep-out
+   * - ``merge``
+     - ``u_merge`` grant, lane grant, arrival and export state, and each
+       receive FIFO's count, pointers and credit (100)
+     - 2
+     - (188.2, 139.0), (242.6, 141.8)
+   * - ``merge_output``
+     - ``u_merge.u_output`` (259)
+     - 1
+     - (323.2, 141.1)
+   * - ``capture_west``
+     - ``u_capture_west``, stage 1 (528)
+     - 2
+     - (22.4, 16.9), (22.4, 267.5)
+   * - ``capture_east``
+     - ``u_capture_east``, stage 2 (528)
+     - 2
+     - (341.4, 60.9), (341.4, 222.7)
+
+Reach
+~~~~~
+
+The reach of a level is the largest distance from any register of its groups
+to the nearest cluster, measured between cell centres. The limit stands in the
+level's plan file. The figures below are from the development runs of the
+spare cells on the sources of f973fae, at the clock tree stage
+(``4_cts.odb``), and they equal those of the placed databases within 0.1 um.
+The top was placed on the partition views of Release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Reach
+     - Farthest register
+     - Limit
+   * - ``fst_bank``
+     - 20.7 um
+     - ``a_forward[2]``
+     - 30 um
+   * - ``fst_front``
+     - 17.3 um
+     - ``g_bank[1].u_send.link_valid``
+     - 25 um
+   * - ``fst_top``
+     - 57.1 um
+     - ``u_capture_east.out_ctrl[15]``
+     - 70 um
+
+The capture columns set the top's figure, since two clusters serve a column
+the height of the die.
+
+Routing room
+~~~~~~~~~~~~
+
+Every spare and tie cell gets a placement padding of two sites (0.108 um) on
+each side. The fill later takes those sites, and they keep the spare's M1 pins
+clear of its neighbours' pins, so that the ECO route can reach them on M2.
+Padding is not stored in the database, so each stage that legalises
+(placement, clock tree, the repair at global route and the ECO stage) pads
+the spares again. Without it at the clock tree stage, 114 of the bank's 253
+spare and tie cells lost a gap to new buffers and legalisation. With it, every
+spare and tie cell of the bank, the front end and the top kept two free sites
+on each side at ``4_cts.odb``.
+
+A partial placement blockage round each cluster was not chosen. The cluster
+sites are known only after global placement, and the detailed placer does not
+read partial blockages, so a blockage would have needed a second global
+placement for a small gain in local density.
+
+Checks
+~~~~~~
+
+The floorplan and scan check of each level (``make LEVEL-check`` for the
+partitions, ``make fst_top-floorplan-check`` for the top) holds the placed
+database to the plan, and ``make spare-check LEVEL=...`` does the same on the
+final database (``6_final.odb``) as one of the project's own checks in
+``make signoff``. Both check, for every planned cluster:
+
+* the mix and the two tie cells, and no cluster outside the plan;
+* every spare placed, and within 12 um of its cluster's centre;
+* every input of a combinational spare and every flop's D driven by a tie
+  cell of the cluster, and every combinational output open;
+* each flop's CLK on a clock driver, SE driven from ``scan_en`` through buffers,
+  SI driven, and QN reaching the next scan flop or ``scan_out``;
+* dont_touch on every combinational spare and tie cell, and not on a flop;
+* the level's reach within its limit.
+
+``spare-check-bad`` runs the check on
+``tests/cases/checks/fst_bank_bad_spares.def`` and expects it to fail with
+each of the planted faults. The scan shift simulation counts and shifts the
+spare flops with the others.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A change made with spares keeps every cell of the base in its place, and its
+route must keep every wire that the change does not touch. The route of ECO 1
+ran the detailed router twice over the whole die and took 42.5 min for 31
+nets. The next ECO will route only its changed nets:
+
+#. The ECO stage reads the base's ``6_final.odb``, clears dont_touch on the
+   spares it takes, moves their inputs from the tie nets to the new logic and
+   connects their outputs. No cell is added, moved or removed, fill included.
+#. The changed nets are those with a new or removed pin: the new nets, the
+   nets that the spares now drive or load, and the tie nets that lost a load.
+   The stage writes the patched DEF and the list of changed nets.
+#. A scratch session reads that DEF (read from the ``.odb``, such a session
+   crashes), makes every other net special with its shapes as special wires,
+   strips the changed nets' wires, and runs global and detailed routing on
+   them alone.
+#. The changed nets' wiring from the scratch session is spliced into the
+   patched DEF, which the stage reads back and writes as the ECO's final
+   database. The stage stops if any held net's wiring differs from the
+   start DEF.
+
+At the figures known for this method (20 spare gates in 17,000 cells routed in
+22 s, with the upper layers unchanged), the route should take minutes rather
+than the 42.5 min of ECO 1.
+
+The ECO's own sign-off configuration holds the base with a ``[frozen]`` table
+on the base's ``6_final.odb`` that keeps ``base_layers`` (the same cells in the
+same places, fill too), ``ports``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree``. A used spare flop keeps its leaf and its place in the chain,
+so the clock tree and the scan chains stay as they are.
+
 Budgets
 -------
 

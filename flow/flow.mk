@@ -9,19 +9,22 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_splash -threads 4
 
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
-# The extract and eco stages alone read their own library files, so a change there reruns only those stages
-STAGE_LIBRARY := flow/lib/check_floorplan.tcl flow/lib/abstract.tcl flow/lib/extract.tcl flow/lib/eco.tcl
+# The extract and eco stages alone read their own library files, so a change there reruns only those stages.
+# The spare cells are placed in the place stage, and later stages only pad them, so their procs are inputs of
+# the stages that legalise and the plan is an input of the place stage alone.
+STAGE_LIBRARY := flow/lib/check_floorplan.tcl flow/lib/abstract.tcl flow/lib/extract.tcl flow/lib/eco.tcl \
+	flow/lib/spares.tcl flow/lib/spare_check.tcl
 FLOW_LIBRARY := $(sort $(filter-out $(STAGE_LIBRARY),$(wildcard flow/lib/*.tcl)))
 
 # Inputs of each stage, beside the previous stage's output
 flow_inputs_synth = flow/blocks/$(1)/synth.tcl flow/blocks/$(1)/files.f $(shell cat flow/blocks/$(1)/files.f 2>/dev/null)
 flow_inputs_floorplan = flow/blocks/$(1)/floorplan.tcl flow/blocks/$(1)/power.tcl constraints/$(1).sdc
-flow_inputs_place = flow/blocks/$(1)/place.tcl constraints/$(1).sdc
-flow_inputs_cts = flow/blocks/$(1)/clock.tcl constraints/$(1).sdc
-flow_inputs_route = flow/blocks/$(1)/route.tcl constraints/$(1).sdc
+flow_inputs_place = flow/blocks/$(1)/place.tcl flow/blocks/$(1)/spares.tcl flow/lib/spares.tcl constraints/$(1).sdc
+flow_inputs_cts = flow/blocks/$(1)/clock.tcl flow/lib/spares.tcl constraints/$(1).sdc
+flow_inputs_route = flow/blocks/$(1)/route.tcl flow/lib/spares.tcl constraints/$(1).sdc
 flow_inputs_detail = flow/blocks/$(1)/detail.tcl constraints/$(1).sdc
 flow_inputs_extract = flow/lib/extract.tcl flow/lib/eco.tcl constraints/$(1).sdc
-flow_inputs_eco = flow/blocks/$(1)/eco.tcl flow/lib/eco.tcl constraints/$(1).sdc
+flow_inputs_eco = flow/blocks/$(1)/eco.tcl flow/lib/eco.tcl flow/lib/spares.tcl constraints/$(1).sdc
 
 .PHONY: flow-force
 flow-force:
@@ -97,7 +100,7 @@ $(eval $(call flow_level,fst_bank))
 $(eval $(call flow_level,fst_front))
 
 # The floorplan check must fail on its bad bank floorplan, with each of these findings
-FLOORPLAN_BAD_FINDINGS := 'allows only R0 MY' 'plain channel east of u_ram' 'on the top edge' 'supply pin VDD on M4' \
+BANK_FLOORPLAN_BAD_FINDINGS := 'allows only R0 MY' 'plain channel east of u_ram' 'on the top edge' 'supply pin VDD on M4' \
 	'has no scan' 'does not reach scan_out'
 
 .PHONY: fst_bank-check-bad
@@ -106,7 +109,7 @@ fst_bank-check-bad:
 	@if BUILD=build/fst_bank LEVEL=fst_bank DATABASE=tests/cases/fst_bank_bad_floorplan.def $(OPENROAD) \
 		flow/lib/check_floorplan.tcl > build/fst_bank/logs/check_bad.log 2>&1; then \
 		echo "fst_bank-check passed on its bad floorplan"; exit 1; fi
-	@for finding in $(FLOORPLAN_BAD_FINDINGS); do \
+	@for finding in $(BANK_FLOORPLAN_BAD_FINDINGS); do \
 		grep -q "$$finding" build/fst_bank/logs/check_bad.log || { echo "fst_bank-check missed: $$finding"; exit 1; }; \
 	done
 	@echo "fst_bank-check failed on its bad floorplan as expected: $$(grep -c '^FAIL' build/fst_bank/logs/check_bad.log) findings"

@@ -10,10 +10,12 @@ KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECKS_MAKE = $(MAKE) --no-print-directory -f scripts/checks.mk
 
 .PHONY: script-checks script-checks-bad xcheck xcheck-bad scan-check scan-check-bad flat-timing flat-timing-bad \
-	vt-share vt-share-bad clock-report clock-report-bad fst_top-bumps bump-map ir-shares ir-split ir-split-bad
+	vt-share vt-share-bad clock-report clock-report-bad fst_top-bumps bump-map ir-shares ir-split ir-split-bad \
+	spare-check spare-check-bad
 
 # Every check to its end, each with its own log
-CHECK_RUNS := xcheck scan-check:fst_bank scan-check:fst_front scan-check:fst_top flat-timing vt-share clock-report ir-split
+CHECK_RUNS := xcheck scan-check:fst_bank scan-check:fst_front scan-check:fst_top flat-timing vt-share clock-report ir-split \
+	spare-check:fst_bank spare-check:fst_front spare-check:fst_top
 
 script-checks:
 	@mkdir -p $(CHECKS)
@@ -23,7 +25,7 @@ script-checks:
 		else echo "FAIL  $$run, see $$log"; status=1; fi; \
 	done; exit $$status
 
-script-checks-bad: xcheck-bad scan-check-bad flat-timing-bad vt-share-bad clock-report-bad ir-split-bad
+script-checks-bad: xcheck-bad scan-check-bad flat-timing-bad vt-share-bad clock-report-bad ir-split-bad spare-check-bad
 
 # Expect a check to fail on a bad input, and for the reason given: make target, log, pattern
 define expect_failure
@@ -249,3 +251,28 @@ ir-split-bad:
 	$(call expect_failure,ir-shares IR_LEVELS="$(IR_BAD_LEVELS)",$(CHECKS)/bad/ir_missing.log,IR FAIL fst_top VDDA: no drop figure)
 	$(call expect_failure,ir-shares IR_LEVELS="$(IR_BAD_LEVELS)",$(CHECKS)/bad/ir_sum.log,IR FAIL sum VSS: 2.020)
 	$(call expect_failure,bump-map BUMP_MAP=tests/cases/checks/ir_split_bumps_moved.toml BUMP_OUT=$(CHECKS)/bad/bumps,$(CHECKS)/bad/ir_bumps.log,149.808)
+
+# Spare cells of each level's final database held to the level's plan
+SPARE_LEVEL ?= $(or $(LEVEL),fst_bank)
+SPARE_DATABASE ?= build/$(SPARE_LEVEL)/6_final.odb
+SPARE_OUT ?= $(CHECKS)/spares
+
+spare-check:
+	@mkdir -p $(SPARE_OUT)
+	@test -f $(SPARE_DATABASE) || { echo "SPARES missing file $(SPARE_DATABASE)"; exit 1; }
+	LEVEL=$(SPARE_LEVEL) DATABASE=$(SPARE_DATABASE) $(OPENROAD_CHECK) scripts/spare_check.tcl \
+		> $(SPARE_OUT)/$(SPARE_LEVEL).log 2>&1 || { grep -e '^SPARES' -e '^spares' -e ERROR $(SPARE_OUT)/$(SPARE_LEVEL).log; exit 1; }
+	@grep -e '^spares' -e '^SPARES' $(SPARE_OUT)/$(SPARE_LEVEL).log
+
+SPARE_BAD_FINDINGS := 'issue_0 has 3 NAND2x1_ASAP7_75t_R, planned 4' 'input B is open' 'output Y drives' 'is UNPLACED' \
+	'input D is not tied' 'input SI is open' 'QN does not reach' 'cluster extra_0 is not in the plan' \
+	'cluster update_0 has no spare cells' 'register threshold_q of purge lies'
+
+spare-check-bad:
+	$(call expect_failure,spare-check SPARE_LEVEL=fst_bank SPARE_DATABASE=tests/cases/checks/fst_bank_bad_spares.def \
+		SPARE_OUT=$(CHECKS)/bad/spares,$(CHECKS)/bad/spares.log,SPARES FAIL: .* findings)
+	@for finding in $(SPARE_BAD_FINDINGS); do \
+		grep '^SPARES FAIL' $(CHECKS)/bad/spares.log | grep -q "$$finding" \
+			|| { echo "spare-check missed: $$finding"; exit 1; }; \
+	done
+	@echo "spare-check found every planted fault: $$(grep -c '^SPARES FAIL ' $(CHECKS)/bad/spares.log) findings"

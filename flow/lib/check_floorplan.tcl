@@ -1,4 +1,4 @@
-# Holds a placed level to its floorplan and scan settings: LEVEL names the level, DATABASE the .odb or .def
+# Holds a placed level to its floorplan, scan settings and spare cell plan: LEVEL names the level, DATABASE the .odb or .def
 
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
@@ -305,6 +305,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Spare cells
+source flow/lib/spares.tcl
+source flow/lib/spare_check.tcl
+source flow/blocks/$::env(LEVEL)/spares.tcl
+check_spares $spare_plan $spare_reach
 
 if {[llength $failures]} {
   puts "CHECK FAIL: [llength $failures] findings on $::env(LEVEL)"

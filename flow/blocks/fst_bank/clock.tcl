@@ -5,8 +5,10 @@ source flow/lib/floorplan.tcl
 source flow/lib/clock.tcl
 source flow/lib/repair.tcl
 source flow/blocks/fst_bank/setup.tcl
+source flow/lib/spares.tcl
 
 open_stage $::env(BUILD)/3_place.odb
+pad_spares
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 # SRAM clock pins stay off the clock net while the tree is built, so that the SRAMs get no macro tree of their own

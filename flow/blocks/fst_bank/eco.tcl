@@ -4,9 +4,11 @@ source flow/lib/stage.tcl
 source flow/lib/repair.tcl
 source flow/lib/eco.tcl
 source flow/blocks/fst_bank/setup.tcl
+source flow/lib/spares.tcl
 
 set ::clock_tree_built 1
 open_stage $::env(BUILD)/5_detail.odb
+pad_spares
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment

@@ -3,12 +3,17 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
 source flow/blocks/fst_bank/setup.tcl
+source flow/lib/spares.tcl
+source flow/blocks/fst_bank/spares.tcl
 
 open_stage $::env(BUILD)/2_floorplan.odb
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Spare cells, before stitching so that their flops join the chains
+place_spares $spare_plan
 
 # Scan chains by location
 scan_stitch_chains $scan_chains scan_in scan_out $scan_edge

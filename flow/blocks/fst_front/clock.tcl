@@ -5,8 +5,10 @@ source flow/lib/floorplan.tcl
 source flow/lib/clock.tcl
 source flow/lib/repair.tcl
 source flow/blocks/fst_front/setup.tcl
+source flow/lib/spares.tcl
 
 open_stage $::env(BUILD)/3_place.odb
+pad_spares
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 # Tree

@@ -3,9 +3,11 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/repair.tcl
 source flow/blocks/fst_front/setup.tcl
+source flow/lib/spares.tcl
 
 set ::clock_tree_built 1
 open_stage $::env(BUILD)/4_cts.odb
+pad_spares
 
 # Global route on M2 to the partition's top layer, clocks on M4 and above
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer

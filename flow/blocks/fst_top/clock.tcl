@@ -5,12 +5,14 @@ source flow/lib/floorplan.tcl
 source flow/lib/clock.tcl
 source flow/lib/repair.tcl
 source flow/blocks/fst_top/setup.tcl
+source flow/lib/spares.tcl
 source flow/blocks/fst_top/views.tcl
 source flow/blocks/fst_top/capture.tcl
 source flow/blocks/fst_top/clock_top.tcl
 source flow/blocks/fst_top/port_skew.tcl
 
 open_top_stage $::env(BUILD)/3_place.odb
+pad_spares
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 # Partition and sensor clock pins stay off the clock net while the tree is built. Left on, the tree builder

@@ -6,6 +6,7 @@ source flow/lib/repair.tcl
 source flow/lib/eco.tcl
 
 source flow/blocks/fst_top/setup.tcl
+source flow/lib/spares.tcl
 source flow/blocks/fst_top/views.tcl
 source flow/blocks/fst_top/routing.tcl
 source flow/blocks/fst_top/port_skew.tcl
@@ -13,6 +14,7 @@ source flow/blocks/fst_top/eco_route.tcl
 
 set ::clock_tree_built 1
 open_top_stage $::env(BUILD)/5_detail.odb
+pad_spares
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 dict for {layer adjustment} $route_adjustments {

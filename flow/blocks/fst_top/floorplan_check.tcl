@@ -1,4 +1,4 @@
-# Holds the placed top to its floorplan and scan targets. DATABASE names the .odb or .def; a DEF is read on the
+# Holds the placed top to its floorplan, scan targets and spare cell plan. DATABASE names the .odb or .def; a DEF is read on the
 # kit's LEFs, the sensor's and those in LEFS (by default the partition abstracts).
 
 source flow/lib/kit.tcl
@@ -317,6 +317,12 @@ dict for {key master} $segments {
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] > 1.01 * [tcl::mathfunc::min {*}$lengths] + 1} {
   fail "chain lengths differ by more than 1%"
 }
+
+# Spare cells
+source flow/lib/spares.tcl
+source flow/lib/spare_check.tcl
+source flow/blocks/fst_top/spares.tcl
+check_spares $spare_plan $spare_reach
 
 if {$failures} {
   puts "CHECK FAIL: $failures findings on the top floorplan"

@@ -7,6 +7,8 @@ source flow/blocks/fst_top/setup.tcl
 source flow/blocks/fst_top/views.tcl
 source flow/blocks/fst_top/capture.tcl
 source flow/blocks/fst_top/scan_top.tcl
+source flow/lib/spares.tcl
+source flow/blocks/fst_top/spares.tcl
 
 open_top_stage $::env(BUILD)/2_floorplan.odb
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
@@ -16,6 +18,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # Capture and export flops, fixed at floorplan, may now be resized
 release_edge_flops
+
+# Spare cells, before stitching so that their flops join the chains
+place_spares $spare_plan
 
 # Scan chains by location
 stitch_top_scan

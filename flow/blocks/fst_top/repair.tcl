@@ -4,11 +4,13 @@ source flow/lib/stage.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/repair.tcl
 source flow/blocks/fst_top/setup.tcl
+source flow/lib/spares.tcl
 source flow/blocks/fst_top/views.tcl
 source flow/blocks/fst_top/routing.tcl
 
 set ::clock_tree_built 1
 open_top_stage $::env(BUILD)/4_cts.odb
+pad_spares
 set_propagated_clock [all_clocks]
 route_globally 5_repair
 

@@ -35,6 +35,8 @@ build/fst_top/$(1).scripts: flow-force
 endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_scripts,$(stage))))
 top_inputs = build/fst_top/views.inputs build/fst_top/$(1).scripts
+# The repair stage legalises, so it pads the spares too
+flow_inputs_repair = flow/lib/spares.tcl
 
 $(eval $(call flow_stage,fst_top,synth,1_synth.v,,$(YOSYS) -c flow/blocks/fst_top/synth.tcl))
 $(eval $(call flow_stage,fst_top,floorplan,2_floorplan.odb,build/fst_top/1_synth.v $(call top_inputs,floorplan),$(OPENROAD) flow/blocks/fst_top/floorplan.tcl))
