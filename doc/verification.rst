@@ -65,7 +65,7 @@ Bench runs
        cycles after a reset wait out the quiet time, the read of
        ``SENSOR_CMD`` sees the first write, and each command gets one
        reading, in order, whose count follows on from the commands that the
-       sensor saw before the reset. Fails on Release 1.1 (review row I21).
+       sensor saw before the reset. Failed on Release 1.1 (review row I21).
    * - ``capture``
      - The two-cycle delay of the capture bus in every cycle, through resets.
    * - ``purge_traffic``
@@ -102,15 +102,11 @@ Coverage and mutants
 --------------------
 
 Figures from sign-off (``--only lock,design,bench,mutants,coverage``) in CI at
-commit 4a45fed, on a fresh clone. The top's were measured again after the
-merge's grant changed (review row I13) and the fairness check joined the
-``backpressure`` run, with the same counts and the same survivors; before that
-check, two mutants of the grant's hold condition survived.
-With the new ``sensor`` run, which fails on Release 1.1, neither figure can be
-taken on the base top any more, since both need every run to pass. The row of
-ECO 1's sources comes from a development run of sign-off on its patched
-sources (``--only design,bench,coverage,mutants``, 13 runs), with the same
-survivors.
+commit 4a45fed for the partitions, which the release did not change, and for
+the top from a development run of sign-off (``--only coverage,mutants``) on
+the RTL of 8769160 with the bench of 0b9b0d7, twelve runs. The survivors are
+the same five as before, and no mutant of the reset, the sensor port or the
+configuration control survived.
 
 .. list-table::
    :header-rows: 1
@@ -133,13 +129,8 @@ survivors.
    * - ``fst_top``
      - 27 of 30
      - 18 of 20
-     - 100%
-     - 100%
-   * - ``fst_top``, ECO 1's sources
-     - 27 of 30
-     - 18 of 20
-     - 100%
-     - 100%
+     - 100% of 496
+     - 100% of 195
 
 One branch is excluded from coverage, the receiver's ``pop && !send_credit``
 in ``fst_link_rx``, because no entry can be freed while the link is closed.
@@ -191,7 +182,8 @@ Own checks
 ----------
 
 Figures from the release run of Release 1.2 (record Release 1.2), which gave
-the same figures as Release 1.1's for the base top, unless a row names
+the same figures as Release 1.1's for the base top, until Release 2.0 has its
+own release run, unless a row names
 another run.
 
 .. list-table::
@@ -245,17 +237,13 @@ another run.
      - Passes on the RTL: after
        the wrap ``CNT_ACCEPT`` reads 4, ``CNT_DISCARD`` 2, ``CNT_HIT`` 4 and
        ``CNT_INSERT`` 3. Fails on counters that saturate.
-   * - ``eco-checks``
-     - ``flat-timing``, ``scan-check``, ``vt-share``, ``ir-split``, the
-       timing model and ``liberty-check`` on ECO 1's top, each the base's
-       own check with the ECO top's netlist, parasitics and sign-off run in
-       place of the base's.
-     - Passes: flat setup +24.8 ps at SS and hold +8.7 ps at FF in
-       ``func``, +2,720.2 ps and +8.7 ps in ``shift``; the eight chains
-       shift 2,901 bits intact; 0 of 147,750 cells SLVT; IR sums 1.285% and
-       1.165%; the timing model within the base's margins at SS and FF. The
-       bad inputs are the base checks' own, which do not
-       depend on the top.
+   * - ``spare-check`` (each level)
+     - The final database against the level's spare plan: clusters and their
+       mix, tie cells, inputs tied and outputs open, spare flops clocked and
+       on a chain, dont_touch, and the reach from the groups' registers to
+       the nearest cluster.
+     - Passes on the clock-tree databases of a development run. Fails on a
+       bad bank DEF with each of its planted faults.
    * - Stage gate (``flow/stage_gate.tcl``)
      - Unmatched constraint queries, check_timing findings, illegal macros,
        open supplies.
@@ -272,18 +260,19 @@ another run.
 Misses
 ------
 
-The ``sensor`` run fails on Release 1.1: a reading of a command written four
-or six cycles before a one-cycle ``rst_n`` pulse leaves after the reset (cycle
-1797, reading 0x6218). It stays in the bench, and the base top's sign-off
-lists it, with the gate-level runs and the coverage and mutant runs that need
-every run to pass, as open. ECO 1 fixes it (review row I21), and its run
-passes.
+No run fails on the current sources. The ``sensor`` run failed on Release
+1.1 (review row I21), whose top is no longer built from this checkout.
 
 Not checked yet
 ---------------
 
 A write of 0xFFFF in the cycle of a raise that does not saturate, hits on a
 record whose purge a lowering write leaves open, a count that saturates during
-a purge, and the sensor's own count across a reset. Counter reads taken during
+a purge, and the sensor's count wrapping at 256. The sensor run checks the
+timing of a reading after a reset against the earliest cycle in which a held
+command could be answered, with two cycles for the top's registers, while
+the top takes four. A quiet time one or two cycles short is therefore caught
+only by the leaked reading in the run at the bound of 32, at one offset of
+its sweep. Counter reads taken during
 traffic are checked as a range. The acceptance rules of ``purge_traffic`` were
 each seen in use by a passing run, but no mutant has been aimed at them.
