@@ -6,6 +6,7 @@ source flow/lib/spares.tcl
 source flow/lib/spare_check.tcl
 source flow/blocks/$::env(LEVEL)/setup.tcl
 source flow/blocks/$::env(LEVEL)/spares.tcl
+source flow/blocks/$::env(LEVEL)/spare_limits.tcl
 
 set failures 0
 proc fail {message} {

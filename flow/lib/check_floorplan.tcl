@@ -310,6 +310,7 @@ foreach inst [$block getInsts] {
 source flow/lib/spares.tcl
 source flow/lib/spare_check.tcl
 source flow/blocks/$::env(LEVEL)/spares.tcl
+source flow/blocks/$::env(LEVEL)/spare_limits.tcl
 check_spares $spare_plan $spare_reach
 
 if {[llength $failures]} {

@@ -55,7 +55,7 @@ proc eco_repair {spef} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  detailed_placement {*}[legalizer_reach]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

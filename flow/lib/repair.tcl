@@ -46,6 +46,14 @@ proc add_hold_delay_cells {margin cell reserve {rounds 1}} {
   return $added
 }
 
+# Legaliser reach beyond its default of 500 sites and 100 rows, where the level sets legalizer_max_displacement
+proc legalizer_reach {} {
+  if {[info exists ::legalizer_max_displacement]} {
+    return [list -max_displacement $::legalizer_max_displacement]
+  }
+  return {}
+}
+
 # One round of repair on global-route parasitics, rerouting only what changed. Setup repair keeps the hold buffers
 # of the tree stage, which it would otherwise take out again on input pins.
 proc repair_on_global_route {setup_margin hold_margin} {
@@ -57,6 +65,6 @@ proc repair_on_global_route {setup_margin hold_margin} {
   unset_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
   add_hold_delay_cells $hold_margin $hold_delay_cell $hold_setup_reserve
-  detailed_placement
+  detailed_placement {*}[legalizer_reach]
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/reports/5_route.congestion.rpt
 }

@@ -191,6 +191,10 @@ proc place_spare_cluster {name site clock_net enable_net} {
   set site_width [[lindex [$block getRows] 0] getSpacing]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+  # global_connect skips dont_touch cells, so the supplies are joined here, before dont_touch is set
+  set power [$block findNet VDD]
+  set ground [$block findNet VSS]
+
   set low [odb::dbNet_create $block spare_${name}_low]
   set high [odb::dbNet_create $block spare_${name}_high]
   set cells {}
@@ -250,6 +254,12 @@ proc place_spare_cluster {name site clock_net enable_net} {
     $cell setOrient [$row getOrient]
     $cell setLocation [expr {$origin + ($x + $spare_padding * $site_width - $origin) / $site_width * $site_width}] $row_y
     $cell setPlacementStatus PLACED
+    foreach iterm [$cell getITerms] {
+      switch [$iterm getSigType] {
+        POWER { $iterm connect $power }
+        GROUND { $iterm connect $ground }
+      }
+    }
     $cell setDoNotTouch [expr {![spare_is_flop $cell]}]
     set x [expr {$x + $width}]
   }

@@ -79,6 +79,10 @@ set global_route_setup_margin 12
 # repair_design keeps slew this far (%) under the Liberty limit of 320 ps, because routed wires read slower than
 # their estimate (9% over the limit on the bank's SRAM data inputs)
 set slew_margin 20
+# Rows stop at the SRAM halo outside the strip, so repair can put a buffer for a wire over an SRAM where no row is,
+# and the nearest row in the strip may lie 28 um off. The legaliser may therefore look 54 um (1,000 sites, 200 rows)
+# each way, where its default of 27 um failed on one such buffer.
+set legalizer_max_displacement {1000 200}
 
 # Fill, in each Vt flavour of the placement, since the filler must match the implant of its neighbours
 set fill_cells [concat {*}[lmap vt $place_vts {

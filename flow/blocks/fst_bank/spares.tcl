@@ -8,6 +8,3 @@ set spare_plan {
   update {^(b_(set|target|purge_ways|hit|insert|replace|refuse|saturate|drop|descriptor|clear|purge)|x_(set|kind)|sts_)} 4
   purge {^(u_issue\.purg|purge_start|threshold)} 3
 }
-
-# Largest distance (um) from a register of these groups to its nearest cluster
-set spare_reach 30.0

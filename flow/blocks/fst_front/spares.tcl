@@ -9,6 +9,3 @@ set spare_plan {
   steer_bank3 {^g_bank\[3\]\.u_(queue\.(count|write_ptr|read_ptr)|send\.(credits|link_valid|credit_pin))} 2
   config {^(u_config\.|u_hash\.out_(side|valid|below)|threshold|sts_)} 6
 }
-
-# Largest distance (um) from a register of these groups to its nearest cluster
-set spare_reach 25.0

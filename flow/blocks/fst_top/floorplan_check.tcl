@@ -322,6 +322,7 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] > 1.01 * [tcl::mathfu
 source flow/lib/spares.tcl
 source flow/lib/spare_check.tcl
 source flow/blocks/fst_top/spares.tcl
+source flow/blocks/fst_top/spare_limits.tcl
 check_spares $spare_plan $spare_reach
 
 if {$failures} {

@@ -11,6 +11,3 @@ set spare_plan {
   capture_west {^u_capture_west\.} 2
   capture_east {^u_capture_east\.} 2
 }
-
-# Largest distance (um) from a register of these groups to its nearest cluster
-set spare_reach 70.0

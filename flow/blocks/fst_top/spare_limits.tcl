@@ -1,0 +1,2 @@
+# Largest distance (um) from a register of the spare groups to its nearest cluster, held by the checks alone
+set spare_reach 70.0
