@@ -550,7 +550,10 @@ that one. A reviewer who had no part in the change got only the
 requirements, the interface document, the plan and the RTL diff, and worked
 resets of one and several cycles, resets inside the quiet time, random
 power-up states and both latency ends through small simulations of the
-changed modules.
+changed modules (rows B1 to B4). A second reviewer got the requirements, the
+plan with its section on spare cells and the diff of the flow scripts that
+place and check them, and tried their insertion and checks on a small ASAP7
+design of its own (rows B5 to B10).
 
 .. list-table::
    :header-rows: 1
@@ -599,3 +602,54 @@ changed modules.
      - Every reset of every bench run checks both pins from the third cycle
        to the end of the internal reset. One register more in the reset's
        distribution fails the ``reset`` run there.
+   * - B5
+     - Spare and tie cells were created without supply connections, and
+       ``global_connect`` skips dont_touch cells, so every combinational
+       spare and tie cell kept open VDD and VSS pins (462 a bank).
+     - high
+     - The insertion joins each cell's supply pins before it sets
+       dont_touch, and the spare check fails on an open or wrong supply pin.
+     - The spare check on every level's final database and its bad input,
+       and sign-off ``lvs`` and ``ir``.
+   * - B6
+     - The plan's metal-only ECO cleared dont_touch on the spares it takes,
+       but the tie nets are dont_touch too, and moving a spare's input off
+       its tie net then fails (ODB-0372).
+     - high
+     - The plan clears dont_touch on the tie nets that the change touches as
+       well, rewires and sets it again.
+     - The next ECO's stage, which is built with it.
+   * - B7
+     - A DEF does not carry dont_touch, so the spare check failed every
+       combinational spare of a good DEF, and its bad input failed whatever
+       it planted. A DEF read back after the ECO route would also lose
+       dont_touch on the unused spares.
+     - medium
+     - On a DEF the check says that it did not judge dont_touch, and the
+       dont_touch fault is planted in a database. The plan sets dont_touch
+       again after the ECO reads its routed DEF back.
+     - ``spare-check-bad``.
+   * - B8
+     - The check passed a spare flop clocked from a tie net, a scan input
+       tied low, a spare input on the other tie and a whole cluster moved
+       14 um.
+     - medium
+     - The check follows each flop's clock to a tree buffer, each SI to a
+       flop or ``scan_in``, each input to its own cluster's tie of the
+       planned polarity, and holds each cluster within reach of its group.
+     - ``spare-check-bad``, with each fault planted.
+   * - B9
+     - The reach was a straight line between cell centres, about 70% of the
+       wire it stands for, and it crossed the sensor's keep-out.
+     - low
+     - The reach is the Manhattan distance, and the plan says how the
+       keep-out is treated.
+     - The spare check.
+   * - B10
+     - The plan gave the top about 28,600 cells against a cell limit of
+       24,000.
+     - low
+     - The limit holds the synthesized count (21,354 for the top), and the
+       plan says so.
+     - Sign-off ``design`` figures.
+

@@ -395,6 +395,11 @@ points to the bank's utilization, within the floorplan check's margin.
 
 With four banks, one tracker carries 1,512 spares.
 
+The top's 28,600 is its own final count, with the clock tree, the repair
+buffers and the taps. The specification's limit of 24,000 cells for the top
+applies to the synthesized count (``synth_cells`` in sign-off), not to this
+figure.
+
 Mix
 ~~~
 
@@ -441,6 +446,8 @@ placed with it. The low tie drives 24 pins and the high tie 20, so both
 constants stand in every cluster for an ECO that needs one. Every combinational
 spare and both tie cells and their nets are dont_touch, so that
 ``repair_design``, ``repair_timing`` and resizing leave them alone.
+``global_connect`` skips dont_touch cells, so the insertion joins the VDD and
+VSS pins of every spare and tie cell itself, before it sets dont_touch.
 
 The spare scan flops are not dont_touch, because the tree builder stops on a
 dont_touch sink (ODB-0370). Their CLK is on the clock net before the tree is
@@ -574,12 +581,24 @@ columns.
 Reach
 ~~~~~
 
-The reach of a level is the largest distance from any register of its groups
-to the nearest cluster, measured between cell centres. The limit stands in the
-level's plan file. The figures below are from the development runs of the
-spare cells on the sources of f973fae, at the clock tree stage
-(``4_cts.odb``), and they equal those of the placed databases within 0.1 um.
-The top was placed on the partition views of Release 1.1.
+A spare is only useful if the wire from it to the logic it replaces is short.
+We measure that wire as the Manhattan distance between cell centres, the
+length of a two-bend route, and the check uses the same distance for the
+spread of a cluster. The reach of a level is the largest such distance from
+any register of its groups to the nearest cluster. The check also holds each
+cluster to the same limit from the nearest register of its own group.
+
+A route cannot cross the top's sensor keep-out, so the measure goes round
+every hard placement blockage. When a blockage stands across every shortest
+path between a register and a cluster, the distance grows by twice the
+shorter way round its side. Each blockage is taken alone, which is exact for
+the top's single keep-out. Macros and their halos are not routed round, so a
+wire over an SRAM is measured as if the SRAM were not there.
+
+Each level's limit is set in ``flow/blocks/LEVEL/spare_limits.tcl``, about 25%
+over the figure measured on the clock tree database (``4_cts.odb``). The bank
+and front-end figures are from databases placed on the current sources, and
+the top was placed on the partition views of Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -589,17 +608,17 @@ The top was placed on the partition views of Release 1.1.
      - Farthest register
      - Limit
    * - ``fst_bank``
-     - 20.7 um
+     - 28.3 um
      - ``a_forward[2]``
-     - 30 um
+     - 35 um
    * - ``fst_front``
-     - 17.3 um
+     - 18.2 um
      - ``g_bank[1].u_send.link_valid``
-     - 25 um
+     - 23 um
    * - ``fst_top``
-     - 57.1 um
-     - ``u_capture_east.out_ctrl[15]``
-     - 70 um
+     - 60.2 um
+     - ``u_capture_east.out_data[0]``
+     - 75 um
 
 The capture columns set the top's figure, since two clusters serve a column
 the height of the die.
@@ -633,17 +652,39 @@ final database (``6_final.odb``) as one of the project's own checks in
 
 * the mix and the two tie cells, and no cluster outside the plan;
 * every spare placed, and within 12 um of its cluster's centre;
-* every input of a combinational spare and every flop's D driven by a tie
-  cell of the cluster, and every combinational output open;
-* each flop's CLK on a clock driver, SE driven from ``scan_en`` through buffers,
-  SI driven, and QN reaching the next scan flop or ``scan_out``;
-* dont_touch on every combinational spare and tie cell, and not on a flop;
-* the level's reach within its limit.
+* the VDD pin of every spare and tie cell on ``VDD`` and its VSS pin on
+  ``VSS``;
+* every input of a combinational spare and every flop's D driven straight by
+  the cluster's own tie cell of the planned level (high for AOI21, OAI21 and
+  AO22, low for the rest), and every combinational output open;
+* each flop's CLK on the ``clk`` port's net, or on a buffer or inverter of the
+  tree that leads back to it, SE driven from ``scan_en`` through buffers, SI
+  driven through buffers at most by a flop's QN, a ``scan_in`` port or a
+  partition's ``scan_out`` pin, and QN reaching the next scan flop or
+  ``scan_out``;
+* dont_touch on every combinational spare, both tie cells and both tie nets,
+  and not on a flop;
+* every register of the level's groups within the reach limit of a cluster,
+  and every cluster within the reach limit of a register of its own group.
+
+A DEF does not store dont_touch. On a DEF input the check leaves that item
+out, prints ``spares: dont_touch NOT CHECKED`` and ends its pass line with
+``dont_touch not checked``.
 
 ``spare-check-bad`` runs the check on
 ``tests/cases/checks/fst_bank_bad_spares.def`` and expects it to fail with
-each of the planted faults. The scan shift simulation counts and shifts the
-spare flops with the others.
+each planted fault, to print the line above and to judge no dont_touch. It
+then writes the same DEF as a database with
+``tests/cases/checks/fst_bank_bad_spares_db.tcl``, which sets dont_touch as the
+insertion does and then clears it on one spare and one tie net and sets it on
+one spare flop, and expects the check to find exactly those three as well as
+the DEF's faults. The scan shift simulation counts and shifts the spare flops
+with the others.
+
+The check cannot know where a cluster was placed, because the sites come from
+global placement. A cluster moved within the reach of its group's registers,
+or a spare moved within 12 um of its cluster's centre, passes. The check does
+not look at the routing of a spare's pins or at the padding round it.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
@@ -653,9 +694,12 @@ route must keep every wire that the change does not touch. The route of ECO 1
 ran the detailed router twice over the whole die and took 42.5 min for 31
 nets. The next ECO will route only its changed nets:
 
-#. The ECO stage reads the base's ``6_final.odb``, clears dont_touch on the
-   spares it takes, moves their inputs from the tie nets to the new logic and
-   connects their outputs. No cell is added, moved or removed, fill included.
+#. The ECO stage reads the base's ``6_final.odb`` and clears dont_touch on the
+   spares it takes and on the tie nets that they leave, since the database
+   refuses a connection change on a dont_touch cell or net (ODB-0372). It
+   moves the spares' inputs from the tie nets to the new logic, connects their
+   outputs, and sets dont_touch again on the tie nets. No cell is added, moved
+   or removed, fill included.
 #. The changed nets are those with a new or removed pin: the new nets, the
    nets that the spares now drive or load, and the tie nets that lost a load.
    The stage writes the patched DEF and the list of changed nets.
@@ -666,7 +710,11 @@ nets. The next ECO will route only its changed nets:
 #. The changed nets' wiring from the scratch session is spliced into the
    patched DEF, which the stage reads back and writes as the ECO's final
    database. The stage stops if any held net's wiring differs from the
-   start DEF.
+   start DEF. A DEF does not carry dont_touch, so the stage sets it again on
+   every unused combinational spare, the tie cells and the tie nets before it
+   writes the database.
+#. The ECO's spare check is given the list of spares used, and it holds only
+   the unused ones to the tie and open-output rules.
 
 At the figures known for this method (20 spare gates in 17,000 cells routed in
 22 s, with the upper layers unchanged), the route should take minutes rather

@@ -260,14 +260,22 @@ SPARE_OUT ?= $(CHECKS)/spares
 spare-check:
 	@mkdir -p $(SPARE_OUT)
 	@test -f $(SPARE_DATABASE) || { echo "SPARES missing file $(SPARE_DATABASE)"; exit 1; }
-	LEVEL=$(SPARE_LEVEL) DATABASE=$(SPARE_DATABASE) $(OPENROAD_CHECK) scripts/spare_check.tcl \
+	LEVEL=$(SPARE_LEVEL) DATABASE=$(SPARE_DATABASE) SPARES_USED="$(SPARES_USED)" $(OPENROAD_CHECK) scripts/spare_check.tcl \
 		> $(SPARE_OUT)/$(SPARE_LEVEL).log 2>&1 || { grep -e '^SPARES' -e '^spares' -e ERROR $(SPARE_OUT)/$(SPARE_LEVEL).log; exit 1; }
 	@grep -e '^spares' -e '^SPARES' $(SPARE_OUT)/$(SPARE_LEVEL).log
 
 SPARE_BAD_FINDINGS := 'issue_0 has 3 NAND2x1_ASAP7_75t_R, planned 4' 'input B is open' 'output Y drives' 'is UNPLACED' \
 	'input D is not tied' 'input SI is open' 'QN does not reach' 'cluster extra_0 is not in the plan' \
-	'cluster update_0 has no spare cells' 'register threshold_q of purge lies'
+	'cluster update_0 has no spare cells' 'register threshold_q of purge lies' \
+	'spare_issue_0_1: supply pin VDD is open' 'spare_issue_0_tie_high: supply pin VSS is on VDD' \
+	'spare_issue_0_4: CLK is on spare_issue_0_low' 'spare_issue_0_4: SI is on spare_issue_0_low' \
+	'spare_issue_0_2: input A is tied by spare_issue_0_tie_high' 'cluster purge_0 lies'
+SPARE_BAD_DONT_TOUCH := 'spare spare_issue_0_0 is not dont_touch' 'spare flop spare_issue_0_3 is dont_touch' \
+	'tie net spare_issue_0_high is not dont_touch'
+SPARE_BAD_DATABASE := $(CHECKS)/bad/fst_bank_bad_spares.odb
 
+# The DEF run must say that it left dont_touch alone, and the database written from the same DEF carries the
+# dont_touch faults
 spare-check-bad:
 	$(call expect_failure,spare-check SPARE_LEVEL=fst_bank SPARE_DATABASE=tests/cases/checks/fst_bank_bad_spares.def \
 		SPARE_OUT=$(CHECKS)/bad/spares,$(CHECKS)/bad/spares.log,SPARES FAIL: .* findings)
@@ -275,4 +283,20 @@ spare-check-bad:
 		grep '^SPARES FAIL' $(CHECKS)/bad/spares.log | grep -q "$$finding" \
 			|| { echo "spare-check missed: $$finding"; exit 1; }; \
 	done
-	@echo "spare-check found every planted fault: $$(grep -c '^SPARES FAIL ' $(CHECKS)/bad/spares.log) findings"
+	@grep -q '^spares: dont_touch NOT CHECKED' $(CHECKS)/bad/spares.log \
+		|| { echo "spare-check did not say that dont_touch went unchecked on a DEF"; exit 1; }
+	@! grep -q '^SPARES FAIL.*dont_touch' $(CHECKS)/bad/spares.log \
+		|| { echo "spare-check judged dont_touch on a DEF"; exit 1; }
+	@echo "spare-check found every planted fault in the DEF: $$(grep -c '^SPARES FAIL ' $(CHECKS)/bad/spares.log) findings"
+	@mkdir -p $(dir $(SPARE_BAD_DATABASE))
+	OUTPUT=$(SPARE_BAD_DATABASE) $(OPENROAD_CHECK) tests/cases/checks/fst_bank_bad_spares_db.tcl \
+		> $(CHECKS)/bad/spares_database_write.log 2>&1 || { tail -20 $(CHECKS)/bad/spares_database_write.log; exit 1; }
+	$(call expect_failure,spare-check SPARE_LEVEL=fst_bank SPARE_DATABASE=$(SPARE_BAD_DATABASE) \
+		SPARE_OUT=$(CHECKS)/bad/spares_database,$(CHECKS)/bad/spares_database.log,SPARES FAIL: .* findings)
+	@for finding in $(SPARE_BAD_FINDINGS) $(SPARE_BAD_DONT_TOUCH); do \
+		grep '^SPARES FAIL' $(CHECKS)/bad/spares_database.log | grep -q "$$finding" \
+			|| { echo "spare-check missed in the database: $$finding"; exit 1; }; \
+	done
+	@test $$(grep -c '^SPARES FAIL.*dont_touch' $(CHECKS)/bad/spares_database.log) -eq 3 \
+		|| { grep '^SPARES FAIL.*dont_touch' $(CHECKS)/bad/spares_database.log; echo "spare-check judged dont_touch on more than the planted cells"; exit 1; }
+	@echo "spare-check found every planted fault in the database: $$(grep -c '^SPARES FAIL ' $(CHECKS)/bad/spares_database.log) findings"

@@ -1,4 +1,5 @@
-# Spare cells of a level's database held to the level's plan: LEVEL names the level, DATABASE the .odb or .def
+# Spare cells of a level's database held to the level's plan: LEVEL names the level, DATABASE the .odb or .def,
+# SPARES_USED the spares that an ECO took
 
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
@@ -41,10 +42,13 @@ if {[file extension $database] eq ".def"} {
   read_db $database
 }
 
-check_spares $spare_plan $spare_reach
+# Spares taken by a metal-only ECO, by instance name
+set spare_used [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : {}}]
+set dont_touch_stored [expr {[file extension $database] ne ".def"}]
+check_spares $spare_plan $spare_reach $dont_touch_stored
 
 if {$failures} {
   puts "SPARES FAIL: $failures findings on $::env(LEVEL) in $database"
   exit 1
 }
-puts "SPARES PASS: $::env(LEVEL) in $database"
+puts "SPARES PASS: $::env(LEVEL) in $database[expr {$dont_touch_stored ? {} : {, dont_touch not checked}}]"

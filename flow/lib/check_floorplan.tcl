@@ -311,7 +311,7 @@ source flow/lib/spares.tcl
 source flow/lib/spare_check.tcl
 source flow/blocks/$::env(LEVEL)/spares.tcl
 source flow/blocks/$::env(LEVEL)/spare_limits.tcl
-check_spares $spare_plan $spare_reach
+check_spares $spare_plan $spare_reach [expr {[file extension $::env(DATABASE)] ne ".def"}]
 
 if {[llength $failures]} {
   puts "CHECK FAIL: [llength $failures] findings on $::env(LEVEL)"

@@ -1,2 +1,3 @@
-# Largest distance (um) from a register of the spare groups to its nearest cluster, held by the checks alone
-set spare_reach 30.0
+# Largest Manhattan distance (um) between a register of the spare groups and its nearest cluster, held by the
+# checks alone: 28.3 um measured at the clock tree stage, with 24% margin
+set spare_reach 35.0

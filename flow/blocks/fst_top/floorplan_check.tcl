@@ -323,7 +323,7 @@ source flow/lib/spares.tcl
 source flow/lib/spare_check.tcl
 source flow/blocks/fst_top/spares.tcl
 source flow/blocks/fst_top/spare_limits.tcl
-check_spares $spare_plan $spare_reach
+check_spares $spare_plan $spare_reach [expr {[file extension $database] ne ".def"}]
 
 if {$failures} {
   puts "CHECK FAIL: $failures findings on the top floorplan"
