@@ -13,30 +13,28 @@ partition (`fst_front`) and four instances of a bank partition (`fst_bank`).
 
 ![Final top of the Release 1.2 release run (ECO 1 on the Release 1.1 top), M4 and M5, the partitions and the sensor framed, the ECO's twelve cells in red frames](runs/fst_top_eco1.png)
 
-**Release 1.2 is ECO 1 on the Release 1.1 top** (section Release 1.2, records
-ECO 1 and Release 1.2). `STATUS` bit 1 now reads 1 while `THRESHOLD` is
-0xFFFF, and the top drops sensor readings for a short quiet time after a
-reset, which answers a fault that the bench's new `sensor` run found in
-Release 1.1: the reading of a command sent just before a short reset left
-after it. The change is a patch to a copy of the sources and twelve new cells
-in filler sites of the routed top, with pins, outline, placement and clock
-tree unchanged. In the release run of Release 1.2, one `make -k -j2 signoff`
-on a fresh clone at a8553c8, `fst_bank`, `fst_front` and the ECO top
-`fst_top_eco1` gave SIGNOFF PASS under `--record` and `--release`, and
-every own check passed, the ECO top's among them. The Release 1.1 top `fst_top` is not signed off: its `sensor`
-run is the listed miss that ECO 1 fixes, so that level gave SIGNOFF OPEN and,
-under `--release`, SIGNOFF FAIL, and `make signoff` exits non-zero.
+**Release 2.0 is the next base, and its release run is still to be made.**
+It takes ECO 1 of Release 1.2 into the RTL and rebuilds every level: `STATUS`
+bit 1 reads 1 while `THRESHOLD` is 0xFFFF, a `SENSOR_CMD` write waits for the
+sensor's quiet time after a reset to end, so that the top needs only an upper
+bound on the sensor's latency (32 cycles, for the sensor's owners to
+confirm), and the partitions' reset is a gate on the pin register, so `rst_n`
+reaches no other register and the port skew of Release 1.1 comes back. Every
+level now carries spare cells in clusters near the logic most likely to change
+(plan, Spare cells), for a later metal-only change. The partitions' function
+is unchanged. Section Release 2.0 gives what has been run so far.
 
-Release 1.1 (tag `release-1.1`) was signed off at every level by its release
-run, with the bench of its time. The RTL was frozen at 8fc868a and changed
-since for two reasons from the top's sign-off: the merge's select (review
-rows I13, I14) and the scan chain order.
+Releases are named by commit, since a clone need not carry the tags: Release
+1.2 is a8553c8 (ECO 1 on the Release 1.1 top, whose patch, stage and sign-off
+configuration stay buildable there), Release 1.1 is 4aa7c92, Release 1.0 is
+14d2762, and the RTL freeze before Release 2.0 was 8fc868a.
 
 ## Targets and results
 
-Every figure comes from the release run of Release 1.2, `make -k -j2 signoff`
-on a fresh clone at a8553c8 (record Release 1.2), unless a row names another
-run. The top's figures are those of the ECO top `fst_top_eco1`, with the base
+This table is still that of Release 1.2 and is brought up to Release 2.0 by
+its release run. Every figure comes from the release run of Release 1.2,
+`make -k -j2 signoff` on a fresh clone at a8553c8 (record Release 1.2), unless
+a row names another run. The top's figures are those of the ECO top `fst_top_eco1`, with the base
 top's beside them where they differ. The bank's
 timing and power rest on the kit's typical-only SRAM model (derated 10%), and
 the top's timing on the partitions' timing models, so those figures are
@@ -68,89 +66,59 @@ estimates. Flat timing reads every level's own netlist and parasitics.
 
 ## What is closed and what is open
 
-Closed, each shown by the release run of Release 1.2 unless named otherwise:
+Closed on the sources of this checkout (Release 2.0):
 
-- ECO 1 (Release 1.2): `STATUS` bit 1 and the sensor's quiet time after a
-  reset, as patches in `eco/fst_top_eco1/` applied to a copy of the sources
-  and a scripted stage (`eco/fst_top_eco1.tcl`) on the Release 1.1 top that
-  finds its nets by query, adds twelve cells in filler sites, routes only the
-  31 nets it changes, and checks that no start cell and no clock wire moved.
-  Its own sign-off configuration (`signoff/fst_top_eco1.toml`) holds ports,
-  pins, pin order, outline, placement and clock tree to the base database,
-  with goals on cells added, moved and resized and on nets rerouted: SIGNOFF
-  PASS under `--record` and `--release`, with 0 changes in every frozen item.
-  Two independent reviews (rows E1 to E6 and S1 to S4) and their fixes.
-- The bench's listed gaps: descriptors meeting a purge (`purge_traffic`),
-  the front end's throughput alone, sensor readings across a reset, and a
-  counter's wrap at 2^32 (`counter-wrap`, an Icarus run with a preload, and
-  its bad case).
-- The project's own checks on the ECO top (`eco-checks`): flat timing, scan
-  shift, Vt share, IR split, timing model and liberty check.
-
-- The specification ([doc/interface.rst](doc/interface.rst)), the plan with
-  its sizes, mesh budget and scan chains ([doc/plan.rst](doc/plan.rst)), the
-  integration notes ([doc/integration.rst](doc/integration.rst)) and the
-  review table ([doc/design_review.rst](doc/design_review.rst)), including the
-  independent review of the merge's new select (rows I13, I14).
-- Rumur models of the raise and purge handshake and of the bank pipeline
-  ([model/murphi/findings.rst](model/murphi/findings.rst)).
-- The RTL of every level, a reference model and a testbench whose runs pass
-  in sign-off at the partitions and the ECO top (ten runs there, `status`
-  among them), with coverage and mutants; on the base top the `sensor` run
-  fails (Open). The four-state reset run (`xcheck`) passes.
-- The partitions and the ECO top: SIGNOFF PASS, in the run that records
-  their figures in `runs/signoff.csv` and under `signoff run --release`. At
-  the top that includes port skew at every corner, slew, setup and hold,
-  equivalence, the RTL check, the frozen check, IR drop, DRC and LVS.
-- The project's own checks: flat timing across both levels (`func` and
-  `shift`, no register without a clock), the scan shift through every chain
-  of every level, the Vt share, the clock report, the IR split, the liberty
-  check of the top's timing model, and each one's bad input.
-- The top's ECO routes only the nets that it changes, leaves every clock net
-  as the route made it (957 compared) and routed clean in one attempt
-  (record Top ECO).
-- The hand-off views (`make handoff`) built on the release clone.
-- The limits in `signoff/` equal the specification's: every sign-off run of
-  the release judged `lock` and passed it.
+- `STATUS` bit 1, the sensor port that needs only an upper latency bound, and
+  the partitions' reset as a gate on the pin register, in the RTL, with two
+  independent reviews of the change and of the spare-cell plan (review rows
+  B1 to B10) and their fixes.
+- The bench's twelve runs, among them the `sensor` run at the model's 20
+  cycles, at the bound of 32 and at the shortest latency of one, with resets
+  swept cycle by cycle across a command, resets in mid-traffic and commands
+  in the first cycle after a reset, and a check of the reset's depth on
+  every reset. Sign-off `lock`, `design`, `bench`, `coverage` (496 of 496
+  lines, 195 of 195 branches at the top) and `mutants` (27 of 30, 18 of 20)
+  pass in CI and a development run; `xcheck` passes. A quiet time one cycle
+  short, unheld writes and one more reset register each fail the bench.
+- Spare cells at every level, placed by query after global placement, with
+  their flops on the clock tree and the scan chains, and a check of each
+  level's final database against the plan that fails on its bad input.
+- CI on a fresh clone of 6f55a84: 13 of 13 checks pass.
 
 Open:
 
-- Release 1.1's top (`fst_top`) is not signed off: the new `sensor` run
-  fails on it (a reading of a command sent 4 or 6 cycles before a one-cycle
-  `rst_n` pulse leaves after the reset), and its bench, gate-level runs,
-  coverage and mutants stand open in `signoff/pending`. Its `--record` run
-  gives SIGNOFF OPEN, its `--release` run SIGNOFF FAIL, so `make signoff`
-  exits non-zero. ECO 1 fixes the fault, and the ECO top is signed off.
-- ECO 1 made `u_reset.partition_rst_n` a port register (it now takes `rst_n`
-  beside the pin register), and its clock arrives 46.7 ps after the mean at
-  SS, 0.9 ps inside the port-skew limit of 47.6 ps (record Release 1.2).
-- The sensor's quiet time holds for a sensor latency between 12 and 28
-  cycles. Only the model's 20 cycles is known, and the sensor's owners must
-  confirm a figure (review row S1).
-- Release 1.1 has no spare cells, so ECO 1 changes the base layers (twelve
-  new cells and their wires) and a metal-only change was not possible. The
-  record ECO 1 gives the spare-cell plan for the next base: about 200 cells
-  in ten clusters, with scan flops among them.
-
+- Release 2.0 has no release run yet, so no level of it is signed off, and the
+  targets table above is that of Release 1.2. Section Release 2.0 gives the
+  development runs made so far.
+- The sensor's latency bound of 32 cycles is an assumption that its owners
+  must confirm (interface document, Sensor).
+- The metal-only ECO route that holds every wire but the changed nets is
+  planned (plan, Spare cells) and is built with the next change.
 - The edge clock trees keep long trunk wires and delay buffers tuned at one
   corner, so port registers behind them move about 15 ps later against the
-  mean from SS to FF (record Top causes). Port skew passes with 11.9 ps to
-  spare at SS on the base top (0.9 ps on the ECO top, above), but a tree with matched wire on every branch, derived in the
-  plan and reviewed independently, was not built.
+  mean from SS to FF (record Top causes). A tree with matched wire on every
+  branch was not built, and the edge trees and the hold buffers below stay
+  as they are in this release.
 - The flow's hold on paths from input ports reads about 6 ps below sign-off's
   at FF, so the top's ECO adds about a hundred hold buffers that sign-off
   does not need (review row I20, record Top ECO).
-- Each round of the top's ECO costs two passes of the detailed router over
-  the whole die (34 min in the release run, on a loaded machine), however few
-  nets it changes; the five slew misses that it repairs are not found before
-  the detailed route.
+- Each round of the top's timing ECO costs two passes of the detailed router
+  over the whole die, however few nets it changes.
 - Mutant survivors that no test at the pins reaches, listed in
-  [doc/verification.rst](doc/verification.rst).
+  [doc/verification.rst](doc/verification.rst), and the bench's listed gaps
+  there (Not checked yet).
+
+## Release 2.0
+
+Nothing of Release 2.0 has been signed off yet. This section gives the
+development runs on the sources of this checkout.
 
 ## Release 1.2
 
-Release 1.2 is ECO 1 on the Release 1.1 top (records ECO 1 and Release 1.2).
-Its figures come from its release run: one `make -k -j2 signoff` on a fresh
+Release 1.2 is ECO 1 on the Release 1.1 top (records ECO 1 and Release 1.2),
+commit a8553c8, where ECO 1's patches in `eco/`, its stage and its sign-off
+configuration can still be built with `make signoff`; they left main with
+Release 2.0. Its figures come from its release run: one `make -k -j2 signoff` on a fresh
 clone at a8553c8 with an empty `build/`, uninterrupted, laid where the
 sign-off command judges `lock`. It took 5 h 17 min from its start to its last
 verdict and ended with `signoff: levels exit 2, own checks exit 0`:
@@ -179,8 +147,8 @@ top's views as `fst_top_eco1.*` beside the base's (record Release 1.2).
 
 ## Release 1.1
 
-Release 1.1 is tagged `release-1.1`. Its design, constraints and flow are
-those of 4aa7c92, on which the release run was made; the commits after it
+Release 1.1 is commit 4aa7c92, on which its release run was made. Its design,
+constraints and flow are those of 4aa7c92, on which the release run was made; the commits after it
 change only records and documents. The run, `make -k signoff` on a fresh
 clone, was stopped and restarted twice as main moved (a267110, 93fb9d0, then
 4aa7c92, before any stage whose inputs those commits change), took 3 h 47 min
@@ -204,7 +172,7 @@ clone.
 
 ## Release 1.0
 
-Release 1.0 is commit 374282b, tagged `release-1.0`. Its design, constraints and flow are
+Release 1.0 is commit 374282b. Its design, constraints and flow are
 those of 14d2762, on which the release run was made. The commits after
 14d2762 change only the order of the own checks in `make signoff`, the
 pending list, the documents and the records. The run, `make -k -j2 signoff` on a fresh
@@ -251,11 +219,10 @@ Debian's packages for `make model`.
 | `make LEVEL-floorplan-picture` | A picture of the level's latest database with macros named, keep-outs hatched and cells coloured by group. |
 | `make model` | The rumur models, outside CI. |
 | `make bench` | The testbench with Verilator, every run. |
-| `make script-checks` | The project's own checks: four-state reset run, scan shift at every level, flat timing, Vt share, clock report and the IR split between levels. `make script-checks-bad` shows each failing on its bad input. |
-| `make fst_top_eco1-STAGE` | ECO 1: `sources` (the patched copy under `build/fst_top_eco1/src` and the design files), `synth` (the reference for equivalence), `eco` (the stage on the base's final database), `gds` and `picture`. |
-| `make eco-checks` | The own checks on the ECO top: flat timing, scan shift, Vt share, IR split, its timing model and the liberty check. |
+| `make script-checks` | The project's own checks: four-state reset run, scan shift at every level, flat timing, Vt share, clock report, the IR split between levels and the spare check of every level. `make script-checks-bad` shows each failing on its bad input. |
+| `make spare-check LEVEL=NAME` | The level's final database against its spare-cell plan; `make spare-check-bad` shows it failing on a bad bank. |
 | `make counter-wrap` | The counters' wrap at 2^32 in Icarus with a preload; `make counter-wrap-bad` shows it failing on saturating counters. |
-| `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last) twice, first with `--record` and then with `--release`, then ECO 1's top the same way, then the project's own checks (the ECO's among them), whatever the levels' verdicts. On a fresh clone (record Release 1.2) the partitions reached their views in 54 and 70 min, the top reached its final database 2 h 42 min after the start, ECO 1's stage took 44 min beside the base top's sign-off, and the last verdict came 5 h 17 min after the start, 77 min of it the own checks. Exits 2 while the base top's `sensor` miss stands. |
+| `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last) twice, first with `--record` and then with `--release`, then the project's own checks, whatever the levels' verdicts. The release run of Release 1.2, with ECO 1 beside the base, took 5 h 17 min on a fresh clone (record Release 1.2). |
 
 `build/` holds every database, netlist and log. It is never committed.
 
