@@ -115,6 +115,11 @@ leaves reset in the same cycle. The pins of the top therefore behave as follows.
   again, and every reading that leaves after a reset answers a command
   written after it, whatever the sensor's latency within its bound.
 
+Before the first reset has acted, ``cmd`` can carry any value for up to three
+cycles after ``rst_n`` is first low, so the sensor may have counted up to
+three commands before the first one that the top sends. Their readings fall
+into the quiet time and are dropped.
+
 For example, with ``rst_n`` low in cycles t to t+n-1 (n = 1 for a one-cycle
 pulse), the logic is in reset from cycle t+2 to t+n+17 and runs from cycle
 t+n+18. Readings in cycles t+1 to t+n+32 are dropped, and a held
