@@ -27,6 +27,11 @@ module fst_tb;
   localparam int SENSOR_EXPORT_MIN = 2;
   localparam int SENSOR_SWEEP = 48;
 
+  // The top's cmd register powers up with any value and holds it until the first reset acts, up to
+  // three cycles after rst_n is first low. The sensor can count those as commands, and the top drops
+  // their readings in the quiet time, so none of them is expected.
+  localparam int SENSOR_POWER_UP = 3;
+
   // clock
   real period_ns;
   logic clk;
@@ -2251,7 +2256,7 @@ module fst_tb;
     rst_low_cycle = -1000;
     sensor_first_cycle = 0;
     sensor_count_low = 0;
-    sensor_count_high = 0;
+    sensor_count_high = SENSOR_POWER_UP;
     purge_unconfirmed = 1'b0;
     last_raise_cycle = 0;
     reports_seen = 0;
