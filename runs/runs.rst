@@ -564,6 +564,26 @@ marked so use the views of the signed-off partitions.
      - 
      - 0
      - 16.9%
+   * - r2-dev
+     - cf2b6ab
+     - ``fst_bank`` (Release 2.0, spares)
+     - final, sign-off and release run
+     - 0 (+13.8)
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 63.7%
+   * - r2-dev
+     - cf2b6ab
+     - ``fst_front`` (Release 2.0, spares)
+     - final, sign-off and release run
+     - 0 (+3.8)
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 54.5%
 
 Records of the runs that decided something:
 
@@ -589,3 +609,4 @@ Records of the runs that decided something:
 - Release 1.1: make signoff from a clean clone, every level signed off.
 - ECO 1: STATUS bit 1 and the sensor's quiet time as new cells on the routed top.
 - Release 1.2: make signoff from a clean clone, ECO 1 signed off.
+- Release 2.0: the next base with ECO 1 in the RTL and spare cells, development run.

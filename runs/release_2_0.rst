@@ -1,0 +1,142 @@
+Release 2.0: the next base, development run
+============================================
+
+Release 2.0 takes ECO 1 into the RTL and rebuilds every level with spare
+cells. This record covers the development run made on the sources of
+cf2b6ab in the working checkout, level by level, before any release run. The
+release run, one ``make -k -j2 signoff`` on a fresh clone, is still to be
+made. Release 1.1's figures below come from the release run of Release 1.2
+(record Release 1.2), which rebuilt the Release 1.1 partitions and top from
+the same sources and signed off its partitions.
+
+What changed
+------------
+
+- ``STATUS`` bit 1 and the sensor port, now in the RTL. A ``SENSOR_CMD``
+  write waits for the quiet time after a reset to end, so the top needs only
+  the sensor's upper latency bound of 32 cycles.
+- ``partition_rst_n`` is an AND of the pin register and a registered stretch
+  flag, so ``rst_n`` reaches no register but the pin register. ECO 1 had made
+  ``u_reset.partition_rst_n`` a port register (46.7 ps of port skew at SS).
+- Spare cells at every level: 11 clusters in each bank, 14 in the front end
+  and 14 at the top, 21 cells each with their own tie cells (plan, Spare
+  cells).
+
+The partitions' RTL and floorplans are those of Release 1.1.
+
+Bank global route
+-----------------
+
+The bank's first global route stage stopped in its legalisation:
+
+::
+
+  [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+  [INFO DPL-0035]  wire4978
+  [ERROR DPL-0036] Detailed placement failed.
+
+``repair_design`` had put a BUFx12f for a wire to an SRAM's top pins at
+(30.8, 125.0) um, on top of SRAM 1, where the bank has no rows. The nearest
+row is in the strip between the two middle channels, 27.7 um east, just
+beyond the legaliser's default reach of 500 sites (27 um). The spares had
+moved the placement enough to put the buffer there. We let the bank's
+legaliser look 1,000 sites and 200 rows each way, in the repair at global
+route and in the ECO stage, and the stage then passed with the same cells.
+
+The same run showed that the spare and tie cells had no supply connection,
+since ``global_connect`` skips dont_touch cells. The insertion now joins
+their supply pins before it sets dont_touch (review row B5), and the spare
+check fails on an open supply pin.
+
+Partitions
+----------
+
+Both partitions gave SIGNOFF PASS under ``--record`` (bank 28 checks, front
+end 27) and under ``--release`` (29 and 28). ``spare-check`` passed on both
+final databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bank, Release 1.1
+     - Bank, Release 2.0
+     - Front end, Release 1.1
+     - Front end, Release 2.0
+   * - Cells at synthesis
+     - 18,710
+     - 18,710
+     - 27,248
+     - 27,248
+   * - Cells placed (sign-off)
+     - 22,399
+     - 22,705
+     - 29,536
+     - 29,835
+   * - Spare cells (and ties)
+     - 0
+     - 231 (22)
+     - 0
+     - 294 (28)
+   * - Cell area
+     - 3,059.8 um2
+     - 3,095.2 um2
+     - 4,147.8 um2
+     - 4,187.5 um2
+   * - Utilization (sign-off)
+     - 59.0%
+     - 59.2%
+     - 54.0%
+     - 54.5%
+   * - Power
+     - 31.46 mW
+     - 31.51 mW
+     - 16.27 mW
+     - 16.36 mW
+   * - Setup at SS, hold at FF
+     - +4.8 ps, +12.2 ps
+     - +13.8 ps, +13.0 ps
+     - +3.0 ps, +10.1 ps
+     - +3.8 ps, +9.7 ps
+   * - Port skew at SS, TT, FF
+     - 18.3, 14.4, 16.5 ps
+     - 12.0, 14.6, 16.8 ps
+     - 7.1, 8.0, 9.3 ps
+     - 10.8, 9.4, 9.3 ps
+   * - IR drop, VDD and VSS
+     - 0.257%, 0.238%
+     - 0.259%, 0.148%
+     - 0.165%, 0.158%
+     - 0.164%, 0.181%
+   * - Detailed route
+     - 62 min
+     - 60 min
+     - 29 min
+     - 30 min
+   * - Spare reach (limit)
+     -
+     - 28.3 um (35 um)
+     -
+     - 18.2 um (23 um)
+
+The bank's SS power and timing rest on the SRAM's typical-only model, so
+they are estimates. Every spare flop (22 a bank, 28 in the front end) is
+clocked from a tree buffer and sits on a scan chain.
+
+.. image:: fst_bank_r2.png
+
+Final bank of the development run, M4 and M5, with its 11 spare clusters
+framed in red next to the pipeline control and the purge scan.
+
+Top
+---
+
+The top's flow was started on the partitions' new views at 00:33.
+
+Not checked yet
+---------------
+
+The top's sign-off, the project's own checks on the rebuilt levels (flat
+timing, scan shift, Vt share, clock report, IR split, liberty check and the
+top's spare check) and the hand-off views were not run in this development
+run.
