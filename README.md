@@ -110,8 +110,20 @@ Open:
 
 ## Release 2.0
 
-Nothing of Release 2.0 has been signed off yet. This section gives the
-development runs on the sources of this checkout.
+Nothing of Release 2.0 has been signed off by a release run yet. The
+development run on the sources of cf2b6ab in the working checkout (record
+Release 2.0) rebuilt both partitions with their spare cells and signed them
+off; its top is being rebuilt.
+
+| Level | `signoff run --record` | `signoff run --release` | Setup at SS, hold at FF | Spares (clusters) | Spare reach |
+|---|---|---|---|---|---|
+| `fst_bank` | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29) | +13.8 ps, +13.0 ps | 231 (11) | 28.3 um, limit 35 um |
+| `fst_front` | SIGNOFF PASS (27) | SIGNOFF PASS (28) | +3.8 ps, +9.7 ps | 294 (14) | 18.2 um, limit 23 um |
+| `fst_top` | not yet run | not yet run | | 294 (14) | |
+
+The bank's timing and power rest on the SRAM's typical-only model and are
+estimates. The own checks of the project were not yet run on the rebuilt
+levels, apart from the spare check of both partitions, which passed.
 
 ## Release 1.2
 
