@@ -131,7 +131,50 @@ framed in red next to the pipeline control and the purge scan.
 Top
 ---
 
-The top's flow was started on the partitions' new views at 00:33.
+The top was rebuilt on the partitions' new views in 1 h 44 min: floorplan
+2 min, placement 8 min, clock tree 8 min, repair 1 min, global route 1 min, detailed route 44 min, the ECO
+stage with its two passes of the detailed router 38 min. The final database
+reads setup +10.6 ps at SS and hold +8.0 ps at FF on the flow's extraction,
+with 28,770 cells and 294 spares in 14 clusters, and ``spare-check`` passes
+on it (reach 60.2 um against 75 um).
+
+Its port skew misses the limit:
+
+::
+
+  6_final: ss port skew 56.1 ps at u_merge.exported\[0\]$_SDFF_PN0_, 1193 port registers from -14.7 to +56.1 ps round the mean of 452.2 ps, 47 over 47.6 ps
+  6_final: ff port skew 63.2 ps at u_merge.exported\[3\]$_SDFF_PN0_, 1193 port registers from -29.1 to +63.2 ps round the mean of 274.8 ps, 40 over 47.6 ps
+
+At the clock tree stage the same registers were within 22.5 ps (SS) and 28.6
+ps (FF), as in Release 1.1 (23.9 and 31.5 ps). The late registers all hang
+on the east edge tree. On the extracted route at FF, its trunk from
+``clock_east_trunk_0`` (130 um east of the west edge, in the spine) to
+``clock_east_trunk_1`` takes 101.7 ps against 61.0 ps in Release 1.1, and its
+middle buffer's wire to the leaf chains 59.7 ps against 49.7 ps. In Release
+1.1 the trunk net was routed mostly on M6 and M7 (83 um of M6, 21 um of M7,
+46 um of M4). In this run it lies almost wholly on M4 (68 um of M4, under
+1 um of M6), whose resistance per um is several times that of M6. The
+trunk crosses the spine where the control, merge and sensor-port clusters now
+stand, and the router took a different layer for it. The delay chains of the
+edge trees are tuned at the clock tree stage on placement estimates, so a
+trunk that routes slower moves every port register behind it late against
+the mean. The fix belongs at the cause: the edge trees' trunk nets must be
+routed on M6 and M7 whatever the cells beneath them (a layer range or guides
+for those nets, set before global route), and the delay chains then tuned
+against that route. That is the next run's first change.
+
+The top also added 2,452 hold buffers in its repair stage against 1,721 in
+Release 1.1, and 17 in the ECO stage against 104. The register tree came 16
+ps earlier at SS (466.2 ps against 482.6 ps, five root delay buffers
+against six), because the partitions' registers now arrive a little
+earlier, and the paths from the top into the partitions need more hold
+delay at FF. The edge trees took 178 (west) and 269 (east) delay buffers
+against 179 and 274.
+
+.. image:: fst_top_r2.png
+
+Final top of the development run, M4 and M5, with the partitions and the
+sensor framed in grey and its 14 spare clusters in red.
 
 Not checked yet
 ---------------
