@@ -163,6 +163,21 @@ routed on M6 and M7 whatever the cells beneath them (a layer range or guides
 for those nets, set before global route), and the delay chains then tuned
 against that route. That is the next run's first change.
 
+Sign-off of the top (``--record``) gave SIGNOFF FAIL with 27 checks passed
+and three failed, now listed in ``signoff/pending``:
+
+::
+
+  FAIL  clocks       port_skew/func/SS/clk 0.056068 ns (at most 0.0476), u_merge.exported[0]$_SDFF_PN0_/CLK at 0.5083, mean 0.4522; 47 of 1193 port registers over
+  FAIL  electrical   slew/func/SS 1 pins over; worst u_capture_east.out_data[428]$_DFF_P_/D 0.4245 ns (at most 0.32)
+  FAIL  routing      rules/Metal_Spacing/M5 1 in violations.txt: VDD and sensor_cmd[4] at 185.316 229.731 um
+
+The slew miss on one capture pin and the M5 marker between VDD and a sensor
+command wire beside the sensor were not diagnosed in this run. Every other
+check passed, among them the bench, the gate-level runs from random starts
+(24 of 24), coverage, mutants, equivalence, the RTL check, LVS, DRC, IR drop,
+slack and the goals. ``--release`` was not run on the top.
+
 The top also added 2,452 hold buffers in its repair stage against 1,721 in
 Release 1.1, and 17 in the ECO stage against 104. The register tree came 16
 ps earlier at SS (466.2 ps against 482.6 ps, five root delay buffers
@@ -170,6 +185,43 @@ against six), because the partitions' registers now arrive a little
 earlier, and the paths from the top into the partitions need more hold
 delay at FF. The edge trees took 178 (west) and 269 (east) delay buffers
 against 179 and 274.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top figure
+     - Release 1.1
+     - Release 2.0, development run
+   * - Cells at synthesis
+     - 21,313
+     - 21,374
+   * - Cells placed (sign-off)
+     - 28,606
+     - 28,798
+   * - Spare cells (and ties)
+     - 0
+     - 294 (28)
+   * - Cell area
+     - 3,952.0 um2
+     - 3,989.5 um2
+   * - Utilization (sign-off)
+     - 75.4%
+     - 75.5%
+   * - Power
+     - 161.5 mW
+     - 162.0 mW
+   * - Setup at SS, hold at FF
+     - +39.2 ps, +8.7 ps
+     - +8.2 ps, +8.0 ps
+   * - Port skew at SS, TT, FF
+     - 35.7, 25.5, 28.6 ps
+     - 56.1, 61.4, 63.2 ps (limit 47.6 ps)
+   * - IR drop, VDD, VSS, VDDA
+     - 1.03%, 0.93%, 0.03%
+     - 1.12%, 0.89%, 0.03%
+   * - Detailed route, ECO stage
+     - 40 min, 35 min
+     - 44 min, 38 min
 
 .. image:: fst_top_r2.png
 
@@ -179,7 +231,9 @@ sensor framed in grey and its 14 spare clusters in red.
 Not checked yet
 ---------------
 
-The top's sign-off, the project's own checks on the rebuilt levels (flat
-timing, scan shift, Vt share, clock report, IR split, liberty check and the
-top's spare check) and the hand-off views were not run in this development
-run.
+The top's ``--release`` run, the project's own checks on the rebuilt levels
+(flat timing, scan shift, Vt share, clock report, IR split, liberty check;
+the spare check ran and passed at all three levels) and the hand-off views
+were not run. The top's slew and spacing misses were not diagnosed. The
+sums of IR drop across the levels were not formed. None of this is a release
+run: the figures come from the working checkout's build, level by level.

@@ -584,6 +584,16 @@ marked so use the views of the signed-off partitions.
      - 0
      - 0
      - 54.5%
+   * - r2-dev
+     - cf2b6ab
+     - ``fst_top`` (Release 2.0, spares)
+     - ECO stage, sign-off FAIL on port skew, one slew pin and one M5 marker
+     - 0 (+8.2)
+     - 0
+     - +8.0
+     - 19
+     - 1
+     - 17.1%
 
 Records of the runs that decided something:
 

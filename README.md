@@ -11,7 +11,7 @@ and a temperature and voltage sensor sits among the banks on its own supply.
 It is built in ASAP7 at 1.05 GHz as a top level (`fst_top`) with a front-end
 partition (`fst_front`) and four instances of a bank partition (`fst_bank`).
 
-![Final top of the Release 1.2 release run (ECO 1 on the Release 1.1 top), M4 and M5, the partitions and the sensor framed, the ECO's twelve cells in red frames](runs/fst_top_eco1.png)
+![Final top of the Release 2.0 development run on cf2b6ab, M4 and M5, the partitions and the sensor framed in grey, the 14 spare clusters in red](runs/fst_top_r2.png)
 
 **Release 2.0 is the next base, and its release run is still to be made.**
 It takes ECO 1 of Release 1.2 into the RTL and rebuilds every level: `STATUS`
@@ -84,12 +84,18 @@ Closed on the sources of this checkout (Release 2.0):
   their flops on the clock tree and the scan chains, and a check of each
   level's final database against the plan that fails on its bad input.
 - CI on a fresh clone of 6f55a84: 13 of 13 checks pass.
+- The partitions of Release 2.0 with their spares: SIGNOFF PASS under
+  `--record` and `--release` in the development run on cf2b6ab.
 
 Open:
 
-- Release 2.0 has no release run yet, so no level of it is signed off, and the
-  targets table above is that of Release 1.2. Section Release 2.0 gives the
-  development runs made so far.
+- Release 2.0 has no release run yet, and the targets table above is that of
+  Release 1.2. In its development run the partitions are signed off and the
+  top is not: port skew at every corner (63.2 ps at worst, from the east edge
+  tree's trunk routed on M4), one capture pin's slew and one M5 spacing
+  marker stand in `signoff/pending` (section Release 2.0). The target of at
+  least 10 ps inside the port-skew limit at SS, TT and FF is therefore not
+  met yet; its first attempt missed it.
 - The sensor's latency bound of 32 cycles is an assumption that its owners
   must confirm (interface document, Sensor).
 - The metal-only ECO route that holds every wire but the changed nets is
@@ -112,18 +118,28 @@ Open:
 
 Nothing of Release 2.0 has been signed off by a release run yet. The
 development run on the sources of cf2b6ab in the working checkout (record
-Release 2.0) rebuilt both partitions with their spare cells and signed them
-off; its top is being rebuilt.
+Release 2.0) rebuilt every level with its spare cells. Both partitions are
+signed off there. The top is not: its sign-off fails on port skew (56.1,
+61.4 and 63.2 ps at SS, TT and FF against 47.6 ps), on one capture pin's
+slew (424.5 ps against 320 ps) and on one M5 spacing marker beside the
+sensor, all three listed in `signoff/pending`, so `make signoff` does not
+pass on this commit.
 
 | Level | `signoff run --record` | `signoff run --release` | Setup at SS, hold at FF | Spares (clusters) | Spare reach |
 |---|---|---|---|---|---|
 | `fst_bank` | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29) | +13.8 ps, +13.0 ps | 231 (11) | 28.3 um, limit 35 um |
 | `fst_front` | SIGNOFF PASS (27) | SIGNOFF PASS (28) | +3.8 ps, +9.7 ps | 294 (14) | 18.2 um, limit 23 um |
-| `fst_top` | not yet run | not yet run | | 294 (14) | |
+| `fst_top` | SIGNOFF FAIL (27 passed; clocks, electrical, routing failed) | not run | +8.2 ps, +8.0 ps | 294 (14) | 60.2 um, limit 75 um |
 
-The bank's timing and power rest on the SRAM's typical-only model and are
-estimates. The own checks of the project were not yet run on the rebuilt
-levels, apart from the spare check of both partitions, which passed.
+The port skew comes from the east edge clock tree. At the clock tree stage
+its registers were within 22.5 ps at SS and 28.6 ps at FF, as in Release 1.1,
+but its 130 um trunk across the spine was routed on M4 instead of M6 and M7,
+and its delay at FF rose from 61.0 to 101.7 ps. The fix planned at that cause
+is a layer range of M6 and M7 for the edge trees' trunks, set before global
+route, with the delay chains tuned against it. The bank's timing and power
+rest on the SRAM's typical-only model and are estimates. Of the own checks,
+only the spare check (all three levels, passed), `xcheck` and `counter-wrap`
+were run on the new sources.
 
 ## Release 1.2
 
