@@ -172,8 +172,11 @@ and three failed, now listed in ``signoff/pending``:
   FAIL  electrical   slew/func/SS 1 pins over; worst u_capture_east.out_data[428]$_DFF_P_/D 0.4245 ns (at most 0.32)
   FAIL  routing      rules/Metal_Spacing/M5 1 in violations.txt: VDD and sensor_cmd[4] at 185.316 229.731 um
 
-The slew miss on one capture pin and the M5 marker between VDD and a sensor
-command wire beside the sensor were not diagnosed in this run. Every other
+The slew miss is on the last wire of capture bit 428: its repeater, a
+BUFx6f at (171.4, 223.0) um just west of the sensor's keep-out, drives 184 um
+of M5 to M7 to the stage-2 register at (344.3, 240.0) um. Why that repeater
+stands so far west, and the cause of the M5 marker between VDD and a sensor
+command wire beside the sensor, were not found in this run. Every other
 check passed, among them the bench, the gate-level runs from random starts
 (24 of 24), coverage, mutants, equivalence, the RTL check, LVS, DRC, IR drop,
 slack and the goals. ``--release`` was not run on the top.
