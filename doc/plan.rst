@@ -136,6 +136,18 @@ its nearer edge, found through the timing graph (the reset's input stage, the
 export counters behind ``exp_ready`` and the last flop of each scan chain),
 since five of them sat up to 62 ps off the mean. Leaf clusters hold at most 16
 sinks within 30 um, which keeps clock pins under the 60 ps slew limit at TT.
+The clock nets that drive no register, the trunks, roots and branches of
+every tree, route on M6 and M7. Left to the router on M4 to M7, the east edge
+tree's 130 um trunk took M4 in the Release 2.0 development run, and the port
+registers behind it came up to 63 ps after the mean at FF. The edge trees'
+leaves are balanced at the clock tree stage on placement estimates, which know
+no layer and no detour; the route stage therefore retunes them on the global
+route. While a leaf's registers lie more than 16 ps from the mean of the top's
+registers at SS or FF, it loses the delay buffer in front of it, or gains one,
+where that keeps it within 16 ps at both corners. A trial with a limit of
+20 ps on the development run's repaired top took out 90 delay buffers, put in
+3, and brought the port registers from 67.5 to 19.3 ps (SS) and from 47.7 to
+20.0 ps (FF) on the global route's estimates.
 The partitions hang on a branch of their own, with trunk buffers along the
 spine and one buffer for each column of clock pins. Each partition's registers
 count as its pin arrival plus its timing model's latency. The register tree
@@ -201,7 +213,12 @@ spine, with the capture bus's first stage north and south of it and its second
 stage and the export merge in a narrow east column. The sensor sits in the
 north row between the two banks, off centre and away from the spine, in a
 40 um keep-out square: no cells, no routing but its own on M1 to M7, and only
-VDDA on M8 and M9. The top mesh runs on M6 to M9 with bumps on M9.
+VDDA on M8 and M9. Its signal pins are reached through a corridor on M5 across
+the keep-out's south side, and the top's M5 straps under the corridor end 2 um
+short of the keep-out, so the corridor's nets can leave M5 below it. Ending at
+the keep-out, one strap left an M5 spacing marker beside the via stack of a
+sensor command driver that placement had put in the row along the keep-out's
+edge (record Release 2.0). The top mesh runs on M6 to M9 with bumps on M9.
 
 ::
 
@@ -240,6 +257,12 @@ each bit, about 125 um over a bank each, are kept from repair: a buffer that
 repair put at the bend of such a net landed in the nearest row, which for some
 bits was the far side of the keep-out (record Top layout). Only the net from
 the stage 1 flop to its inverter, which stays west of the banks, is repaired.
+No bit crosses within 1.9 um of the middle of a bank's supply pins, where the
+grid lays its band of four wide M6 straps (Power grid). In the Release 2.0
+development run, bit 428 crossed between two of them: M6 there had no free
+track for the whole bank, its wire wove between two tracks on M6 and M7,
+and it read 61.8 fF and 424 ps of slew at SS against about 130 ps for its
+neighbours in the same lane (record Release 2.0).
 
 Each bank has its four SRAMs in a row under its far edge, each with a plain
 12 um channel of its own on its pin edge. From west to east they stand MY,

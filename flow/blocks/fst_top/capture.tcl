@@ -156,7 +156,10 @@ proc export_skid_flop {flop} {
 # repair, because a buffer that repair puts at a bend of such a net lands in whatever row is nearest, which was the
 # far side of the keep-out for some bits. Only the net from the stage 1 flop to its inverter, which stays west of
 # the banks, is left to repair.
-proc place_capture_repeaters {ports x0 x1 lanes south north exit_x} {
+# No bit crosses in the bands of avoid ({south north} in um each): there M6 is taken by wide supply straps, and a
+# bit that crossed between them wove between two M6 tracks over the whole bank, 61.8 fF and 424 ps of slew where
+# its neighbours outside the band had about 130 ps.
+proc place_capture_repeaters {ports x0 x1 lanes south north exit_x {avoid {}}} {
   global capture_inverter capture_repeater
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -175,7 +178,13 @@ proc place_capture_repeaters {ports x0 x1 lanes south north exit_x} {
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] < round($south * $unit) || [$box yMax] > round($north * $unit)} continue
-    if {[$box xMin] <= $west && [$box xMax] >= $east} {
+    set banded 0
+    foreach band $avoid {
+      if {[$box yMax] > round([lindex $band 0] * $unit) && [$box yMin] < round([lindex $band 1] * $unit)} {
+        set banded 1
+      }
+    }
+    if {!$banded && [$box xMin] <= $west && [$box xMax] >= $east} {
       dict set gap_rows [$box yMin] [$row getOrient]
     }
     if {[$box xMin] <= $exit_east - [$inverter_master getWidth] && [$box xMax] >= $exit_east} {

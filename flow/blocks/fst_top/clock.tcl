@@ -13,7 +13,7 @@ source flow/blocks/fst_top/port_skew.tcl
 
 open_top_stage $::env(BUILD)/3_place.odb
 pad_spares
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
 
 # Partition and sensor clock pins stay off the clock net while the tree is built. Left on, the tree builder
 # puts them on a macro tree of its own and balances it against the registers only roughly.

@@ -7,7 +7,7 @@ source flow/blocks/fst_top/views.tcl
 set ::clock_tree_built 1
 open_top_stage $::env(BUILD)/5_route.odb
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
 
 # Detailed route on the guides of the global route, M2 to M7, on eight threads, since it is most of the top's run
 set_thread_count 8

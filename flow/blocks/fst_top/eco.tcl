@@ -16,7 +16,7 @@ set ::clock_tree_built 1
 open_top_stage $::env(BUILD)/5_detail.odb
 pad_spares
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -226,12 +226,30 @@ foreach iterm [$front getITerms] {
   set links_north [expr {max($links_north, [$box yMax] / double($unit))}]
 }
 puts [format "floorplan: front end link pins from %.3f to %.3f um" $links_south $links_north]
+# Bands of wide M6 supply straps that power.tcl lays across the middle of each bank's supply pins, with a GCell
+# and more either side, which no capture bit crosses in
+set supply_bands {}
+foreach bank_name {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set supply_south ""
+  set supply_north ""
+  foreach iterm [[$block findInst $bank_name] getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set supply_south [expr {$supply_south eq "" ? [$box yMin] : min($supply_south, [$box yMin])}]
+    set supply_north [expr {$supply_north eq "" ? [$box yMax] : max($supply_north, [$box yMax])}]
+  }
+  set middle [expr {($supply_south + $supply_north) / 2.0 / $unit}]
+  set reach [expr {2 * ($band_width + $band_spacing) + $capture_band_margin}]
+  lappend supply_bands [list [expr {$middle - $reach}] [expr {$middle + $reach}]]
+}
+puts "floorplan: capture bits cross outside the supply bands [join [lmap band $supply_bands {
+  format {%.2f-%.2f} {*}$band}] {, }] um"
 set gap_lanes [list [expr {$gap_west + $partition_halo + 0.5}] [expr {$bank_east - $partition_halo - 0.5}] 4]
 set exit_x [expr {$bank_west - $partition_halo}]
 place_capture_repeaters [capture_half cap_out 1] {*}$gap_lanes \
-  [expr {max($east_spine_north, $links_north + $plain_channel)}] $north $exit_x
+  [expr {max($east_spine_north, $links_north + $plain_channel)}] $north $exit_x $supply_bands
 place_capture_repeaters [capture_half cap_out 0] {*}$gap_lanes \
-  $south [expr {min($east_spine_south, $links_south - $plain_channel)}] $exit_x
+  $south [expr {min($east_spine_south, $links_south - $plain_channel)}] $exit_x $supply_bands
 
 # Power grid
 source flow/blocks/fst_top/power.tcl

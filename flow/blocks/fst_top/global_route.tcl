@@ -9,7 +9,7 @@ open_top_stage $::env(BUILD)/3_place.odb
 set report $::env(BUILD)/reports/3_place_global_route.rpt
 file mkdir [file dirname $report]
 
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
 global_route -allow_congestion -verbose -congestion_iterations 10 \
   -congestion_report_file $::env(BUILD)/reports/3_place_congestion.rpt

@@ -36,14 +36,8 @@ set ring [list \
   [list $body_west [expr {$body_south - $margin}] $body_east $body_south]]
 
 # Signal corridor
-set pin_xs {}
-foreach iterm [$sensor_inst getITerms] {
-  if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
-  set box [$iterm getBBox]
-  lappend pin_xs [$box xMin] [$box xMax]
-}
-set corridor [list [expr {[tcl::mathfunc::min {*}$pin_xs] - [dbu 0.2]}] [expr {$body_south - $margin}] \
-  [expr {[tcl::mathfunc::max {*}$pin_xs] + [dbu 0.2]}] $body_south]
+lassign [sensor_corridor_span $sensor_inst] corridor_west corridor_east
+set corridor [list $corridor_west [expr {$body_south - $margin}] $corridor_east $body_south]
 
 # VSS openings, with room for the spacing rule round the wires
 set openings [dict create M6 {} M7 {}]

@@ -11,7 +11,7 @@ source flow/lib/spares.tcl
 source flow/blocks/fst_top/spares.tcl
 
 open_top_stage $::env(BUILD)/2_floorplan.odb
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
 
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density

@@ -7,6 +7,23 @@ add_global_connection -net VDDA -inst_pattern {^u_sensor$} -pin_pattern {^VDDA$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# West and east edge (dbu) of the sensor's signal corridor through the keep-out: its signal pins with 0.2 um
+# either side
+proc sensor_corridor_span {sensor} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  foreach iterm [$sensor getITerms] {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+  }
+  if {![llength $xs]} {
+    error "power: the sensor has no signal pins"
+  }
+  return [list [expr {[tcl::mathfunc::min {*}$xs] - round(0.2 * $unit)}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + round(0.2 * $unit)}]]
+}
+
 # Keep-out and core, in um
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
@@ -85,6 +102,9 @@ foreach master_name $partitions {
 # blockage that routing needs.
 # On M3 to M5 the blockage stands back from the keep-out by the M5 spacing to a wide strap, and the straps still
 # end outside it. Exactly at the keep-out, the rail of the row along its south edge got no via from M5.
+# Under the signal corridor the M5 straps end sensor_landing um short of the keep-out, so that the corridor's nets
+# can leave M5 there. Ending at the keep-out, a strap left one M5 spacing marker beside the via stack of a sensor
+# command driver that placement put in the row along the keep-out's south edge.
 set keepout_margin [expr {round($sensor_keepout * $unit)}]
 set mesh_blockages {}
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
@@ -93,6 +113,11 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     [expr {[$sensor_box xMin] - $keepout_margin + $inset}] [expr {[$sensor_box yMin] - $keepout_margin + $inset}] \
     [expr {[$sensor_box xMax] + $keepout_margin - $inset}] [expr {[$sensor_box yMax] + $keepout_margin - $inset}]]
 }
+lassign [sensor_corridor_span [$block findInst u_sensor]] corridor_west corridor_east
+lappend mesh_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+  [expr {$corridor_west - round(0.072 * $unit)}] \
+  [expr {[$sensor_box yMin] - $keepout_margin - round($sensor_landing * $unit)}] \
+  [expr {$corridor_east + round(0.072 * $unit)}] [expr {[$sensor_box yMin] - $keepout_margin + round(0.072 * $unit)}]]
 
 pdngen
 

@@ -3,9 +3,11 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/repair.tcl
+source flow/lib/clock.tcl
 source flow/blocks/fst_top/setup.tcl
 source flow/blocks/fst_top/views.tcl
 source flow/blocks/fst_top/routing.tcl
+source flow/blocks/fst_top/clock_top.tcl
 source flow/blocks/fst_top/port_skew.tcl
 source flow/blocks/fst_top/capture_route.tcl
 
@@ -19,6 +21,11 @@ if {$overflow > $route_overflow_limit} {
   save_stage 5_route_overflow
   error "route: global route overflow $overflow over the limit of $route_overflow_limit, database in 5_route_overflow.odb"
 }
+# The edge trees' leaves on the routed clock nets
+global_route -start_incremental
+retune_edge_leaves $port_skew_retune_limit $clock_delay_buffer
+global_route -end_incremental -allow_congestion
+
 # Repair on the route that detailed routing follows. Routed afresh, a few request wires from the front end took
 # another way than at the repair stage and read up to 345 ps of setup and 49 ps of hold worse.
 repair_on_global_route $global_route_setup_margin $hold_margin

@@ -12,8 +12,8 @@ set route_adjustments {M2 0.65 M3 0.4 M4 0.15 M5 0.15 M6 0.0 M7 0.0}
 # Global route with CUGR, which routes in three dimensions. Its overflow goes to reports/NAME.overflow.rpt and is
 # returned.
 proc route_globally {name} {
-  global route_adjustments top_routing_layer
-  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+  global route_adjustments top_routing_layer clock_routing_layers
+  set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
   dict for {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }

@@ -47,11 +47,19 @@ set sensor_keepout 10.0
 # east column or went round the die, some 500 um out of their way.
 set sensor_north_strip 12.96
 set sensor_corridor_layer M5
+# M5 straps under the corridor end this far (um) short of the keep-out
+set sensor_landing 2.0
 # Capture bus drivers: the inverter behind each stage 1 flop drives about 125 um over a bank to the gap, and the
 # repeater in the gap about 120 to 170 um to stage 2
 set capture_inverter INVx6_ASAP7_75t_R
 set capture_repeater BUFx6f_ASAP7_75t_R
+# Capture bits cross the gap at least this far (um) from a bank's band of wide M6 supply straps
+set capture_band_margin 0.6
 set top_routing_layer M7
+# Clock nets that drive no register (the trunks, roots and branches of the trees) route on M6 and M7. Routed on M4
+# to M7, the east edge tree's 130 um trunk took M4 in the Release 2.0 development run (101.7 ps for that stage at
+# FF against 61.0 ps on M6 and M7 in Release 1.1), and the port registers behind it came 56 to 63 ps after the mean.
+set clock_routing_layers M6-M7
 
 # Power grid and bumps
 # The top's rows and channels keep the M6 and M7 straps of the first routed top. Over a partition, M7 is three
@@ -109,6 +117,9 @@ set port_skew_limit 47.6
 # The extracted route put the worst port register up to 13 ps further from the mean than the clock stage's
 # placement estimate (23.9 ps at SS after the tree, 36.4 ps extracted), so the tree keeps this much in hand
 set port_skew_route_margin 15
+# The route stage retunes the edge trees' leaf delay chains on global-route estimates while a port register is
+# further than this from the mean (ps)
+set port_skew_retune_limit 16
 # Clock gates, the register tree's root and early partition pins are delayed by the tree's leaf cell
 set gate_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
