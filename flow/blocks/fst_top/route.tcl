@@ -21,10 +21,15 @@ if {$overflow > $route_overflow_limit} {
   save_stage 5_route_overflow
   error "route: global route overflow $overflow over the limit of $route_overflow_limit, database in 5_route_overflow.odb"
 }
-# The edge trees' leaves on the routed clock nets
+# The edge trees' leaves on the routed clock nets. The retune edits the database outside the resizer, which
+# leaves the estimator's list of changed nets full, and the repair below then stopped with EST-0104 (inconsistent
+# parasitics state). Only an estimate from placement empties that list, so one follows the retune.
+estimate_parasitics -global_routing
+report_port_skew 5_route_before_retune $port_skew_limit
 global_route -start_incremental
 retune_edge_leaves $port_skew_retune_limit $clock_delay_buffer
 global_route -end_incremental -allow_congestion
+estimate_parasitics -placement
 
 # Repair on the route that detailed routing follows. Routed afresh, a few request wires from the front end took
 # another way than at the repair stage and read up to 345 ps of setup and 49 ps of hold worse.
