@@ -152,8 +152,9 @@ on the east edge tree. On the extracted route at FF, its trunk from
 ``clock_east_trunk_1`` takes 101.7 ps against 61.0 ps in Release 1.1, and its
 middle buffer's wire to the leaf chains 59.7 ps against 49.7 ps. In Release
 1.1 the trunk net was routed mostly on M6 and M7 (83 um of M6, 21 um of M7,
-46 um of M4). In this run it lies almost wholly on M4 (68 um of M4, under
-1 um of M6), whose resistance per um is several times that of M6. The
+46 um of M4). In this run it lies mostly on M4 (127 um of M4, 20 um of M5
+and 57 um of M7 in the final DEF, summed by wire segment), and M4's
+resistance per um is 1.7 times M6's in the kit's estimates. The
 trunk crosses the spine where the control, merge and sensor-port clusters now
 stand, and the router took a different layer for it. The delay chains of the
 edge trees are tuned at the clock tree stage on placement estimates, so a
@@ -230,6 +231,55 @@ against 179 and 274.
 
 Final top of the development run, M4 and M5, with the partitions and the
 sensor framed in grey and its 14 spare clusters in red.
+
+Causes of the top's three misses
+--------------------------------
+
+Each cause was read from the development run's databases and sign-off files
+(6_final.odb and .spef, 5_detail.odb, 5_repair.odb, ``timing/func/SS`` and
+``routing/violations.txt``), and its fix went into the flow at 40f0f58 and
+65311f2.
+
+**Capture bit 428 (slew).** Over the east banks the grid lays a band of four
+wide M6 straps across the middle of each bank's supply pins (plan, Power
+grid). Over bank 1 its two VDD straps stand at 222.28 to 222.82 um and
+223.62 to 224.17 um, and bit 428's repeater row (223.0 um) lies in the 0.8 um
+between them. The detailed route of its last net found no free M6 track
+there for the whole bank: it wove between two M6 tracks, 3.5 um apart, about
+every 8 um, with a short M7 jog at each change. The net read 61.8 fF and
+424.5 ps of slew at SS (``report_net`` and ``report_checks`` on the flow's
+extraction), where the 132 bits in the same lane averaged 132 ps and the
+next worst read 224 ps; bits 424 to 429, which crossed in the same band,
+read 195 to 281 ps. The floorplan now keeps every crossing row 1.9 um or
+more from the middle of each bank's supply pins, which excludes the four
+bands (212.30 to 216.19, 220.94 to 224.83, 71.90 to 75.79 and 63.26 to 67.15
+um in the rebuilt top).
+
+**M5 spacing beside the sensor.** The sensor's signal pins are reached through
+an M5 corridor across the keep-out's south side (184.2 to 195.0 um). The
+top's M5 straps under the corridor ended at the keep-out's edge (229.79 um).
+Placement put the driver of ``sensor_cmd[4]`` in the row along that edge, at
+(185.3, 229.7) um, and its via stack reached M5 24 nm from the end of the VDD
+strap at 185.33 um, which the detailed router reported as its one remaining
+violation. The M5 straps under the corridor now end 2 um short of the
+keep-out (227.63 um for VDD in the rebuilt floorplan), so the corridor's nets
+leave M5 where no strap ends.
+
+**Port skew.** The development run routed the clock nets that drive no
+register on M4 to M7. Repeating that global route on the development run's
+repaired top gave the east edge trunk 130 um of M4 guides again, and the
+port registers 50.9 ps (SS) and 47.9 ps (FF) on its estimates. With those nets on M6
+and M7 alone, the trunk went to M6, but the west edge root's net, which
+reaches a branch 93 um east across the front end, went round the front end's
+north end (361 um of M7 for a 341 um span), and ``u_reset.pin``'s leaf came
+67.5 ps after the mean at SS. With M5 to M7 the roots took other detours and
+the worst register read 137.5 ps. The route of these long nets shifts with
+every change of layers or placement, while the edge trees' delay chains are
+tuned at the clock tree stage, on placement estimates. The route stage
+therefore now routes those nets on M6 and M7 and then retunes the edge
+trees' leaf delay chains on the global route (plan, Clock, reset and modes):
+on the development run's repaired top, a retune to 16 ps took out 115
+delay buffers and put in 17.
 
 Not checked yet
 ---------------
