@@ -45,15 +45,25 @@ proc eco_repair {spef} {
   eco_hold_windows $eco_hold_margin $eco_setup_margin $eco_delay_cells
   eco_lengthen_delay_cells $eco_hold_margin $eco_setup_margin $eco_delay_cells
 
-  # Only new and resized cells move
+  # Only new and resized cells move. They keep the spares' padding, since the legaliser keeps only a moving cell's
+  # own padding clear of its locked neighbours, not the neighbours' padding, and the check after fill fails on a
+  # cell inside a spare's padding (DPL-0033).
   set locked {}
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
     }
+  }
+  if {[llength $changed]} {
+    set_placement_padding -instances [lmap inst $changed {get_cells [$inst getName]}] \
+      -left $::spare_padding -right $::spare_padding
   }
   detailed_placement {*}[legalizer_reach]
   foreach inst $locked {

@@ -341,8 +341,7 @@ proc top_eco_repair {spef slew_margin pad} {
     }
   }
   # A new cell keeps at least the spares' padding: the legaliser keeps a new cell's own padding clear of its
-  # locked neighbours but not theirs, and one new cell stood inside spare_capture_west_1_0's padding, which the
-  # check after fill rejected (DPL-0033)
+  # locked neighbours but not theirs, and the check after fill fails on a cell inside a spare's padding (DPL-0033)
   set pad [expr {max($pad, $::spare_padding)}]
   if {[llength $changed]} {
     set_placement_padding -instances [lmap inst $changed {get_cells [$inst getName]}] -left $pad -right $pad

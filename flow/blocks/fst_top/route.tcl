@@ -5,6 +5,7 @@ source flow/lib/floorplan.tcl
 source flow/lib/repair.tcl
 source flow/lib/clock.tcl
 source flow/blocks/fst_top/setup.tcl
+source flow/lib/spares.tcl
 source flow/blocks/fst_top/views.tcl
 source flow/blocks/fst_top/routing.tcl
 source flow/blocks/fst_top/clock_top.tcl
@@ -13,6 +14,9 @@ source flow/blocks/fst_top/capture_route.tcl
 
 set ::clock_tree_built 1
 open_top_stage $::env(BUILD)/5_repair.odb
+# The retune and the repair legalise, so the spares keep their padding here too. Without it a delay buffer of the
+# west edge tree came to abut spare_capture_west_1_0, which the ECO stage's check after fill rejected (DPL-0033).
+pad_spares
 set_propagated_clock [all_clocks]
 
 # Detailed routing starts only from a route within the limit
