@@ -147,7 +147,9 @@ registers at SS or FF, it loses the delay buffer in front of it, or gains one,
 where that keeps it within 16 ps at both corners. A trial with a limit of
 20 ps on the development run's repaired top took out 90 delay buffers, put in
 3, and brought the port registers from 67.5 to 19.3 ps (SS) and from 47.7 to
-20.0 ps (FF) on the global route's estimates.
+20.0 ps (FF) on the global route's estimates. In the rebuilt top of Release
+2.0 it took out 91 and put in 19, and sign-off read 30.5, 33.5 and 36.5 ps
+at SS, TT and FF on the extracted route (record Release 2.0).
 The partitions hang on a branch of their own, with trunk buffers along the
 spine and one buffer for each column of clock pins. Each partition's registers
 count as its pin arrival plus its timing model's latency. The register tree

@@ -1,11 +1,12 @@
-Release 2.0: the next base, development run
-============================================
+Release 2.0: the next base, development runs
+=============================================
 
 Release 2.0 takes ECO 1 into the RTL and rebuilds every level with spare
-cells. This record covers the development run made on the sources of
-cf2b6ab in the working checkout, level by level, before any release run. The
-release run, one ``make -k -j2 signoff`` on a fresh clone, is still to be
-made. Release 1.1's figures below come from the release run of Release 1.2
+cells. This record covers the development runs in the working checkout,
+level by level, before any release run: the first on the sources of cf2b6ab,
+whose top failed sign-off on three items, and the rebuild of the top after
+their causes were found and fixed (section Rebuilt top). The release run,
+one ``make -k -j2 signoff`` on a fresh clone, is still to be made. Release 1.1's figures below come from the release run of Release 1.2
 (record Release 1.2), which rebuilt the Release 1.1 partitions and top from
 the same sources and signed off its partitions.
 
@@ -281,12 +282,187 @@ trees' leaf delay chains on the global route (plan, Clock, reset and modes):
 on the development run's repaired top, a retune to 16 ps took out 115
 delay buffers and put in 17.
 
+Rebuilt top
+-----------
+
+The top was rebuilt in the working checkout on the same partition views,
+with the fixes above. Its floorplan, placement, clock tree and repair stages
+ran on the sources of 65311f2, its route, detailed route, extraction and ECO
+stages on those of 7c9238a, but for a corrected comment in the top's ECO
+script and the partitions' ECO padding, which the top does not use (both
+below). Two of its stages failed on the way, and both causes
+are now fixed in the flow:
+
+- The first route stage stopped in the repair after the retune with EST-0104
+  (inconsistent parasitics state). The retune edits the database outside the
+  resizer, and the estimator then kept a list of changed nets that only an
+  estimate from placement empties; the route stage now makes one after the
+  retune (65311f2).
+- The first ECO stage, 40 min in, failed the placement check after fill
+  (DPL-0033): ``clock_west_north_9_A_delay_6``, a delay buffer of the west
+  edge tree, abutted ``spare_capture_west_1_0`` inside the spare's padding
+  of two sites. The top's route stage, which legalises after the retune and
+  after its repair, was the one stage of the top that did not pad the
+  spares. It now does. Before that cause was found, the ECO round's new cells
+  were given at least the spares' padding (b6e4952, whose commit message
+  names a hold buffer as the intruder, which the debug session then showed
+  to be wrong); that stays, since the legaliser keeps only a moving cell's
+  own padding clear of its locked neighbours, and the partitions' ECO round
+  now does the same (7c9238a). The check after fill has found no ECO cell
+  inside a spare's padding in any run so far. The partitions' change was
+  tried on the front end's development database, whose ECO round adds cells:
+  the check after fill passed and the flow read setup +4.6 ps and hold
+  +9.7 ps; the bank's round adds none. The top's ECO script got a corrected
+  comment after the rebuilt top's ECO stage ran.
+
+A release run was started twice on a fresh clone during this work and
+stopped by hand both times, so neither counts as a release run: at 40f0f58
+after two minutes, when the development build's route stage met EST-0104,
+and at 65311f2 at 05:07 UTC, in its top's detailed route, after the
+development build's ECO stage had failed the check after fill, which the
+release run would have met in the same way. Its partitions had been built
+and the front end signed off (SIGNOFF PASS under ``--record`` and
+``--release``) by then.
+
+Port skew through the rebuild, worst port register off the mean of the top's
+registers (the flow's own figures at SS and FF; TT only at sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS
+     - FF
+   * - Clock tree, placement estimates
+     - 22.6 ps
+     - 26.1 ps
+   * - Global route, before the retune
+     - 87.0 ps (``u_reset.pin``)
+     - 64.0 ps
+   * - Global route, after the retune (91 delay buffers out, 19 in)
+     - 16.7 ps
+     - 15.5 ps
+   * - Extracted detailed route
+     - 30.6 ps
+     - 36.5 ps
+   * - Sign-off (``--record``)
+     - 30.5 ps
+     - 36.5 ps (TT 33.5 ps)
+
+The extracted route read 14 ps (SS) and 21 ps (FF) further from the mean than
+the global route's estimates, as Release 1.1's did (13.5 to 36.4 ps at SS).
+The retune's limit of 16 ps leaves that much room under the target of 37.6
+ps, and sign-off's worst, 36.5 ps at FF, lies 11.1 ps inside the limit.
+
+Sign-off of the rebuilt top (``--record``) gave SIGNOFF FAIL with 29 checks
+passed and one failed, ``electrical``:
+
+::
+
+  fail slew/func/SS: 2 pins over; worst u_capture_east.out_data[464]$_DFF_P_/D 0.4053 ns (at most 0.32), u_capture_east.out_data[452]$_DFF_P_/D 0.3506 ns (at most 0.32)
+
+``clocks`` (port skew), ``routing`` and ``drc`` pass: the port skew, the
+M5 marker and bit 428's slew are gone. Under ``--release`` it gave SIGNOFF FAIL with 30 passed, among them ``record``, and the same ``electrical`` miss. The two pins now over
+are bits 452 and 464 of the north half, whose repeaters stand in lane 0 of
+the gap at (171.4, 271.4) and (171.4, 273.8) um, north of the sensor's
+keep-out, and whose stage 2 registers lie in the keep-out's band, at 250.3
+and 255.7 um. In the final DEF their last nets run 172.7 and 172.4 um on M4
+over bank 1 (the rest M5, and M3 and M7), where their neighbours run on M6
+(bit 463: 129.3 um of M6 and 18.6 um of M7). M4's resistance per um is 1.7
+times M6's. Both nets were within 1.5 times their pin distance, so the route
+stage gave them no planned route. The next fix at this cause: planned guides
+on M6 for every capture net that the global router puts on M4 or below over
+a bank, not only for those that it sends out of their way. The two misses
+stand in ``signoff/pending``. This is the second attempt at the top's slew;
+the first fixed the supply band that held bit 428.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top figure
+     - Release 1.1
+     - First build
+     - Rebuilt top
+   * - Cells at synthesis
+     - 21,313
+     - 21,374
+     - 21,374
+   * - Cells placed (sign-off)
+     - 28,606
+     - 28,798
+     - 28,189
+   * - Spare cells (and ties)
+     - 0
+     - 294 (28)
+     - 294 (28)
+   * - Cell area
+     - 3,952.0 um2
+     - 3,989.5 um2
+     - 3,942.7 um2
+   * - Utilization (sign-off)
+     - 75.4%
+     - 75.5%
+     - 75.4%
+   * - Power
+     - 161.5 mW
+     - 162.0 mW
+     - 161.9 mW
+   * - Setup at SS, hold at FF
+     - +39.2 ps, +8.7 ps
+     - +8.2 ps, +8.0 ps
+     - +37.8 ps, +8.6 ps
+   * - Port skew at SS, TT, FF
+     - 35.7, 25.5, 28.6 ps
+     - 56.1, 61.4, 63.2 ps
+     - 30.5, 33.5, 36.5 ps
+   * - IR drop, VDD, VSS, VDDA
+     - 1.03%, 0.93%, 0.03%
+     - 1.12%, 0.89%, 0.03%
+     - 1.22%, 0.96%, 0.03%
+   * - Edge trees' leaf delay buffers, west and east (clock tree stage)
+     - 179, 274
+     - 178, 269
+     - 178, 270; the route stage took out 91 and put in 19
+   * - Cells named ``hold*`` in the final database
+     - 3,555
+     -
+     - 2,785
+   * - Top register skew at SS (``clock-report``)
+     - 97.7 ps
+     -
+     - 167.6 ps
+   * - Detailed route, ECO stage
+     - 40 min, 35 min
+     - 44 min, 38 min
+     - 35 min, 28 min (ECO route 26.4 min)
+
+The rebuilt top's sum of IR drop with the bank is 1.483% on VDD and with the
+front end 1.144% on VSS, under the 2% budget (``ir-split``). Its register
+skew at SS rose to 167.6 ps, the latest register at 602.0 ps against a mean
+of 465.4 ps; which register that is, and why, was not examined. The count of
+``hold*`` cells was not taken on the first build's final database, which the
+rebuild overwrote. Own checks on the development builds, all passing:
+``xcheck``, the scan shift through every chain of all three levels (eight
+top chains of 2,854 or 2,855 flops), the spare check at all three (top reach
+60.2 um against 75 um), flat timing (setup +26.7 ps at SS, hold +7.7 ps at
+FF in ``func``; +2,745.5 ps and +7.7 ps in ``shift``), the Vt share (0% SLVT
+of 148,844 cells), the clock report and the IR split. ``script-checks-bad``
+passed: each of those checks failed on its bad input.
+
+.. image:: fst_top_r2b.png
+
+The rebuilt top's final database, M4 and M5, with the partitions and the
+sensor framed in grey and its 14 spare clusters in red, drawn by
+``make fst_top-picture``.
+
 Not checked yet
 ---------------
 
-The top's ``--release`` run, the project's own checks on the rebuilt levels
-(flat timing, scan shift, Vt share, clock report, IR split, liberty check;
-the spare check ran and passed at all three levels) and the hand-off views
-were not run. The top's slew and spacing misses were not diagnosed. The
-sums of IR drop across the levels were not formed. None of this is a release
-run: the figures come from the working checkout's build, level by level.
+No release run has been made, so the targets table and the interface
+document's [Release] figures are still those of Release 1.1 and 1.2. The
+partitions' ECO padding (7c9238a) ran only on the front end's development
+database, outside the flow's own build. The liberty check of the rebuilt
+top, its hand-off views and ``make handoff`` were not run. The partitions
+were not rebuilt after the first development run; their sign-off ran again
+beside the rebuilt top with the same verdicts. The register behind the top's
+register skew of 167.6 ps at SS was not found.

@@ -594,6 +594,16 @@ marked so use the views of the signed-off partitions.
      - 19
      - 1
      - 17.1%
+   * - r2-dev2
+     - 7c9238a
+     - ``fst_top`` (Release 2.0, rebuilt)
+     - ECO stage, sign-off FAIL on two capture pins' slew
+     - 0 (+37.8)
+     - 0
+     - +8.6
+     - 54
+     - 0
+     - 16.9%
 
 Records of the runs that decided something:
 
@@ -619,4 +629,4 @@ Records of the runs that decided something:
 - Release 1.1: make signoff from a clean clone, every level signed off.
 - ECO 1: STATUS bit 1 and the sensor's quiet time as new cells on the routed top.
 - Release 1.2: make signoff from a clean clone, ECO 1 signed off.
-- Release 2.0: the next base with ECO 1 in the RTL and spare cells, development run.
+- Release 2.0: the next base with ECO 1 in the RTL and spare cells, development runs and the rebuilt top.

@@ -11,7 +11,7 @@ and a temperature and voltage sensor sits among the banks on its own supply.
 It is built in ASAP7 at 1.05 GHz as a top level (`fst_top`) with a front-end
 partition (`fst_front`) and four instances of a bank partition (`fst_bank`).
 
-![Final top of the Release 2.0 development run on cf2b6ab, M4 and M5, the partitions and the sensor framed in grey, the 14 spare clusters in red](runs/fst_top_r2.png)
+![Final top of the rebuilt Release 2.0 development top, M4 and M5, the partitions and the sensor framed in grey, the 14 spare clusters in red](runs/fst_top_r2b.png)
 
 **Release 2.0 is the next base, and its release run is still to be made.**
 It takes ECO 1 of Release 1.2 into the RTL and rebuilds every level: `STATUS`
@@ -83,31 +83,52 @@ Closed on the sources of this checkout (Release 2.0):
 - Spare cells at every level, placed by query after global placement, with
   their flops on the clock tree and the scan chains, and a check of each
   level's final database against the plan that fails on its bad input.
-- CI on a fresh clone of e8e7827: 13 of 13 checks pass (11 min with 8 threads).
+- CI on a fresh clone of b6e4952: 13 of 13 checks pass (11 min with 4 threads).
 - The partitions of Release 2.0 with their spares: SIGNOFF PASS under
   `--record` and `--release` in the development run on cf2b6ab.
+- The causes of the first development top's three sign-off misses (the east
+  edge trunk on M4, a capture bit between two wide M6 straps, an M5 strap
+  ending beside a sensor driver's via stack), fixed in the flow, and the
+  top rebuilt with them: port skew 30.5, 33.5 and 36.5 ps at SS, TT
+  and FF, at least 11.1 ps inside the 47.6 ps limit (target met), no routing
+  or DRC marker, and every sign-off check but `electrical` passing under
+  `--record` (section Release 2.0). Own checks on the development builds
+  pass: `xcheck`, the scan shift at all three levels, the spare check at
+  all three, flat timing, the Vt share, the clock report and the IR split.
 
 Open:
 
 - Release 2.0 has no release run yet, and the targets table above is that of
-  Release 1.2. In its development run the partitions are signed off and the
-  top is not: port skew at every corner (63.2 ps at worst, from the east edge
-  tree's trunk routed on M4), one capture pin's slew and one M5 spacing
-  marker stand in `signoff/pending` (section Release 2.0). The target of at
-  least 10 ps inside the port-skew limit at SS, TT and FF is therefore not
-  met yet; its first attempt missed it.
+  Release 1.2. Two runs were started on a fresh clone during this work and
+  stopped by hand, when the development build met a flow error that the run
+  would have met too (record Release 2.0); neither counts as a release run.
+- The rebuilt top is not signed off: two capture pins miss the 320 ps slew
+  limit (405.3 and 350.6 ps at SS), because the global router put their last
+  nets on M4 over bank 1 instead of M6. They stand in `signoff/pending`. Its
+  cause is known and its fix, guides on M6 for capture nets that the router
+  puts on M4, is not built yet; so `make signoff` does not pass on this
+  commit. This is the second attempt at the top's slew, after the supply
+  band that held bit 428 in the first build.
+- The top's register clock skew at SS rose from 97.7 ps in Release 1.1 to
+  167.6 ps in the rebuilt top (`clock-report`, latest register at 602.0 ps
+  against a mean of 465.4 ps); the register concerned and the cause were not
+  examined. Port skew and slack pass.
 - The sensor's latency bound of 32 cycles is an assumption that its owners
   must confirm (interface document, Sensor).
 - The metal-only ECO route that holds every wire but the changed nets is
   planned (plan, Spare cells) and is built with the next change.
-- The edge clock trees keep long trunk wires and delay buffers tuned at one
-  corner, so port registers behind them move about 15 ps later against the
-  mean from SS to FF (record Top causes). A tree with matched wire on every
-  branch was not built, and the edge trees and the hold buffers below stay
-  as they are in this release.
+- The edge clock trees keep long trunk and root wires, and their leaves'
+  delay chains are tuned twice, at the clock tree stage on placement
+  estimates and at the route stage on the global route. The extracted route
+  still moves the worst port register 14 ps (SS) to 21 ps (FF) further from
+  the mean than the global route's estimates, which the retune's limit of 16
+  ps must leave room for. A tree with matched wire on every branch was not
+  built, and the edge trees and the hold buffers below stay as they are in
+  this release.
 - The flow's hold on paths from input ports reads about 6 ps below sign-off's
-  at FF, so the top's ECO adds about a hundred hold buffers that sign-off
-  does not need (review row I20, record Top ECO).
+  at FF, so the top's ECO added 104 hold buffers in Release 1.1 that
+  sign-off does not need (review row I20, record Top ECO); it added 13 cells
+  in the rebuilt top.
 - Each round of the top's timing ECO costs two passes of the detailed router
   over the whole die, however few nets it changes.
 - Mutant survivors that no test at the pins reaches, listed in
@@ -116,30 +137,50 @@ Open:
 
 ## Release 2.0
 
-Nothing of Release 2.0 has been signed off by a release run yet. The
-development run on the sources of cf2b6ab in the working checkout (record
-Release 2.0) rebuilt every level with its spare cells. Both partitions are
-signed off there. The top is not: its sign-off fails on port skew (56.1,
-61.4 and 63.2 ps at SS, TT and FF against 47.6 ps), on one capture pin's
-slew (424.5 ps against 320 ps) and on one M5 spacing marker beside the
-sensor, all three listed in `signoff/pending`, so `make signoff` does not
-pass on this commit.
+Nothing of Release 2.0 has been signed off by a release run yet. Its figures
+so far come from development builds in the working checkout (record Release
+2.0). The first, on the sources of cf2b6ab, signed off both partitions; its
+top failed sign-off on port skew (56.1, 61.4 and 63.2 ps at SS, TT and FF
+against 47.6 ps), one capture pin's slew (424.5 ps against 320 ps) and one M5
+spacing marker beside the sensor. Their causes were found and fixed in the
+flow, and the top was rebuilt on the same partition views: its floorplan to
+repair stages on the sources of 65311f2, its route to ECO stages on those of
+7c9238a, but for a comment in the top's ECO script and the partitions' ECO
+padding, which the top does not use. The fixes:
 
-| Level | `signoff run --record` | `signoff run --release` | Setup at SS, hold at FF | Spares (clusters) | Spare reach |
-|---|---|---|---|---|---|
-| `fst_bank` | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29) | +13.8 ps, +13.0 ps | 231 (11) | 28.3 um, limit 35 um |
-| `fst_front` | SIGNOFF PASS (27) | SIGNOFF PASS (28) | +3.8 ps, +9.7 ps | 294 (14) | 18.2 um, limit 23 um |
-| `fst_top` | SIGNOFF FAIL (27 passed; clocks, electrical, routing failed) | not run | +8.2 ps, +8.0 ps | 294 (14) | 60.2 um, limit 75 um |
+- The clock nets that drive no register route on M6 and M7, and the route
+  stage retunes the edge trees' leaf delay chains on the global route to 16
+  ps of the mean at SS and FF (plan, Clock, reset and modes). The east edge
+  trunk had taken M4 in the first build.
+- Capture bits cross the gap clear of the bands of wide M6 supply straps over
+  the middle of each bank; bit 428 had woven between two of them.
+- The top's M5 straps under the sensor's signal corridor end 2 um short of
+  the keep-out, so its nets leave M5 where no strap ends.
+- The route stage pads the spares like every other stage that legalises, and
+  the ECO rounds give their new cells at least the spares' padding: a delay
+  buffer had abutted a spare and failed the check after fill.
 
-The port skew comes from the east edge clock tree. At the clock tree stage
-its registers were within 22.5 ps at SS and 28.6 ps at FF, as in Release 1.1,
-but its 130 um trunk across the spine was routed on M4 instead of M6 and M7,
-and its delay at FF rose from 61.0 to 101.7 ps. The fix planned at that cause
-is a layer range of M6 and M7 for the edge trees' trunks, set before global
-route, with the delay chains tuned against it. The bank's timing and power
-rest on the SRAM's typical-only model and are estimates. Of the own checks,
-only the spare check (all three levels, passed), `xcheck` and `counter-wrap`
-were run on the new sources.
+The top's row below comes from the rebuilt top, the partitions' rows from
+the first build.
+
+| Level | `signoff run --record` | `signoff run --release` | Setup at SS, hold at FF | Port skew SS, TT, FF | Spares (clusters) | Spare reach |
+|---|---|---|---|---|---|---|
+| `fst_bank` | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29) | +13.8 ps, +13.0 ps | 12.0, 14.6, 16.8 ps | 231 (11) | 28.3 um, limit 35 um |
+| `fst_front` | SIGNOFF PASS (27) | SIGNOFF PASS (28) | +3.8 ps, +9.7 ps | 10.8, 9.4, 9.3 ps | 294 (14) | 18.2 um, limit 23 um |
+| `fst_top`, rebuilt | SIGNOFF FAIL (29 passed; `electrical` failed: two capture pins' slew) | SIGNOFF FAIL (30 passed; the same `electrical` miss) | +37.8 ps, +8.6 ps | 30.5, 33.5, 36.5 ps | 294 (14) | 60.2 um, limit 75 um |
+
+The partitions' figures are those of the first build, whose sign-off ran
+again beside the rebuilt top with the same verdicts. The rebuilt top's port
+skew is at least 11.1 ps inside the limit at every corner, which meets the
+target of 10 ps; the first build's top read 56.1, 61.4 and 63.2 ps. The
+bank's timing and power rest on the SRAM's typical-only model and are
+estimates. Own checks on the development builds:
+`xcheck`, the scan shift through every chain at all three levels (eight top
+chains of 2,854 or 2,855 flops), the spare check at all three, flat timing
+(setup +26.7 ps at SS, hold +7.7 ps at FF in `func`), the Vt share (0% SLVT
+of 148,844 cells), the clock report and the IR split (sums under the 2%
+budget) pass. The liberty check and the hand-off views were not run on the
+rebuilt top. Every own check failed on its bad input in `script-checks-bad`.
 
 ## Release 1.2
 
