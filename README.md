@@ -83,7 +83,7 @@ Closed on the sources of this checkout (Release 2.0):
 - Spare cells at every level, placed by query after global placement, with
   their flops on the clock tree and the scan chains, and a check of each
   level's final database against the plan that fails on its bad input.
-- CI on a fresh clone of b6e4952: 13 of 13 checks pass (11 min with 4 threads).
+- CI on a fresh clone of 22e9e65: 13 of 13 checks pass (8 min with 8 threads).
 - The partitions of Release 2.0 with their spares: SIGNOFF PASS under
   `--record` and `--release` in the development run on cf2b6ab.
 - The causes of the first development top's three sign-off misses (the east
