@@ -57,10 +57,13 @@ set outside [at_mean_arrival clk]
 set budget [expr {$mode eq "shift" ? 0.40 * $period : 0.70 * $period}]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $budget $inputs
-# Every input but the clock comes straight from a register of the sending level, so it cannot change before that
-# register's clock-to-output after the mean arrival (26.8 ps for SDFHx1 at FF, 25.4 ps derated). The budget keeps
-# 2% of the functional period of it in both modes, and flat timing across the levels checks the real paths.
+# An input that comes straight from a register of the sending level cannot change before that register's
+# clock-to-output after the mean arrival (26.8 ps for SDFHx1 at FF, 25.4 ps derated). The budget keeps 2% of the
+# functional period of it in both modes, and flat timing across the levels checks the real paths.
 set hold_budget [expr {0.02 * 952}]
 set_input_delay {*}$outside -min $hold_budget $inputs
+# scan_in come from top ports with no register of the top between, so their data can change at the clock edge.
+set port_fed [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 $port_fed
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

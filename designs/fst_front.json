@@ -66,7 +66,9 @@
       "+test=sensor +sensor_latency=1",
       "+test=capture",
       "+test=purge_traffic",
-      "+test=status"
+      "+test=status",
+      "+test=config_order",
+      "+test=reset_ready"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_front"

@@ -153,6 +153,26 @@ every period given to the outside at every port. The constraints hold
 the tester must change it only while ``clk`` is stopped. In functional
 operation ``scan_en`` must be held low.
 
+The sensor has no reset and takes any non-zero byte on ``cmd`` as a command,
+so the top holds ``cmd`` at zero in test. It stays zero throughout shift, in
+the first seven capture cycles after each shift, and in reset, as the
+interface document specifies (section Sensor). A pattern with more than seven
+capture cycles can put a command on ``cmd`` from its eighth capture cycle on.
+The guard counts its seven cycles in three plain flops
+(``u_sensor_port.guard_count``) that the flow leaves off the chains, so that
+no pattern can load them. Those three flops are not scan-tested, and the
+project's scan checks report them as planned flops without scan.
+
+``rst_n`` must be pulsed after power-up and after scan test. The reset
+stretch counter has no reset of its own, and it can power up, or be left by a
+shift, at any count. The top's early reset is low from the first edge that
+samples ``rst_n`` low, whatever the counter holds, and the logic of every
+level is in reset from the next cycle. At power-up ``cmd`` can carry any value
+until that edge. After the last pattern, the test program should drive
+``rst_n`` low no later than the seventh cycle after ``scan_en`` falls, most
+simply before it falls, so that ``cmd`` stays at zero until the reset holds it
+there and the sensor receives no command from the state that the patterns left.
+
 Capture bus
 -----------
 
@@ -209,16 +229,17 @@ changes at the pins:
   answer, and software must send it again. The sensor's owners must confirm
   the bound.
 - The internal reset acts one cycle sooner than in Release 1.1, in the
-  second cycle after ``rst_n`` falls, at every level alike.
+  second cycle after ``rst_n`` falls, at every level alike, and
+  ``desc_ready`` is low from that cycle to the end of the reset.
+- A descriptor waits in the front end until the top has handled every
+  configuration packet ahead of it (interface document, Configuration
+  registers), so each packet, or run of packets, costs the descriptors behind
+  it five cycles or more.
+- ``cmd`` is held at zero in scan test and in reset, and three guard flops in
+  the top are left off the scan chains (see Scan).
 
 Every level also carries spare cells in clusters near the logic most likely
 to change, for a later metal-only change (plan, Spare cells).
-
-``rst_n`` must be pulsed after power-up and after scan shift. The reset
-stretch counter has no reset of its own, and it can power up, or be left by a
-shift, at any count. The partitions and the top's logic enter reset from the
-first edge that samples ``rst_n`` low, but before the first pulse the sensor
-port may already be open.
 
 Views and corners
 -----------------

@@ -88,14 +88,16 @@ reset of at least 16 cycles. The internal reset reaches the top's logic and both
 partitions through the same number of register stages, so every level enters and
 leaves reset in the same cycle. The pins of the top therefore behave as follows.
 
-- ``desc_ready`` and ``exp_valid`` fall at most three cycles after ``rst_n``
-  falls, since the internal reset acts from the second, and stay low until up
-  to 24 cycles after it rises. A transfer in those first cycles is lost with the rest of
-  the block's contents. The capture bus is not affected.
+- ``desc_ready`` can be high only in the cycle in which ``rst_n`` falls and
+  the next one, and is low from then to the end of the reset. Descriptors
+  taken in those two cycles are lost with the rest of the block's contents.
+- ``exp_valid`` is low from the cycle after the internal reset acts to the
+  end of the reset. A word offered on ``exp_data`` before ``exp_valid`` falls
+  leaves whole if it is taken.
 - Reset clears the table, the queues, the event counters and the status queue,
-  and loads the configuration registers with their reset values. Descriptors,
-  records and status words still inside the block when ``rst_n`` falls are lost
-  and are never exported, neither before nor after the reset.
+  and loads the configuration registers with their reset values. Every other
+  descriptor, record and status word still inside the block is lost, and none
+  leaves after the reset. The capture bus is not affected.
 - After the internal reset ends, each bank clears its table, one set per
   two-cycle slot (512 cycles). Descriptors are accepted from the first cycle in
   which ``desc_ready`` is high, and the front end holds them until the banks
@@ -105,27 +107,30 @@ leaves reset in the same cycle. The pins of the top therefore behave as follows.
   so a reset in mid-traffic leaves no stale occupancy or credit behind.
 - The sensor has no reset and still answers a command sent just before one.
   The last command that can reach it before a reset is on ``cmd`` in the
-  cycle after ``rst_n`` is first low. The top then keeps a quiet time that
-  ends 33 cycles after the cycle that follows the last low cycle of
-  ``rst_n``, so at least one cycle after the longest sensor latency (see
-  Sensor) has passed since that command. During the quiet time every
-  reading is dropped, and a write to ``SENSOR_CMD`` waits at the head of the
-  configuration link, with the packets behind it, until the quiet time ends.
-  A command outstanding at a reset therefore gets no answer and must be sent
-  again, and every reading that leaves after a reset answers a command
-  written after it, whatever the sensor's latency within its bound.
+  cycle in which ``rst_n`` is first low, since the top holds ``cmd`` at zero
+  from the next cycle (see Sensor). The top then keeps a quiet time that
+  lasts until the longest sensor latency has passed since that command.
+  During the quiet time every reading is dropped, and a write to
+  ``SENSOR_CMD`` waits at the head of the configuration link, with the
+  packets and descriptors behind it, until the quiet time ends. A command
+  outstanding at a reset therefore gets no answer and must be sent again,
+  and every reading that leaves after a reset answers a command written
+  after it, whatever the sensor's latency within its bound.
 
-Before the first reset has acted, ``cmd`` can carry any value for up to three
-cycles after ``rst_n`` is first low, so the sensor may have counted up to
-three commands before the first one that the top sends. Their readings fall
-into the quiet time and are dropped.
+At power-up ``cmd`` can carry any value until the first clock edge that
+samples ``rst_n`` low, so the sensor may have counted commands before the
+first one that the top sends. Their readings fall into the quiet time and are
+dropped.
 
 For example, with ``rst_n`` low in cycles t to t+n-1 (n = 1 for a one-cycle
-pulse), the logic is in reset from cycle t+2 to t+n+17 and runs from cycle
-t+n+18. Readings in cycles t+1 to t+n+32 are dropped, and a held
-``SENSOR_CMD`` write is taken in cycle t+n+33 at the earliest, so its command
-is on ``cmd`` in cycle t+n+34. For n = 1 the logic runs from t+19 and the
-write is taken in t+34.
+pulse), ``desc_ready`` can be high only in cycles t and t+1, and ``exp_valid``
+only up to cycle t+2. The logic is in reset from cycle t+2 to t+n+17 and runs
+from cycle t+n+18, and ``desc_ready`` is high again from cycle t+n+19. It can
+fall again soon after, while the front end waits for its configuration credits
+and the banks clear their tables. Readings in cycles t+1 to t+n+32 are
+dropped, and a held ``SENSOR_CMD`` write is taken in cycle t+n+33 at the
+earliest, so its command is on ``cmd`` in cycle t+n+34. For n = 1 the logic
+runs from t+19, ``desc_ready`` rises in t+20 and the write is taken in t+34.
 
 Descriptors
 -----------
@@ -240,8 +245,8 @@ following, checked in this order.
    by the length, and last seen takes the new timestamp. If packets is already
    1023, or bytes plus length exceeds 2\ :sup:`23` - 1, the old record is
    exported with kind saturated and the record restarts from this descriptor
-   (packets 1, bytes equal to the length, first and last seen equal to the new
-   timestamp). ``CNT_HIT`` counts both cases.
+   (its sampling hash, packets 1, bytes equal to the length, first and last
+   seen equal to the new timestamp). ``CNT_HIT`` counts both cases.
 3. Insert. No record matches and some way is empty. The lowest-numbered empty
    way takes a new record (packets 1, bytes equal to the length, both
    timestamps equal to the new one). Occupancy grows by one. ``CNT_INSERT``
@@ -267,10 +272,13 @@ is taken, because a purge could remove nothing and would only repeat.
 Each bank then scans its 256 sets in increasing order. A purge step
 invalidates every valid record of the set whose sampling hash is below the
 bank's current threshold, exports each of them with kind purged (in increasing
-way order), and lowers the occupancy accordingly. A step compares against the threshold that the bank holds
-in the step's second cycle, as a descriptor does. A step runs in a slot that
-carries no descriptor, or in the next slot after it has waited 128 slots, so
-a purge ends within 256 x 129 slots even under full load. When all four banks
+way order), and lowers the occupancy accordingly. A step compares against the
+threshold that the bank holds in the step's second cycle, as a descriptor does.
+A step runs in a slot that carries no descriptor, or in the next slot after it
+has waited 128 slots, and only when its bank's export queue has room for four
+words, whether or not the step removes any. A purge can therefore wait for a
+stalled export link. While every step finds that room, a purge ends within
+256 x 129 slots even under full load. When all four banks
 have finished, the top compares occupancy with ``HIGH_WATER`` again, so one
 crossing raises the threshold once. If the occupancy is still at or above the
 mark after the purge, the next raise follows at once.
@@ -327,7 +335,7 @@ A status word (kind 3) has its own layout.
      - value
      - Read: the register's value. Report: occupancy at the raise in bits 31:16
        and the new threshold in bits 15:0. Reading: the sensor's 16 bits in
-       bits 15:0.
+       bits 15:0, bits 31:16 zero.
 
 Words from one bank leave in the order in which that bank wrote its table.
 The order between banks, and between records and status words, is free within
@@ -340,8 +348,9 @@ Configuration registers
 -----------------------
 
 Addresses are 8 bits. A read of an unlisted address answers zero, and a write
-to a read-only or unlisted address is ignored. Writes take no status entry
-and get no answer.
+to a read-only or unlisted address is ignored. A write keeps the register's
+width from the low data bits and ignores the rest, and a read returns the value
+zero-extended. Writes take no status entry and get no answer.
 
 .. list-table::
    :header-rows: 1
@@ -356,8 +365,8 @@ and get no answer.
      - ``THRESHOLD``
      - RW
      - 0x0000
-     - Sampling threshold, 16 bits. A write changes it at once for the front
-       end and the banks, without a purge or a report.
+     - Sampling threshold, 16 bits. A write starts no purge and sends no
+       report. Which descriptors it applies to is given below the table.
    * - 0x01
      - ``HIGH_WATER``
      - RW
@@ -383,8 +392,9 @@ and get no answer.
      - ``SENSOR_CMD``
      - RW
      - 0x00
-     - A write of a non-zero byte sends it to the sensor as a command for one
-       cycle, the cycle after the write is taken. After a reset the write
+     - A write of a non-zero byte (data bits 7:0) sends it to the sensor as a
+       command for one cycle, the cycle after the write is taken, unless the
+       test guard holds ``cmd`` at zero (see Sensor). After a reset the write
        waits for the sensor's quiet time to end (see Reset). A read returns
        the last byte written, zero included.
    * - 0x06
@@ -454,28 +464,43 @@ and get no answer.
      - Threshold raises.
 
 Counters are 32 bits and wrap. Export counters count words as they leave on
-``exp_data``. A read is a snapshot taken when the read is handled, so events
-still inside the pipelines (at most 40 cycles of them) may be missing from it.
+``exp_data``. A read is a snapshot taken when the top handles the read. It
+includes the front end's count (``CNT_ACCEPT``, ``CNT_SAMPLE_DROP`` or
+``CNT_DISCARD``) of every descriptor ahead of the read, and no event of a
+descriptor behind it. Other events still inside the pipelines (at most 40
+cycles of them) may be missing from it, and so may the bank outcomes of
+descriptors that still wait for their bank (during the table clear after a
+reset, or while the bank waits for export room).
 
 ``STATUS`` bit 1 tells software that no further raise will be taken, since a
 raise is never taken at 0xFFFF. It follows ``THRESHOLD`` alone, so it reads 1
 after a raise that saturated and after a write of 0xFFFF, and 0 again after a
 write below it. Release 1.1 reads bit 1 as zero.
 
-Configuration packets are handled in arrival order, one per cycle. A raise
-and a packet are never handled in the same cycle: the raise goes first and the
-packet follows in the next cycle. A write to ``THRESHOLD`` in that cycle
-therefore replaces the raised value, the report keeps the raised value, and the
-purge that has started runs on against the written one. A read needs a status entry
-for its answer. Three of the four entries can hold read answers, and the fourth
-is kept for a threshold report. A raise itself waits until an entry is free, so
-a report is never lost. While the export link is stalled, reads therefore back
-up into the front end, and a configuration packet that cannot be forwarded
-stops the descriptor input behind it. No answer is lost. The sensor reading has
-its own one-word slot, and a newer reading replaces one that the merge has not
-taken yet. The two-entry output buffer behind the merge can hold two earlier
-readings, so a stall of the link lets through the newest reading and at most
-two older ones.
+The top handles configuration packets one at a time, in arrival order, and
+Throughput gives their rate. A descriptor of any other type waits in the front
+end until the top has handled every packet ahead of it, and is then sampled
+against the threshold in force. A descriptor therefore sees every write to
+``THRESHOLD`` ahead of it, and no read ahead of it counts it. A packet goes to
+the top without waiting for the packets ahead of it to be handled.
+
+A raise and a packet are never handled in the same cycle. The raise goes
+first and the packet follows in the next cycle. A write to ``THRESHOLD`` in
+that cycle therefore replaces the raised value, the report keeps the raised
+value, and the purge that has started runs on against the written one.
+
+A read needs a status entry for its answer. Three of the four entries can hold
+read answers, and the fourth is kept for a threshold report. A raise itself
+waits until an entry is free, so a report is never lost. While the export link
+is stalled, a read can therefore wait at the top for an entry. Every packet
+and descriptor behind it waits in order, so the descriptor input stops. No
+answer is lost.
+
+The sensor reading has its own one-word slot, and a newer reading replaces one
+that the merge has not taken yet. Even with the link free, a reading can be
+replaced by one that arrives in the next cycle. The two-entry output buffer
+behind the merge can hold two earlier readings, so a stall of the link lets
+through the newest reading and at most two older ones.
 
 Sensor
 ------
@@ -485,6 +510,21 @@ non-zero command with ``reading_valid`` high for one cycle and a 16-bit
 ``reading``. The top registers both outputs and turns each reading into a
 status word of subtype 2. The command is held at zero except in the cycle
 after a write to ``SENSOR_CMD`` is taken.
+
+Because the sensor has no reset and would take scan data on ``cmd`` for
+commands, a test guard in the top also forces ``cmd`` to zero. It does so in
+every cycle in which ``scan_en`` is high or the top's early reset is on, and
+in the seven cycles after the last such cycle. The early reset is on one cycle
+ahead of the logic's reset, in cycles t+1 to t+n+16 of the example under
+Reset. The guard counts its seven cycles in three flops that are left off the
+scan chains, so no pattern can load them. This has the following results.
+
+- A write to ``SENSOR_CMD`` taken in the cycle in which ``rst_n`` falls, or in
+  the next one, sends no command.
+- In scan test ``cmd`` is zero throughout shift and in the first seven capture
+  cycles after each shift.
+- After a reset the guard opens in cycle t+n+24, well before a held write can
+  be taken.
 
 The top relies on one figure of the sensor's interface, which the sensor's
 owners must confirm: a command on ``cmd`` in cycle c is answered in a cycle
@@ -522,19 +562,31 @@ Ordering where requests meet
        waited 128 slots.
    * - Threshold raise with descriptors queued
      - Descriptors that passed the front end under the old threshold are checked
-       again in their bank and dropped there if below the new one. After the
+       again in their bank and dropped there if below the new one. At most eight
+       of one bank's descriptors can be sampled under the old threshold and
+       checked under the new one, in the front end's bank queue, on the link,
+       in the bank's FIFO and in its pipeline. Every
+       later descriptor of that bank is sampled under the new one. After the
        purge, no bank holds a record below the raised threshold unless a later
        write lowered it.
    * - Write to ``THRESHOLD`` in mid-traffic
-     - Descriptors sampled or checked after the write see the new value, earlier
-       ones the old value. Records already in the table stay. No purge starts.
+     - Every descriptor behind the write is sampled against the new value. A
+       descriptor ahead of it was sampled against the old value, and its bank
+       checks it against the value that the bank holds when it gets there,
+       with the same bound of eight per bank as for a raise. Records already in
+       the table stay. No purge starts.
+   * - Read of a counter in mid-traffic
+     - The answer counts every descriptor ahead of the read at the front end,
+       and no event of a descriptor behind it. Bank outcomes can lag, see
+       Configuration registers.
    * - Write to ``HIGH_WATER`` in mid-traffic
      - The next comparison uses the new mark. A mark at or below the occupancy
        raises the threshold as soon as no purge is running.
    * - Export link stalled with reads pending
-     - At most three answers wait in the status queue. Further packets wait in
-       order in the front end and the descriptor input stops behind them. Every
-       answer and every threshold report leaves once the link moves again.
+     - At most three answers wait in the status queue. A further read waits at
+       the top, every packet and descriptor behind it waits in order, and the
+       descriptor input stops. Every answer and every threshold report leaves
+       once the link moves again.
    * - Several sensor readings with the link stalled
      - The newest reading is exported. Of the older ones, only those already
        in the two-entry output buffer, at most two, are exported too.
@@ -542,8 +594,9 @@ Ordering where requests meet
      - The record is exported with kind saturated and restarts, see the table
        rules. Event counters wrap at 2\ :sup:`32`.
    * - Reset in mid-traffic
-     - Everything inside is lost, see Reset. Export words are never cut or
-       repeated, and no word from before the reset leaves after it.
+     - Everything inside is lost except an export word taken before
+       ``exp_valid`` falls, see Reset. Export words are never cut or repeated,
+       and no word from before the reset leaves after it.
    * - A descriptor offered in the first cycle of ``desc_ready`` after reset
      - Accepted and processed against the empty table.
 
@@ -554,6 +607,17 @@ With flow hashes spread over the banks the block accepts one descriptor per
 cycle. A bank handles one descriptor per two-cycle slot, so traffic that goes to
 one bank alone runs at one descriptor per two cycles, and at 0.496 with a purge
 running.
+
+Configuration packets go at most four in any five cycles, which is their rate
+back to back, because the front end holds four credits for them and a credit
+comes back five cycles after its packet left. The descriptors behind a packet,
+or behind a run of packets, wait until the top has handled the last of them.
+When the top handles the last packet at once, this costs them five cycles. For
+example, a flow descriptor right behind a write to ``THRESHOLD`` reaches its
+bank's request link five cycles later than it would behind another
+descriptor. A read that waits for a status entry, a
+``SENSOR_CMD`` write held in the quiet time after a reset, or a raise in the
+packet's cycle adds its wait to this.
 
 Partition ports
 ---------------
@@ -567,6 +631,13 @@ it holds one. The receiver keeps a count of credits owed. The end of its
 reset (for a bank, the end of its table clear) adds four, every freed entry
 adds one, and one pulse leaves in every cycle in which the count is not zero,
 so an initial credit and a returned one never fall into one pulse.
+
+The front end dispatches a descriptor that is not a configuration packet no
+sooner than two cycles after the pulse on ``cfg_credit`` that returns the last
+outstanding credit, and samples it against ``ctl_threshold`` as it was two
+cycles before the dispatch. The top returns a packet's credit in the cycle in
+which a value written by that packet appears on ``ctl_threshold``, so the
+descriptor sees the value that the packets ahead of it left.
 
 ``fst_front`` (instance ``u_front``):
 

@@ -762,12 +762,15 @@ all from a ``BUFx4_ASAP7_75t_R`` driver into 5 fF. In ``shift`` every port has
 
 Each partition port has an input or output delay of 70% of the period (666 ps)
 at both ends, so 30% (286 ps) lies inside each partition and 40% (381 ps) on the
-top's wire, counted from the registers' mean clock arrival. For hold, a
-partition's inputs get a minimum delay of 2% of the period (19 ps), because
-every one of them comes straight from a register of the sending level, whose
-clock-to-output at FF is at least 25 ps (SDFHx1, derated). Flat timing across
-both levels judges the sum, and hold on top-to-partition pins is fixed at FF in
-the top, which times them against the partitions' own timing models.
+top's wire, counted from the registers' mean clock arrival. For hold, an input
+that comes straight from a register of the sending level gets a minimum delay
+of 2% of the period (19 ps), since that register's clock-to-output at FF is at
+least 25 ps (SDFHx1, derated). The inputs that top ports drive with no register
+between get a minimum of 0: the front end's ``desc_valid``, ``desc_data`` and
+``scan_in``, and the bank's ``scan_in``, because bank 2's chains start at top
+ports and the four banks share one layout. Flat timing across both levels
+judges the sum, and hold on top-to-partition pins is fixed at FF in the top,
+which times them against the partitions' own timing models.
 
 The IR-drop limit of 2% is shared out as 0.5% inside each partition and 1.5%
 in the top, on VDD, VSS and VDDA, with 3 mW for each SRAM and 0.4 mW for the

@@ -453,7 +453,8 @@ module fst_bank
     .in_data     (queue_head),
     .link_valid  (evx_valid),
     .link_data   (evx_data),
-    .link_credit (evx_credit)
+    .link_credit (evx_credit),
+    .drained     ()
   );
 
 endmodule

@@ -2,7 +2,8 @@
 // steers each sampled descriptor to the request queue of its bank. Descriptors
 // pass a skid buffer and the two-stage hash, then the dispatch stage sends a
 // flow to its bank queue, a configuration packet to the top, and drops the rest.
-// The input stalls only when the packet at dispatch has no queue entry or credit.
+// Any other descriptor waits at dispatch until the top has handled every
+// configuration packet ahead of it, so that it sees what the packets did.
 module fst_front
   import fst_pkg::*;
 (
@@ -89,6 +90,9 @@ module fst_front
   logic [REQ_W-1:0]    request;
   logic [CFG_W-1:0]    config_word;
   logic                config_ready;
+  logic                config_send;
+  logic                config_drained;
+  logic                released;
 
   logic [3:0]          link_valid;
   logic [REQ_W-1:0]    link_data [4];
@@ -106,6 +110,7 @@ module fst_front
   ) u_input (
     .clk       (clk),
     .rst_n     (reset_n),
+    .in_open   (rst_n),
     .in_valid  (desc_valid),
     .in_ready  (desc_ready),
     .in_data   ({desc_data[DESC_TYPE_MSB:DESC_TYPE_LSB], desc_data[DESC_TS_MSB:0]}),
@@ -167,13 +172,27 @@ module fst_front
     config_word[31:0] = write_data;
   end
 
+  // Configuration order
+  // The top returns a packet's credit in the cycle after it handles the packet, and a new threshold leaves it in
+  // the same cycle, so both reach our pin registers together. Once every credit is back, released rises a cycle
+  // later, when below has been compared with that threshold. Packets do not wait for each other.
+  assign config_send = hashed_valid && is_config && config_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      released <= 1'b0;
+    end else begin
+      released <= config_drained && !config_send;
+    end
+  end
+
   always_comb begin
     if (is_flow) begin
-      hashed_ready = below || queue_ready[bank];
+      hashed_ready = released && (below || queue_ready[bank]);
     end else if (is_config) begin
       hashed_ready = config_ready;
     end else begin
-      hashed_ready = 1'b1;
+      hashed_ready = released;
     end
   end
 
@@ -185,7 +204,7 @@ module fst_front
     logic [QUEUE_W-1:0] queue_data;
     logic [2:0]         unused_count;
 
-    assign queue_push[k] = hashed_valid && is_flow && !below && (bank == k);
+    assign queue_push[k] = hashed_valid && released && is_flow && !below && (bank == k);
 
     fst_fifo #(
       .WIDTH (QUEUE_W),
@@ -212,7 +231,8 @@ module fst_front
       .in_data     ({request[REQ_OP_MSB:REQ_OP_LSB], queue_data}),
       .link_valid  (link_valid[k]),
       .link_data   (link_data[k]),
-      .link_credit (link_credit[k])
+      .link_credit (link_credit[k]),
+      .drained     ()
     );
   end
 
@@ -234,7 +254,8 @@ module fst_front
     .in_data     (config_word),
     .link_valid  (cfg_valid),
     .link_data   (cfg_data),
-    .link_credit (cfg_credit)
+    .link_credit (cfg_credit),
+    .drained     (config_drained)
   );
 
   // event pulses
@@ -245,8 +266,8 @@ module fst_front
       sts_discard <= 1'b0;
     end else begin
       sts_accept <= |(queue_push & queue_ready);
-      sts_drop <= hashed_valid && is_flow && below;
-      sts_discard <= hashed_valid && !is_flow && !is_config;
+      sts_drop <= hashed_valid && released && is_flow && below;
+      sts_discard <= hashed_valid && released && !is_flow && !is_config;
     end
   end
 

@@ -1,7 +1,8 @@
 // Two-stage H3 hash of the flow key, with the sampling decision.
 // Stage 1 registers the parity of each hash row over each quarter of the key,
 // and stage 2 combines the four quarters and compares the sampling hash with
-// the threshold. Both stages are elastic, so a stall at the output holds them.
+// the threshold. Both stages are elastic, so a stall at the output holds them,
+// and the compare is made again in every cycle in which the output waits.
 module fst_front_hash
   import fst_pkg::*;
   import fst_hash_pkg::*;
@@ -37,6 +38,8 @@ module fst_front_hash
   logic [SIDE_W-1:0]   stage1_side;
   logic                load1;
   logic                load2;
+  logic                below_next;
+  logic                below_held;
 
   // stage control
   assign load2 = out_ready || !out_valid;
@@ -85,9 +88,16 @@ module fst_front_hash
     if (load2) begin
       out_flow_hash <= hash_next[63:0];
       out_sample_hash <= hash_next[ROWS-1:64];
-      out_below <= hash_next[ROWS-1:64] < threshold;
       out_side <= stage1_side;
     end
+  end
+
+  // sampling, against the threshold of the cycle before
+  assign below_next = hash_next[ROWS-1:64] < threshold;
+  assign below_held = out_sample_hash < threshold;
+
+  always_ff @(posedge clk) begin
+    out_below <= load2 ? below_next : below_held;
   end
 
 endmodule

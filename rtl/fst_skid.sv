@@ -4,6 +4,8 @@ module fst_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  // low when rst_n will be low in the next cycle, so that ready is low in every cycle of the reset
+  input  logic             in_open,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -37,7 +39,7 @@ module fst_skid #(
         out_valid <= skid_valid || accept;
       end
       skid_valid <= skid_valid_next;
-      in_ready <= !skid_valid_next;
+      in_ready <= in_open && !skid_valid_next;
     end
   end
 

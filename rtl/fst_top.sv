@@ -249,6 +249,8 @@ module fst_top
     .clk           (clk),
     .rst_n         (reset_n),
     .open          (sensor_open),
+    .scan_en       (scan_en),
+    .early_rst_n   (partition_rst_n),
     .command_write (command_write),
     .command_value (command_value),
     .cmd           (sensor_cmd),

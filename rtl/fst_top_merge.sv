@@ -175,6 +175,8 @@ module fst_top_merge
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
+    // The merge that feeds the buffer enters reset in the same cycle, so no word can reach it in a reset.
+    .in_open   (1'b1),
     .in_valid  (offered),
     .in_ready  (merged_ready),
     .in_data   (merged_word),

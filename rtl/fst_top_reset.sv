@@ -53,10 +53,11 @@ module fst_top_reset
   end
 
   // The sensor has no reset, so it still answers a command sent just before
-  // one. The last such command is on cmd in the first cycle in which pin is
-  // low, and the count, which restarts after the last low sample, reaches
-  // SENSOR_LATENCY_MAX no sooner than one cycle after its latest answer. Until
-  // then readings are dropped and SENSOR_CMD writes wait.
+  // one. The last such command is on cmd in the cycle before pin is first low,
+  // since cmd is forced to zero while partition_rst_n is low, and the count,
+  // which restarts after the last low sample, reaches SENSOR_LATENCY_MAX no
+  // sooner than one cycle after its latest answer. Until then readings are
+  // dropped and SENSOR_CMD writes wait.
   assign sensor_open = pin && (count >= COUNT_W'(SENSOR_LATENCY_MAX));
 
 endmodule

@@ -128,6 +128,8 @@ scan-check-bad:
 		SCAN_OUT=$(CHECKS)/bad/scan_tied_enable,$(CHECKS)/bad/scan_tied_enable.log,SCAN chain 1: .* bits wrong)
 	$(call expect_failure,scan-check SCAN_LEVEL=scan_case SCAN_NETLISTS=tests/cases/checks/scan_open_link.v \
 		SCAN_OUT=$(CHECKS)/bad/scan_open_link,$(CHECKS)/bad/scan_open_link.log,SCAN chain 1: after b_flop0)
+	$(call expect_failure,scan-check SCAN_LEVEL=fst_top SCAN_NETLISTS=tests/cases/checks/scan_sensor_command.v \
+		SCAN_OUT=$(CHECKS)/bad/scan_sensor_command,$(CHECKS)/bad/scan_sensor_command.log,SCAN sensor cmd not zero)
 
 # Flat timing across both levels on sign-off's final netlists and parasitics: setup at SS and hold at FF, both modes
 FLAT_OUT ?= $(CHECKS)/flat

@@ -1,5 +1,6 @@
 // Scan shift of a stitched netlist: a random pattern through every chain at once
 `timescale 1ns/1ps
+`define SCAN_NAME(level) `"level`"
 
 module fst_scan_tb;
 
@@ -18,6 +19,12 @@ module fst_scan_tb;
   logic [CHAINS-1:0] observed [CYCLES];
   logic [31:0]       lfsr = 32'h1;
 
+  // The sensor has no reset and takes any non-zero cmd for a command, so at the top cmd must stay zero
+  // in every shift and capture cycle.
+  localparam bit SENSOR_LEVEL = `SCAN_NAME(`SCAN_LEVEL) == "fst_top";
+  localparam int CAPTURE_CYCLES = 2;
+  int command_cycles = 0;
+
   // Inputs other than clock and scan are left open: with scan_en high no flop or clock gate reads them.
   `SCAN_LEVEL dut (
     .clk      (clk),
@@ -27,6 +34,17 @@ module fst_scan_tb;
   );
 
   always #5 clk = ~clk;
+
+  if (SENSOR_LEVEL) begin : g_sensor
+    always @(posedge clk) begin
+      if (dut.u_sensor.cmd !== 8'd0) begin
+        command_cycles++;
+        if (command_cycles <= 5) begin
+          $display("SCAN sensor cmd %b at %0t with scan_en %b", dut.u_sensor.cmd, $time, scan_en);
+        end
+      end
+    end
+  end
 
   // Lowest delay, up to twice the planned length, at which the chain's output follows the pattern
   function automatic int matching_delay(input int chain);
@@ -56,6 +74,15 @@ module fst_scan_tb;
       scan_in = pattern[cycle];
     end
 
+    // capture, then the captured state shifted out
+    if (SENSOR_LEVEL) begin
+      @(negedge clk);
+      scan_en = 1'b0;
+      repeat (CAPTURE_CYCLES) @(negedge clk);
+      scan_en = 1'b1;
+      repeat (LONGEST) @(negedge clk);
+    end
+
     failures = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       errors = 0;
@@ -75,6 +102,15 @@ module fst_scan_tb;
         end else begin
           $display("SCAN chain %0d: the output follows the pattern %0d cycles late", chain, delay);
         end
+      end
+    end
+
+    if (SENSOR_LEVEL) begin
+      if (command_cycles == 0) begin
+        $display("SCAN sensor cmd held at zero through shift and a %0d-cycle capture", CAPTURE_CYCLES);
+      end else begin
+        failures++;
+        $display("SCAN sensor cmd not zero in %0d cycles of shift and capture", command_cycles);
       end
     end
 

@@ -1,6 +1,7 @@
 # Scan chains of a netlist, traced for the shift simulation
 
 source flow/lib/kit.tcl
+source flow/lib/scan.tcl
 
 foreach name {LEVEL NETLISTS OUT} {
   if {![info exists ::env($name)]} {
@@ -112,13 +113,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "SCAN chain $chain: $length flops, [expr {$inversions % 2 ? "inverting" : "not inverting"}]"
 }
 
-# Full scan: every flop is a scan flop on a chain
+# Full scan: every flop is a scan flop on a chain, but those that the level's flow leaves without scan
+set plain {}
+if {[file exists flow/blocks/$::env(LEVEL)/setup.tcl]} {
+  source flow/lib/stage.tcl
+  source flow/blocks/$::env(LEVEL)/setup.tcl
+  if {[info exists scan_plain_flops]} {
+    set plain $scan_plain_flops
+  }
+}
 set scan_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[scan_flop $inst]} {
     incr scan_flops
+  } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master] && [scan_plain_flop [$inst getName] $plain]} {
+    puts "SCAN [$inst getName] ($master) stays without scan, as planned"
   } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master]} {
     incr plain_flops
     if {$plain_flops <= 5} {

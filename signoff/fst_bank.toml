@@ -14,8 +14,8 @@ sdc = ["constraints/fst_bank.sdc"]
 name = "shift"
 sdc = ["constraints/fst_bank.sdc"]
 
-# Port budgets: 70% of the period outside at both ends, so 30% inside. Inputs come from registers of the sending
-# level, so none changes within 2% of the period after the clock (the sender's clock-to-output at FF).
+# Port budgets: 70% of the period outside at both ends, so 30% inside. An input that comes from a register of the
+# sending level does not change within 2% of the period after the clock (the sender's clock-to-output at FF).
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -31,6 +31,17 @@ input_ns = [0.01904, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# scan_in comes from top ports with no register of the top between, so the data can change at the clock edge
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [0, 70]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
 
 [[macro]]
 name = "fakeram_256x128"

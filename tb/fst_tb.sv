@@ -89,6 +89,7 @@ module fst_tb;
   typedef struct {
     desc_t word;
     bit uncertain;
+    int gap;
   } offer_t;
 
   offer_t offers [$];
@@ -98,6 +99,12 @@ module fst_tb;
   longint accepted_total;
   longint flows_accepted;
   logic [31:0] stamp_counter;
+
+  // A run that tests configuration order puts descriptors right behind a threshold change on purpose
+  bit ordered_run;
+  longint packet_cycle;
+  longint flow_cycle;
+  longint input_stalls;
 
   // reset tracking
   // With rst_n low in cycles t to t+n-1 the logic is in reset from cycle t+2 to t+n+17, so both
@@ -215,6 +222,34 @@ module fst_tb;
   bit exp_checked_q;
   logic [CAP_DATA_W-1:0] cap_data_seen [2];
   logic [CAP_CTRL_W-1:0] cap_ctrl_seen [2];
+
+  // sensor guard
+  // cmd must stay zero while scan_en is high or the top's early reset is low, and for GUARD_CYCLES
+  // cycles after both have cleared. The early reset is low from the cycle after rst_n is low to
+  // EARLY_RESET_CYCLES cycles after the last such cycle. Before the first edge that samples rst_n
+  // low, cmd holds whatever the registers powered up with.
+  localparam int GUARD_CYCLES = 7;
+  localparam int EARLY_RESET_CYCLES = 17;
+  int guard_run;
+  longint guard_low_cycle = -1000;
+  longint command_cycle;
+  logic [7:0] command_seen;
+  longint scan_rise_cycle;
+  longint scan_fall_cycle;
+  bit scan_seen;
+
+  // scan_en leaves from the clock edge like every other input
+  bit scan_request;
+
+  // desc_ready from the second cycle of a reset
+  bit ready_watch;
+  bit watch_window;
+  longint watch_fall;
+  longint watch_low;
+  int watch_ready_cycles;
+  int watch_taken;
+  int watch_resets;
+  int watch_late_resets;
 
   // messages
 
@@ -368,7 +403,7 @@ module fst_tb;
   function automatic void check_timing_hazard(input key_t key, input bit uncertain);
     logic [15:0] shash;
     shash = sample_hash_of(key);
-    if (!uncertain && cycle - threshold_change_cycle < LAG
+    if (!uncertain && !ordered_run && cycle - threshold_change_cycle < LAG
         && (shash < threshold_before) != (shash < threshold_after)) begin
       fail($sformatf("bench: a descriptor with sampling hash %04h follows a threshold change from %04h to %04h too closely",
                      shash, threshold_before, threshold_after));
@@ -393,6 +428,8 @@ module fst_tb;
     end
 
     kind = word[DESC_TYPE_MSB:DESC_TYPE_LSB];
+    if (kind == TYPE_FLOW) flow_cycle = cycle;
+    else packet_cycle = cycle;
     if ($test$plusargs("trace") && kind != TYPE_FLOW) begin
       $display("TRACE cycle %0d descriptor type %0d address %02h data %08h taken", cycle, kind,
                word[DESC_ADDR_MSB:DESC_ADDR_LSB], word[DESC_WDATA_MSB:DESC_WDATA_LSB]);
@@ -793,6 +830,55 @@ module fst_tb;
     end
   endfunction
 
+  function automatic void check_sensor_guard();
+    logic [7:0] command;
+    logic early_rst_n;
+    command = dut.u_sensor.cmd;
+    early_rst_n = !(cycle - guard_low_cycle >= 1 && cycle - guard_low_cycle <= EARLY_RESET_CYCLES);
+    if (command != 8'd0 && guard_low_cycle >= 0) begin
+      command_cycle = cycle;
+      command_seen = command;
+      if (scan_en || !early_rst_n || guard_run < GUARD_CYCLES) begin
+        fail($sformatf("sensor cmd %02h with scan_en %0b, early reset %0b and %0d quiet cycles before it",
+                       command, scan_en, !early_rst_n, guard_run));
+      end
+    end
+    if (scan_en || !early_rst_n) guard_run = 0;
+    else if (guard_run < GUARD_CYCLES) guard_run++;
+    if (!rst_n) guard_low_cycle = cycle;
+
+    if (scan_en && !scan_seen) scan_rise_cycle = cycle;
+    if (!scan_en && scan_seen) scan_fall_cycle = cycle;
+    scan_seen = scan_en;
+  endfunction
+
+  // With rst_n low in cycles t to t+n-1, desc_ready must be low from t+2 to t+n+17
+  function automatic void watch_reset_ready();
+    if (!ready_watch) return;
+    if (!rst_n) begin
+      if (!watch_window) begin
+        watch_window = 1'b1;
+        watch_fall = cycle;
+        watch_ready_cycles = 0;
+        watch_resets++;
+      end
+      watch_low = cycle;
+    end
+    if (watch_window && cycle >= watch_fall + 2) begin
+      if (desc_ready && (!rst_n || cycle <= watch_low + RESET_HOLD)) begin
+        if (watch_ready_cycles == 0) begin
+          watch_late_resets++;
+          fail($sformatf("desc_ready high %0d cycles after rst_n fell, rst_n low for %0d cycles%s", cycle - watch_fall,
+                         watch_low - watch_fall + 1, desc_valid ? ", a descriptor taken" : ""));
+        end
+        watch_ready_cycles++;
+        if (desc_valid) watch_taken++;
+      end else if (desc_ready) begin
+        watch_window = 1'b0;
+      end
+    end
+  endfunction
+
   // one clock edge of the bench
 
   always @(posedge clk) begin
@@ -802,7 +888,10 @@ module fst_tb;
     cycle++;
     if (!rst_n) rst_low_cycle = cycle;
     check_capture();
+    check_sensor_guard();
+    watch_reset_ready();
     track_reset();
+    if (reset_state == RUNNING && desc_valid && !desc_ready) input_stalls++;
 
     if (reset_state == RUNNING && checks_on) check_export_protocol();
     exp_checked_q = reset_state == RUNNING && checks_on;
@@ -815,8 +904,12 @@ module fst_tb;
     if (exp_valid && exp_ready && checks_on) take_export(exp_data);
     record_history();
 
-    // next offer
-    if (offers.size() > 0 && ((desc_valid && !taken) || rng.below(100) >= offer_gap_percent)) begin
+    // next offer, after its idle cycles
+    if (offers.size() > 0 && !(desc_valid && !taken) && offers[0].gap > 0) begin
+      offers[0].gap--;
+      desc_valid <= 1'b0;
+      desc_data <= {rng.key(), 64'd0};
+    end else if (offers.size() > 0 && ((desc_valid && !taken) || rng.below(100) >= offer_gap_percent)) begin
       desc_valid <= 1'b1;
       desc_data <= offers[0].word;
     end else begin
@@ -833,6 +926,8 @@ module fst_tb;
       exp_ready <= rng.below(100) < exp_ready_percent;
     end
 
+    scan_en <= scan_request;
+
     for (int i = 0; i < CAP_DATA_W / 64; i++) cap_next[i*64 +: 64] = rng.next();
     cap_in_data <= cap_next;
     cap_ctrl_next = rng.next();
@@ -847,10 +942,11 @@ module fst_tb;
 
   // stimulus helpers
 
-  function automatic void offer(input desc_t word, input bit uncertain = 1'b0);
+  function automatic void offer(input desc_t word, input bit uncertain = 1'b0, input int gap = 0);
     offer_t item;
     item.word = word;
     item.uncertain = uncertain;
+    item.gap = gap;
     offers.push_back(item);
   endfunction
 
@@ -2216,6 +2312,263 @@ module fst_tb;
     finish_run();
   endtask
 
+  // configuration order
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input string when);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value != expected) fail($sformatf("register %02h reads %0d %s, expected %0d", address, value, when, expected));
+  endtask
+
+  function automatic desc_t new_flow(input logic [15:0] shash);
+    int bank;
+    bank = rng.below(BANKS);
+    return make_flow(flow_hash_in(bank, free_set(bank)), shash, 16'd64);
+  endfunction
+
+  // Reads wait for status entries on a stalled link, so the input must stop behind them
+  task automatic stall_export(input int cycles, input string when);
+    longint stalls;
+    stalls = input_stalls;
+    idle(cycles);
+    if (input_stalls == stalls) fail($sformatf("desc_ready stayed high %s", when));
+    exp_stall = 1'b0;
+  endtask
+
+  task automatic run_config_order();
+    logic [15:0] tags [$];
+    logic [15:0] tag;
+    logic [31:0] value;
+    logic [31:0] inserts;
+    logic [31:0] drops;
+    logic [31:0] bank_drops;
+    logic [31:0] accepts;
+    int reports_before;
+    string map;
+
+    ordered_run = 1'b1;
+    wait_clear();
+
+    // a flow 0 to 7 idle cycles behind a lower THRESHOLD
+    post_write(REG_HIGH_WATER, 32'hFFFF);
+    post_write(REG_THRESHOLD, 32'h8000);
+    wait_quiet();
+    map = "";
+    for (int gap = 0; gap < 8; gap++) begin
+      read_register(CNT_INSERT, inserts);
+      read_register(CNT_SAMPLE_DROP, drops);
+      post_write(REG_THRESHOLD, 32'h2000);
+      offer(new_flow(16'h4000), 1'b0, gap);
+      wait_quiet();
+      if (flow_cycle != packet_cycle + 1 + gap) begin
+        fail($sformatf("bench: the flow was taken %0d cycles after the write, not %0d", flow_cycle - packet_cycle, gap + 1));
+      end
+      read_register(CNT_INSERT, value);
+      map = {map, value == inserts + 1 ? "i" : "."};
+      if (value != inserts + 1) fail($sformatf("flow %0d idle cycles behind a THRESHOLD write of 0x2000 was not inserted", gap));
+      expect_register(CNT_SAMPLE_DROP, drops, $sformatf("after a flow %0d idle cycles behind the write", gap));
+      post_write(REG_THRESHOLD, 32'h8000);
+      wait_quiet();
+    end
+    note($sformatf("flows 0 to 7 idle cycles behind a THRESHOLD write, i for inserted: %s", map));
+
+    // reads that fill the status queue on a stalled link, with flows behind them
+    read_register(CNT_INSERT, inserts);
+    exp_stall = 1'b1;
+    idle(4);
+    tags.delete();
+    for (int i = 0; i < 6; i++) tags.push_back(post_read(CNT_INSERT));
+    for (int i = 0; i < 10; i++) offer(new_flow(16'hC000 + 16'(i)));
+    void'(post_read(CNT_INSERT));
+    stall_export(800, "behind six reads on a stalled link");
+    foreach (tags[i]) begin
+      collect(tags[i], value);
+      if (value != inserts) fail($sformatf("read %0d of six on a stalled link counts %0d inserts of the flows behind it", i + 1, value - inserts));
+    end
+    wait_quiet();
+
+    // the same with a THRESHOLD write among them
+    read_register(CNT_SAMPLE_DROP, drops);
+    read_register(CNT_INSERT, inserts);
+    exp_stall = 1'b1;
+    idle(4);
+    for (int i = 0; i < 6; i++) void'(post_read(REG_CAPACITY));
+    post_write(REG_THRESHOLD, 32'h9000);
+    for (int i = 0; i < 10; i++) offer(new_flow(16'h8000));
+    post_write(REG_THRESHOLD, 32'd0);
+    stall_export(800, "behind six reads and a THRESHOLD write on a stalled link");
+    wait_quiet();
+    expect_register(CNT_SAMPLE_DROP, drops + 10, "after ten flows behind a THRESHOLD write of 0x9000");
+    expect_register(CNT_INSERT, inserts, "after ten flows behind a THRESHOLD write of 0x9000");
+
+    // A read behind a status queue full of threshold reports. The records sit at 0xFFFF, so no purge
+    // removes them and the threshold climbs in 16 raises to 0xFFFF.
+    for (int i = 0; i < 20; i++) offer(new_flow(16'hFFFF));
+    wait_quiet();
+    read_register(CNT_ACCEPT, accepts);
+    reports_before = reports_seen;
+    exp_stall = 1'b1;
+    idle(4);
+    post_write(REG_HIGH_WATER, 32'd0);
+    idle(3000);
+    tag = post_read(CNT_ACCEPT);
+    for (int i = 0; i < 6; i++) offer(new_flow(16'hFFFF));
+    idle(40);
+    exp_stall = 1'b0;
+    collect(tag, value);
+    if (value != accepts) fail($sformatf("read behind a full status queue counts %0d accepts of the flows behind it", value - accepts));
+    wait_report(reports_before + 16);
+    wait_purge_done();
+    restore_defaults();
+
+    // a raise in the handling cycle of the read behind it
+    model.chained = 1'b0;
+    read_register(CNT_ACCEPT, accepts);
+    reports_before = reports_seen;
+    post_write(REG_HIGH_WATER, 32'(model.occupancy));
+    tag = post_read(CNT_ACCEPT);
+    for (int i = 0; i < 6; i++) offer(new_flow(16'hC000 + 16'(i)));
+    collect(tag, value);
+    if (value != accepts) fail($sformatf("read behind a raising HIGH_WATER write counts %0d accepts of the flows behind it", value - accepts));
+    wait_report(reports_before + 1);
+    post_write(REG_HIGH_WATER, 32'hFFFF);
+    wait_purge_done();
+    model.purge_finished();
+    wait_quiet();
+
+    // a raise between two HIGH_WATER writes, with flows between the old and the new threshold behind them
+    post_write(REG_THRESHOLD, 32'h1000);
+    wait_quiet();
+    read_register(CNT_SAMPLE_DROP, drops);
+    read_register(CNT_BANK_DROP, bank_drops);
+    reports_before = reports_seen;
+    post_write(REG_HIGH_WATER, 32'd0);
+    post_write(REG_HIGH_WATER, 32'hFFFF);
+    for (int i = 0; i < 10; i++) offer(new_flow(16'h1800));
+    wait_report(reports_before + 1);
+    if (last_report_threshold != 16'h2000) fail($sformatf("raise between two HIGH_WATER writes went to %04h", last_report_threshold));
+    wait_purge_done();
+    model.purge_finished();
+    model.chained = 1'b1;
+    wait_quiet();
+    expect_register(CNT_SAMPLE_DROP, drops + 10, "after ten flows behind a raise to 0x2000");
+    expect_register(CNT_BANK_DROP, bank_drops, "after ten flows behind a raise to 0x2000");
+    restore_defaults();
+
+    // packets and flows from the first cycle after a reset, the SENSOR_CMD write held for the quiet time
+    apply_reset(1);
+    release_sets();
+    expect_first_accept = 1'b1;
+    post_write(REG_SENSOR_CMD, 32'h21);
+    tag = post_read(CNT_ACCEPT);
+    post_write(REG_THRESHOLD, 32'h8000);
+    for (int i = 0; i < 6; i++) offer(new_flow(16'h4000));
+    collect(tag, value);
+    if (value != 32'd0) fail($sformatf("read behind a held SENSOR_CMD write counts %0d accepts of the flows behind it", value));
+    wait_quiet();
+    expect_register(CNT_SAMPLE_DROP, 32'd6, "after six flows behind a THRESHOLD write of 0x8000 after a reset");
+    expect_register(CNT_BANK_DROP, 32'd0, "after six flows behind a THRESHOLD write of 0x8000 after a reset");
+    if (expect_first_accept) fail("the SENSOR_CMD write after the reset was not taken in the first cycle");
+    restore_defaults();
+    ordered_run = 1'b0;
+    finish_run();
+  endtask
+
+  // desc_ready in a reset
+
+  task automatic run_reset_ready();
+    logic [63:0] hashes [$];
+    logic [15:0] shashes [$];
+    crowded_pool(hashes, shashes, 6, 32'h0100);
+    ready_watch = 1'b1;
+    for (int low_cycles = 1; low_cycles <= 8; low_cycles++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        offer_picks(hashes, shashes, 600);
+        wait_flows(flows_accepted + 40 + 7 * phase + low_cycles);
+        apply_reset(low_cycles);
+        while (reset_state != RUNNING) @(posedge clk);
+      end
+    end
+    ready_watch = 1'b0;
+    note($sformatf("%0d resets with descriptors offered in every cycle, desc_ready high too late in %0d, %0d descriptors taken then",
+                   watch_resets, watch_late_resets, watch_taken));
+    finish_run();
+  endtask
+
+  // sensor guard
+
+  // A write is placed before, in or after a scan_en pulse by its idle cycles ahead, and its command reaches
+  // cmd a fixed number of cycles after it is taken. The guard must drop exactly the commands that reach
+  // cmd while scan_en is high or in the GUARD_CYCLES cycles after it falls.
+  localparam int SCAN_PULSE = 4;
+
+  task automatic run_command_guard();
+    int latency;
+    int start;
+    logic [31:0] value;
+    string map;
+    string expected_map;
+    logic [7:0] command;
+
+    // write to cmd latency
+    while (cycle < rst_low_cycle + 2 * SENSOR_QUIET) @(posedge clk);
+    post_write(REG_SENSOR_CMD, 32'h51);
+    settle(SENSOR_LATENCY_MAX + 10);
+    latency = int'(command_cycle - packet_cycle);
+    if (command_seen != 8'h51 || latency <= 0) fail("no command on cmd after a SENSOR_CMD write");
+    wait_quiet();
+
+    // scan_en pulse in function
+    start = latency + 3;
+    map = "";
+    expected_map = "";
+    for (int lead = 0; lead < SCAN_PULSE + GUARD_CYCLES + 7; lead++) begin
+      int readings_before;
+      longint arrival;
+      bit closed;
+      bit answered;
+      readings_before = sensor_exported;
+      command = 8'h60 + 8'(lead);
+      @(posedge clk);
+      offer(config_descriptor(TYPE_CFG_WRITE, REG_SENSOR_CMD, 32'(command), 16'(rng.next()), {rng.key(), rng.next()}), 1'b0, lead);
+      idle(start);
+      scan_request = 1'b1;
+      idle(SCAN_PULSE);
+      scan_request = 1'b0;
+      settle(SENSOR_LATENCY_MAX + 10);
+      wait_quiet();
+      arrival = packet_cycle + latency;
+      closed = arrival >= scan_rise_cycle && arrival <= scan_fall_cycle + GUARD_CYCLES - 1;
+      answered = sensor_exported > readings_before;
+      if (!answered && sensor_list.size() > 0 && sensor_list[$] == command) void'(sensor_list.pop_back());
+      map = {map, answered ? "s" : "."};
+      expected_map = {expected_map, closed ? "." : "s"};
+      if (answered && closed) begin
+        fail($sformatf("SENSOR_CMD write taken %0d cycles from the fall of scan_en was answered", packet_cycle - scan_fall_cycle));
+      end else if (!answered && !closed) begin
+        fail($sformatf("SENSOR_CMD write taken %0d cycles from the fall of scan_en got no answer", packet_cycle - scan_fall_cycle));
+      end
+    end
+    note($sformatf("commands from %0d cycles before a %0d-cycle scan_en pulse on, s for answered: %s, expected %s",
+                   start - latency, SCAN_PULSE, map, expected_map));
+    read_register(REG_SENSOR_CMD, value);
+
+    // one-cycle resets with a command on its way to cmd
+    for (int offset = 0; offset <= latency + 2; offset++) begin
+      while (cycle < rst_low_cycle + 2 * SENSOR_QUIET) @(posedge clk);
+      post_write(REG_SENSOR_CMD, 32'h80 + 32'(offset));
+      wait_offered();
+      idle(offset);
+      apply_reset(1);
+    end
+    expect_first_accept = 1'b1;
+    post_write(REG_SENSOR_CMD, 32'h7F);
+    settle(SENSOR_LATENCY_MAX + 20);
+    wait_quiet();
+    expect_every_reading("after resets with commands on their way");
+    finish_run();
+  endtask
+
   // main
 
   initial begin
@@ -2269,6 +2622,22 @@ module fst_tb;
     alternative_threshold = '0;
     case_active = 1'b0;
     exp_checked_q = 1'b0;
+    ordered_run = 1'b0;
+    packet_cycle = 0;
+    flow_cycle = 0;
+    input_stalls = 0;
+    guard_run = 0;
+    command_cycle = 0;
+    command_seen = '0;
+    scan_rise_cycle = -1000;
+    scan_fall_cycle = -1000;
+    scan_seen = 1'b0;
+    scan_request = 1'b0;
+    ready_watch = 1'b0;
+    watch_window = 1'b0;
+    watch_resets = 0;
+    watch_late_resets = 0;
+    watch_taken = 0;
     for (int bank = 0; bank < BANKS; bank++) begin
       purge_words[bank] = 0;
       purge_last_index[bank] = 0;
@@ -2283,6 +2652,7 @@ module fst_tb;
     case (test_name)
       "workload": watchdog = 120000;
       "purge": watchdog = 150000;
+      "config_order": watchdog = 150000;
       default: watchdog = 80000;
     endcase
 
@@ -2310,6 +2680,9 @@ module fst_tb;
       "capture": run_capture();
       "purge_traffic": run_purge_traffic();
       "status": run_status();
+      "config_order": run_config_order();
+      "reset_ready": run_reset_ready();
+      "command_guard": run_command_guard();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

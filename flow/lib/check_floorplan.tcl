@@ -199,13 +199,18 @@ foreach net [$block getNets] {
 # Scan: every scan flop on one of the planned chains, from scan_in[k] to scan_out[k], chains within 1% in length
 set enable_sinks {}
 set flops {}
+set plain [expr {[info exists scan_plain_flops] ? $scan_plain_flops : {}}]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     lappend flops $inst
   }
   if {[scan_master_of $master] ne ""} {
-    fail "flop [$inst getName] ($master) has no scan"
+    if {[scan_plain_flop [$inst getName] $plain]} {
+      puts "flop [$inst getName] ($master) stays without scan, as planned"
+    } else {
+      fail "flop [$inst getName] ($master) has no scan"
+    }
   }
 }
 # The next scan flop (by its SI) or the scan output behind a net, searched through repair buffers

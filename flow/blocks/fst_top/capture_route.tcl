@@ -53,6 +53,21 @@ proc guide_length {net} {
   return [expr {$length / double($unit)}]
 }
 
+# Wire length of a net's guides on M4 and below (um)
+proc low_guide_length {net} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set tile [lindex [[$block getGCellGrid] getGridX] 1]
+  set length 0
+  foreach guide [$net getGuides] {
+    if {[$guide getViaLayer] ne "NULL" && [[$guide getViaLayer] getName] ne [[$guide getLayer] getName]} continue
+    if {[[$guide getLayer] getRoutingLevel] > 4} continue
+    set box [$guide getBox]
+    incr length [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) - $tile}]
+  }
+  return [expr {$length / double($unit)}]
+}
+
 proc pin_distance {driver load} {
   lassign [pin_centre $driver] x0 y0
   lassign [pin_centre $load] x1 y1
@@ -99,20 +114,22 @@ proc plan_capture_net {net driver load} {
   add_stack $net $end M7 1
 }
 
-# Repeated capture nets whose guides run longer than factor times their pin distance get planned guides. Returns
-# the number of nets planned.
-proc plan_capture_guides {factor} {
+# Repeated capture nets whose guides run longer than factor times their pin distance, or longer than low_limit um
+# on M4 and below, get planned guides. Returns the number of nets planned.
+proc plan_capture_guides {factor low_limit} {
   set planned {}
   foreach entry [capture_nets] {
     lassign $entry net driver load
     if {![string match capture_repeater_* [[$driver getInst] getName]]} continue
     set length [guide_length $net]
+    set low [low_guide_length $net]
     set distance [pin_distance $driver $load]
-    if {$length <= $factor * $distance} continue
+    if {$length <= $factor * $distance && $low <= $low_limit} continue
     plan_capture_net $net $driver $load
-    lappend planned [format "%s (%.0f um for %.0f um)" [$net getName] $length $distance]
+    lappend planned [format "%s (%.0f um for %.0f um, %.0f um on M4 and below)" [$net getName] $length $distance $low]
   }
-  puts "capture route: [llength $planned] nets over [format %.1f $factor] times their pin distance get planned guides"
+  puts [format "capture route: %d nets over %.1f times their pin distance or %.0f um on M4 and below get planned guides" \
+    [llength $planned] $factor $low_limit]
   foreach line [lrange $planned 0 9] {
     puts "capture route: planned $line"
   }

@@ -56,7 +56,7 @@ initialize_floorplan -site asap7sc7p5t \
 make_kit_tracks
 
 # Scan flops
-scan_swap_flops scan_en
+scan_swap_flops scan_en $scan_plain_flops
 
 # Front end on the spine at the west edge
 set spine_middle [expr {($spine_south + $spine_north) / 2}]

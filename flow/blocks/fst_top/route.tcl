@@ -40,9 +40,9 @@ estimate_parasitics -placement
 repair_on_global_route $global_route_setup_margin $hold_margin
 check_placement -verbose
 
-# Capture nets that the global router sent round the die get planned guides, and detailed routing starts only
-# when every capture net stays within the factor of its pin distance
-plan_capture_guides $capture_detour_factor
+# Capture nets that the global router sent round the die or along M4 get planned guides, and detailed routing
+# starts only when every capture net stays within the factor of its pin distance
+plan_capture_guides $capture_detour_factor $capture_low_metal_limit
 if {[check_capture_lengths 5_route $capture_detour_factor]} {
   save_stage 5_route_detour
   error "route: capture nets over $capture_detour_factor times their pin distance, database in 5_route_detour.odb"

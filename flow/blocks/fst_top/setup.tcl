@@ -96,6 +96,8 @@ set macro_grid_y 2.16
 # Scan: eight top chains, each partition bringing four segments
 set scan_chains 8
 set scan_segments_per_partition 4
+# The sensor's test guard stays off the chains, so that no pattern can load it and open the command pins
+set scan_plain_flops {u_sensor_port.guard_count*}
 
 # Placement
 # Below about 0.55 the placer spreads the export merge, whose round-robin select fans out to 128 bits, and
@@ -141,6 +143,9 @@ set route_adjustment 0.25
 # A capture net runs at most this factor of its pin distance. The straight route of a bit that turns at stage 2
 # is about 1.1 times its pin distance, and the detours round the die's edge were 2 to 4 times.
 set capture_detour_factor 1.5
+# Longest run of a repeated capture net on M4 and below (um). A gap repeater's net routed 172 um on M4 over bank 1
+# reached its flop with 405 ps of slew at SS, over the 320 ps limit. M6 and M7 are wider and carry it further.
+set capture_low_metal_limit 60.0
 # Detailed routing starts from a global route with at most this overflow, which the detailed router mends
 # locally. The route stage stops above it.
 set route_overflow_limit 100
