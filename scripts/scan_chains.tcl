@@ -1,7 +1,6 @@
 # Scan chains of a netlist, traced for the shift simulation
 
 source flow/lib/kit.tcl
-source flow/lib/scan.tcl
 
 foreach name {LEVEL NETLISTS OUT} {
   if {![info exists ::env($name)]} {
@@ -128,7 +127,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[scan_flop $inst]} {
     incr scan_flops
-  } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master] && [scan_plain_flop [$inst getName] $plain]} {
+  } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master]
+      && [lsearch -exact [lmap pattern $plain {string match $pattern [$inst getName]}] 1] >= 0} {
     puts "SCAN [$inst getName] ($master) stays without scan, as planned"
   } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master]} {
     incr plain_flops

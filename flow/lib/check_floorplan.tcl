@@ -206,7 +206,7 @@ foreach inst [$block getInsts] {
     lappend flops $inst
   }
   if {[scan_master_of $master] ne ""} {
-    if {[scan_plain_flop [$inst getName] $plain]} {
+    if {[lsearch -exact [lmap pattern $plain {string match $pattern [$inst getName]}] 1] >= 0} {
       puts "flop [$inst getName] ($master) stays without scan, as planned"
     } else {
       fail "flop [$inst getName] ($master) has no scan"

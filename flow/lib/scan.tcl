@@ -8,36 +8,20 @@ proc scan_master_of {name} {
   return ""
 }
 
-# True when a flop's name matches one of the patterns of flops that stay without scan
-proc scan_plain_flop {name plain} {
-  foreach pattern $plain {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Swap every DFFHQN for the SDFH of the same drive and name, with SE on the enable net and SI open. Flops whose
-# names match a pattern in plain stay as they are.
-proc scan_swap_flops {enable_port {plain {}}} {
+# Swap every DFFHQN for the SDFH of the same drive and name, with SE on the enable net and SI open
+proc scan_swap_flops {enable_port} {
   set block [ord::get_db_block]
   set enable [[$block findBTerm $enable_port] getNet]
   set swapped 0
-  set kept 0
   foreach inst [$block getInsts] {
     set scan_name [scan_master_of [[$inst getMaster] getName]]
     if {$scan_name eq ""} continue
-    set name [$inst getName]
-    if {[scan_plain_flop $name $plain]} {
-      incr kept
-      continue
-    }
 
     set nets {}
     foreach pin {CLK D QN} {
       dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set name [$inst getName]
     odb::dbInst_destroy $inst
 
     set flop [odb::dbInst_create $block [[ord::get_db] findMaster $scan_name] $name]
@@ -47,7 +31,7 @@ proc scan_swap_flops {enable_port {plain {}}} {
     [$flop findITerm SE] connect $enable
     incr swapped
   }
-  puts "scan: $swapped flops swapped to SDFH, $kept left without scan"
+  puts "scan: $swapped flops swapped to SDFH"
   return $swapped
 }
 

@@ -56,7 +56,26 @@ initialize_floorplan -site asap7sc7p5t \
 make_kit_tracks
 
 # Scan flops
-scan_swap_flops scan_en $scan_plain_flops
+scan_swap_flops scan_en
+
+# The sensor's test guard goes back to plain flops, off the chains
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^SDFHx([1-3])_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> drive vt]} continue
+  set name [$inst getName]
+  if {[lsearch -exact [lmap pattern $scan_plain_flops {string match $pattern $name}] 1] < 0} continue
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster DFFHQNx${drive}_ASAP7_75t_$vt] $name]
+  dict for {pin net} $nets {
+    [$flop findITerm $pin] connect $net
+  }
+  incr kept
+}
+puts "scan: $kept flops kept without scan"
 
 # Front end on the spine at the west edge
 set spine_middle [expr {($spine_south + $spine_north) / 2}]
