@@ -15,9 +15,44 @@ proc read_corner_spef {spef} {
   }
 }
 
+# The kit's threshold-voltage twins share every pin and metal shape and differ only in their implant layers, so a
+# swap between them moves nothing and needs no new route
+proc eco_vt_twins {old new} {
+  set pattern {_ASAP7_75t_(SL|L|R)$}
+  return [expr {[regsub $pattern $old {}] eq [regsub $pattern $new {}]}]
+}
+
+# A resize into another cell family needs its nets routed again, and the incremental router can stop on a pin that
+# the round never touched (DRT-1231 on the bank's scan enable). Each such cell is tried as its old cell's twin at
+# the new threshold voltage, then as its old cell, and left so while setup and hold keep their margins (ps).
+proc eco_keep_footprints {before setup_margin hold_margin} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set old [lindex [dict get $before $name] 0]
+    set master [$inst getMaster]
+    if {[eco_vt_twins $old [$master getName]]} continue
+    regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt
+    foreach candidate [list [regsub {_ASAP7_75t_(SL|L|R)$} $old _ASAP7_75t_$vt] $old] {
+      set twin [[ord::get_db] findMaster $candidate]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_margin
+          && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_margin} {
+        incr kept
+        break
+      }
+      $inst swapMaster $master
+    }
+  }
+  puts "eco: $kept resized cells kept in their own footprint"
+}
+
 # Repair round on the parasitics that a separate session extracted from this database. Setup, slew and hold are
-# repaired with every unchanged cell locked, the wires of each net on a new, resized or moved cell are taken out,
-# and those nets are routed again incrementally. Returns the number of rerouted nets, 0 when nothing needed repair.
+# repaired with every unchanged cell locked, the wires of each net on a new, resized or moved cell (but not one only
+# swapped to its threshold-voltage twin) are taken out, and those nets are routed again incrementally. Returns the
+# number of rerouted nets, 0 when nothing needed repair.
 proc eco_repair {spef} {
   global eco_hold_margin eco_setup_margin eco_delay_cells slew_margin hold_cells hold_setup_margin
   read_corner_spef $spef
@@ -36,23 +71,28 @@ proc eco_repair {spef} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  # New and resized nets are estimated from placement, the rest keep their extracted parasitics
+  # New and resized nets are estimated from placement, the rest keep their extracted parasitics. The design repair
+  # runs only on slew misses of the extracted route: without them it judges the unchanged nets on wire-load models
+  # and buffered 35 nets of the bank that the extracted route passes.
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin
+  if {$slew_misses} {
+    repair_design -slew_margin $slew_margin
+  }
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
   unset_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
   eco_hold_windows $eco_hold_margin $eco_setup_margin $eco_delay_cells
   eco_lengthen_delay_cells $eco_hold_margin $eco_setup_margin $eco_delay_cells
+  eco_keep_footprints $before $eco_setup_margin $eco_hold_margin
 
-  # Only new and resized cells move. They keep the spares' padding, since the legaliser keeps only a moving cell's
-  # own padding clear of its locked neighbours, not the neighbours' padding, and the check after fill fails on a
-  # cell inside a spare's padding (DPL-0033).
+  # Only new and resized cells move, while a swap to a threshold-voltage twin stays in place. The moving cells keep
+  # the spares' padding, since the legaliser keeps only a moving cell's own padding clear of its locked neighbours,
+  # not the neighbours' padding, and the check after fill fails on a cell inside a spare's padding (DPL-0033).
   set locked {}
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [eco_vt_twins [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -73,8 +113,8 @@ proc eco_repair {spef} {
   set nets {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[dict exists $before $name] && [eco_vt_twins [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]
+        && [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -92,7 +132,9 @@ proc eco_repair {spef} {
   }
   puts "eco: [dict size $nets] nets to route again"
   global_route -end_incremental
-  eco_detailed_route $::env(BUILD)/reports/6_final.drc.rpt
+  if {[dict size $nets]} {
+    eco_detailed_route $::env(BUILD)/reports/6_final.drc.rpt $nets
+  }
   return [dict size $nets]
 }
 
@@ -195,39 +237,42 @@ proc eco_lengthen_delay_cells {margin floor cells} {
 }
 
 # The incremental detailed route can stop with DRT-1231 (a pin without an access point) on nets that the round did
-# not touch. Their wires are taken out too and the route runs again.
-proc eco_detailed_route {report} {
+# not touch. The router's error carries only its code, so the pins come from its output. Their nets lose their
+# wires, and so do the round's own nets, since the stopped route has left some of them half routed with shorts
+# that no later route of the other nets clears. Then the route runs again.
+proc eco_detailed_route {report round_nets} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+    set failed [catch {tee -variable output [list detailed_route -output_drc $report -verbose 1]} message]
+    if {!$failed} {
       return
     }
     if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
       error $message
     }
-    set nets {}
-    foreach word [regexp -all -inline {[^\s'",;()]+} $message] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
+    set nets [dict create]
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
       }
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set nets [$net getName] $net
       }
     }
     if {![dict size $nets]} {
-      error "eco: no net named in: $message"
+      error "eco: DRT-1231 on pins not found in the database: [regexp -all -inline {Pin \S+ does not have access point} $output]"
     }
-    foreach net [dict values $nets] {
+    puts "eco: DRT-1231 on [join [dict keys $nets] {, }], routing again with the round's nets"
+    foreach net [concat [dict values $nets] [dict values $round_nets]] {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
     }
-    puts "eco: DRT-1231 on [join [dict keys $nets] {, }], routing again"
   }
 }
 
