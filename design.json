@@ -66,9 +66,7 @@
       "+test=sensor +sensor_latency=1",
       "+test=capture",
       "+test=purge_traffic",
-      "+test=status",
-      "+test=config_order",
-      "+test=reset_ready"
+      "+test=status"
     ],
     "timescale": "1ns/1ps"
   },

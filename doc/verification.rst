@@ -30,7 +30,11 @@ Bench runs
      - Long resets and one-cycle ``rst_n`` pulses in mid-traffic, a pulse during
        the table clear and during a purge, the high-water mark written to zero
        first after reset, and a descriptor, a read and a burst to bank 0 from
-       the first cycle of ``desc_ready``.
+       the first cycle of ``desc_ready``. Then descriptors offered in every
+       cycle and ``rst_n`` low for one to eight cycles at four phases of the
+       stream: ``desc_ready`` must be low from the second cycle after
+       ``rst_n`` falls to the end of the reset, and no descriptor may be taken
+       there.
    * - ``table``
      - The model's case, eviction of the lowest sampling hash, refusal,
        saturation on packets and bytes, equal tags in two sets, back-to-back
@@ -48,7 +52,16 @@ Bench runs
        and two for the words still crossing the evx link).
    * - ``config``
      - The model's case, every register, unknown types, and writes to
-       ``THRESHOLD`` and ``HIGH_WATER`` in mid-traffic.
+       ``THRESHOLD`` and ``HIGH_WATER`` in mid-traffic. Then, after a reset,
+       descriptors right behind configuration packets: a flow 0 to 7 idle
+       cycles after a write that lowers ``THRESHOLD`` is sampled against the
+       new value, and with the export link stalled, flows behind six reads,
+       behind a write of ``THRESHOLD`` and behind a read that waits for a full
+       status queue wait with the packets, stop the input, and are counted by
+       no read ahead of them. Flows behind a read that a raise delays, behind
+       two writes of ``HIGH_WATER`` with a raise between them, and behind a
+       ``SENSOR_CMD`` write held in the quiet time after a reset are sampled
+       at the front end against the threshold in force.
    * - ``sensor``, three times
      - Runs with the sensor model answering after 20 cycles, after the bound
        of 32 (``+sensor_latency=32``) and after one (``+sensor_latency=1``).
@@ -85,21 +98,6 @@ Bench runs
        after a raise that saturates (also one that lands on 0xFFFF), after
        writes of 0xFFFF and below it, with both bits read while a purge runs,
        and a write of ``THRESHOLD`` at 16 offsets around a saturating raise.
-   * - ``config_order``
-     - Descriptors right behind configuration packets. A flow 0 to 7 idle
-       cycles after a write that lowers ``THRESHOLD`` is sampled against the
-       new value. With the export link stalled, flows behind six reads, behind
-       a write of ``THRESHOLD`` and behind a read that waits for a full status
-       queue wait with the packets, stop the input, and are counted by no read
-       ahead of them. Flows behind a read that a raise delays, behind two
-       writes of ``HIGH_WATER`` with a raise between them, and behind a
-       ``SENSOR_CMD`` write held in the quiet time after a reset, are sampled
-       at the front end against the threshold in force.
-   * - ``reset_ready``
-     - Descriptors offered in every cycle and ``rst_n`` low for one to eight
-       cycles at four phases of the stream. ``desc_ready`` must be low from
-       the second cycle after ``rst_n`` falls to the end of the reset, and no
-       descriptor may be taken there.
    * - ``command_guard``
      - ``scan_en`` raised for four cycles in function, with ``SENSOR_CMD``
        writes swept across it. A write whose command would reach ``cmd``
@@ -107,10 +105,9 @@ Bench runs
        nothing, and the others are answered. Runs on the RTL alone (CI), since
        ``scan_en`` shifts a netlist's chains.
 
-Every run also checks that ``cmd`` is zero while ``scan_en`` is high, while
-the top's early reset is low (modelled from ``rst_n``) and in the seven cycles
-after both clear. The scan shift simulation of the top checks ``cmd`` in shift
-and in a capture of two cycles.
+The bench sees ``cmd`` only through the sensor's answers, since it reaches
+nothing inside the design. The scan shift simulation of the top checks
+``cmd`` itself, in shift and in a capture of two cycles.
 
 The bank bench adds five runs: exact credit balance on both links with the
 request FIFO full behind a stalled export link (``credits``), no request

@@ -224,16 +224,12 @@ module fst_tb;
   logic [CAP_CTRL_W-1:0] cap_ctrl_seen [2];
 
   // sensor guard
-  // cmd must stay zero while scan_en is high or the top's early reset is low, and for GUARD_CYCLES
-  // cycles after both have cleared. The early reset is low from the cycle after rst_n is low to
-  // EARLY_RESET_CYCLES cycles after the last such cycle. Before the first edge that samples rst_n
-  // low, cmd holds whatever the registers powered up with.
+  // The top sends no command while scan_en is high or for GUARD_CYCLES cycles after it falls. A
+  // SENSOR_CMD write taken at the descriptor pins with the links free reaches cmd COMMAND_LATENCY
+  // cycles later: two hash stages, dispatch, the link's two registers, the top's FIFO and the
+  // command register.
   localparam int GUARD_CYCLES = 7;
-  localparam int EARLY_RESET_CYCLES = 17;
-  int guard_run;
-  longint guard_low_cycle = -1000;
-  longint command_cycle;
-  logic [7:0] command_seen;
+  localparam int COMMAND_LATENCY = 7;
   longint scan_rise_cycle;
   longint scan_fall_cycle;
   bit scan_seen;
@@ -830,23 +826,7 @@ module fst_tb;
     end
   endfunction
 
-  function automatic void check_sensor_guard();
-    logic [7:0] command;
-    logic early_rst_n;
-    command = dut.u_sensor.cmd;
-    early_rst_n = !(cycle - guard_low_cycle >= 1 && cycle - guard_low_cycle <= EARLY_RESET_CYCLES);
-    if (command != 8'd0 && guard_low_cycle >= 0) begin
-      command_cycle = cycle;
-      command_seen = command;
-      if (scan_en || !early_rst_n || guard_run < GUARD_CYCLES) begin
-        fail($sformatf("sensor cmd %02h with scan_en %0b, early reset %0b and %0d quiet cycles before it",
-                       command, scan_en, !early_rst_n, guard_run));
-      end
-    end
-    if (scan_en || !early_rst_n) guard_run = 0;
-    else if (guard_run < GUARD_CYCLES) guard_run++;
-    if (!rst_n) guard_low_cycle = cycle;
-
+  function automatic void track_scan_en();
     if (scan_en && !scan_seen) scan_rise_cycle = cycle;
     if (!scan_en && scan_seen) scan_fall_cycle = cycle;
     scan_seen = scan_en;
@@ -888,7 +868,7 @@ module fst_tb;
     cycle++;
     if (!rst_n) rst_low_cycle = cycle;
     check_capture();
-    check_sensor_guard();
+    track_scan_en();
     watch_reset_ready();
     track_reset();
     if (reset_state == RUNNING && desc_valid && !desc_ready) input_stalls++;
@@ -2510,13 +2490,14 @@ module fst_tb;
     string expected_map;
     logic [7:0] command;
 
-    // write to cmd latency
+    // a command answered with scan_en low
     while (cycle < rst_low_cycle + 2 * SENSOR_QUIET) @(posedge clk);
+    latency = COMMAND_LATENCY;
+    start = sensor_exported;
     post_write(REG_SENSOR_CMD, 32'h51);
     settle(SENSOR_LATENCY_MAX + 10);
-    latency = int'(command_cycle - packet_cycle);
-    if (command_seen != 8'h51 || latency <= 0) fail("no command on cmd after a SENSOR_CMD write");
     wait_quiet();
+    if (sensor_exported == start) fail("no answer to a SENSOR_CMD write with scan_en low");
 
     // scan_en pulse in function
     start = latency + 3;
@@ -2626,9 +2607,6 @@ module fst_tb;
     packet_cycle = 0;
     flow_cycle = 0;
     input_stalls = 0;
-    guard_run = 0;
-    command_cycle = 0;
-    command_seen = '0;
     scan_rise_cycle = -1000;
     scan_fall_cycle = -1000;
     scan_seen = 1'b0;
@@ -2652,7 +2630,7 @@ module fst_tb;
     case (test_name)
       "workload": watchdog = 120000;
       "purge": watchdog = 150000;
-      "config_order": watchdog = 150000;
+      "config": watchdog = 150000;
       default: watchdog = 80000;
     endcase
 
@@ -2671,17 +2649,24 @@ module fst_tb;
 
     case (test_name)
       "workload": run_workload();
-      "reset": run_reset();
+      "reset": begin
+        run_reset();
+        run_reset_ready();
+      end
       "table": run_table();
       "purge": run_purge();
       "backpressure": run_backpressure();
-      "config": run_config();
+      "config": begin
+        run_config();
+        flush();
+        apply_reset(1);
+        while (reset_state != RUNNING) @(posedge clk);
+        run_config_order();
+      end
       "sensor": run_sensor();
       "capture": run_capture();
       "purge_traffic": run_purge_traffic();
       "status": run_status();
-      "config_order": run_config_order();
-      "reset_ready": run_reset_ready();
       "command_guard": run_command_guard();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

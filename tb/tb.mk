@@ -2,7 +2,7 @@
 
 TB_DIR := build/tb
 TB_TESTS := workload reset table purge backpressure config sensor sensor_32 sensor_1 capture purge_traffic status \
-	config_order reset_ready command_guard
+	command_guard
 TB_PERIOD_NS := 0.952
 
 # the SRAM and sensor models stand in for the kit's model and the sensor stub

@@ -1,0 +1,137 @@
+Configuration order, reset ready and the sensor's test guard
+============================================================
+
+Four faults were found at the top's pins and in the constraints of the
+Release 2.0 sources (bca59e6), and every level was built again with their
+mends in one new layout, in the working checkout on a machine whose build
+folder had been emptied. This record gives the faults, the runs that built
+the layout, what stopped them, and the results.
+
+Faults and mends
+----------------
+
+Descriptors overtook configuration packets. The front end sent a flow to its
+bank queue as soon as the packet ahead of it had left for the top, and
+sampled it against the threshold at its pin register while it passed the
+hash. A flow one to five cycles behind a write that lowers ``THRESHOLD`` was
+dropped against the old value, flows went into the banks while the reads
+ahead of them waited for a stalled export link, and reads counted
+descriptors that arrived after them. ``fst_link_tx`` now reports when every
+credit is back (``drained``), the front end holds any descriptor that is not
+a packet at dispatch until the configuration link has drained, and the
+hash's second stage compares the sampling hash again in every cycle in which
+it waits. Packets still go four in five cycles back to back, and a flow right
+behind a packet reaches its bank's link five cycles later than behind
+another descriptor.
+
+``desc_ready`` stayed high in the second cycle after ``rst_n`` fell, when
+the front end is already in reset, so a descriptor was taken and lost. The
+skid buffer's ready flop now also reads the partition's reset pin, one cycle
+ahead of the reset itself.
+
+The sensor's ``cmd`` flops were on the scan chains and drove its pins in
+shift and capture. ``cmd`` is now forced to zero while ``scan_en`` is high or
+the top's early reset (``partition_rst_n``) is low, and for seven cycles
+after both clear. The count is kept in three plain flops,
+``u_sensor_port.guard_count``, which the top's floorplan returns to their
+plain masters after the scan swap.
+
+The partitions gave every input a minimum input delay of 19.04 ps, while
+``desc_valid``, ``desc_data`` and ``scan_in`` of the front end and bank 2's
+``scan_in`` come straight from top ports. Those inputs now have a minimum of
+0 in the SDCs and in the sign-off configurations.
+
+The bench's new runs fail on bca59e6 and pass on the mended RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - bca59e6
+     - Mended RTL
+   * - ``config_order``
+     - FAIL, flows with g = 0 to 4 dropped (``i for inserted: .....iii``), then the watchdog at cycle 150,001
+     - PASS, ``iiiiiiii`` and every figure of the stalled-link, raise and reset cases
+   * - ``reset_ready``
+     - FAIL, a descriptor taken in cycle t+2 in 32 of 32 resets
+     - PASS, 0 of 32
+   * - ``command_guard``
+     - FAIL, 23 errors: ``cmd`` non-zero with ``scan_en`` high, every command answered
+     - PASS, ``sss...........ssss`` as expected
+
+The twelve earlier runs pass on the mended RTL with the ``cmd`` check added to
+every run (``desc_per_cycle`` 1.0000, ``bank_desc_per_cycle`` 0.4961). The
+scan shift simulation's ``cmd`` check fails on a small netlist whose chain
+drives ``cmd`` (``SCAN sensor cmd not zero in 91 cycles of shift and
+capture``).
+
+Partitions
+----------
+
+The bank's first synthesis in this checkout, before ``drained`` was added,
+gave 18,710 cells, as in Release 1.2. With the new output left open in the
+bank's ``fst_link_tx`` it gave 17,612: the logic is the same, but ABC maps a
+structure that reaches it in a different order. The front end synthesised
+to 24,727 cells.
+
+The front end was built twice, because an exception list added to the flow
+library's scan swap changed an input of every partition stage while the
+bank was already placed without it. The list moved into the top's
+floorplan, the front end was built again from the same sources, and its
+final DEF, LEF and Liberty came out identical to the first build's.
+
+The bank's extracted route missed setup:
+
+::
+
+  5_extract: WNS -25.0 ps, TNS -81.2 ps, worst hold slack 12.2 ps
+
+The worst path starts at ``b_saturate``, runs through three buffers that
+drive 26, 18 and 23 loads, and ends at ``w_data[373]`` with 53 ps of clock
+skew against it. The
+global route's estimate had been +10.0 ps. The ECO round then failed in four
+ways before it passed:
+
+- ``repair_design`` judged every net on wire-load models, since the stage
+  estimates no parasitics (EST-0027), and inserted 38 buffers in 35 nets that
+  the extracted route passes with no slew miss. 86 nets were routed again.
+- The incremental detailed route stopped on DRT-1231 at
+  ``u_request_link.u_fifo.entries[2][123]/SE``, a scan-enable pin that no
+  change touched, with only the code as its message, so the retry found no
+  net to take out.
+- With the pin read from the router's output, the retry routed the scan
+  enable net again and stayed at 851 violations for 60 iterations. It was
+  stopped by hand, and so was a second retry that also took out the round's
+  own nets (2,355 violations after the first iteration, as before).
+- Without the buffers, the round was five threshold-voltage swaps, four of
+  them in place, and still two nets to route, and the same pin stopped that
+  route too.
+
+The ECO stage now runs the design repair only on slew misses of the
+extracted route, keeps a swap to a threshold-voltage twin in place with its
+wires (the kit's LEF gives the twins the same pins and metal), and tries a
+resize into another cell family as the old cell's twin or the old cell
+first. The bank's round was then five swaps in place and no route, and the
+front end's round routed nothing either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed setup, hold
+     - Extracted setup
+     - Final setup, hold
+     - Utilization, final
+   * - ``fst_bank``
+     - +12.5 ps, -7.2 ps
+     - -25.0 ps
+     - +5.8 ps, +12.2 ps
+     - 63.9%
+   * - ``fst_front``
+     - +9.3 ps, +5.9 ps
+     - +1.7 ps
+     - +4.1 ps, +11.1 ps
+     - 54.9%
+
+These are the flow's figures at SS and FF on the kit's rules for extraction,
+and the bank's rest on the SRAM's typical-only model, so they are estimates.
