@@ -2,39 +2,39 @@ name,figure,value
 fst_bank,bench_activity_from_ns,907.7
 fst_bank,bench_activity_to_ns,6238.9
 fst_bank,bench_bank_desc_per_cycle,0.4961
-fst_bank,bench_cycles,31866
+fst_bank,bench_cycles,31870
 fst_bank,bench_desc_per_cycle,1
 fst_bank,bench_front_desc_per_cycle,1
-fst_bank,cell_area_um2,3095.22
-fst_bank,core_area_um2,14776.4
-fst_bank,die_area_um2,15306.3
+fst_bank,cell_area_um2,3005.33
+fst_bank,core_area_um2,14615.5
+fst_bank,die_area_um2,15142.4
 fst_bank,excepted_endpoints,0
 fst_bank,exceptions,2
-fst_bank,hold_slack_ns,0.012951
+fst_bank,hold_slack_ns,0.0081
 fst_bank,period_ns,0.952
-fst_bank,power_mw,31.5052
-fst_bank,setup_slack_ns,0.013831
-fst_bank,synth_cells,18710
+fst_bank,power_mw,31.4056
+fst_bank,setup_slack_ns,0.005798
+fst_bank,synth_cells,17612
 fst_bank,timed_endpoints,15184
-fst_bank,wire_length_um,206526
+fst_bank,wire_length_um,199458
 fst_front,bench_activity_from_ns,907.7
 fst_front,bench_activity_to_ns,6238.9
 fst_front,bench_bank_desc_per_cycle,0.4961
-fst_front,bench_cycles,31866
+fst_front,bench_cycles,31870
 fst_front,bench_desc_per_cycle,1
 fst_front,bench_front_desc_per_cycle,1
-fst_front,cell_area_um2,4187.49
-fst_front,core_area_um2,7794.47
-fst_front,die_area_um2,8339.76
+fst_front,cell_area_um2,3990.37
+fst_front,core_area_um2,7367.22
+fst_front,die_area_um2,7908.19
 fst_front,excepted_endpoints,0
 fst_front,exceptions,2
-fst_front,hold_slack_ns,0.009679
+fst_front,hold_slack_ns,0.011111
 fst_front,period_ns,0.952
-fst_front,power_mw,16.365
-fst_front,setup_slack_ns,0.00377
-fst_front,synth_cells,27248
-fst_front,timed_endpoints,17260
-fst_front,wire_length_um,184644
+fst_front,power_mw,15.5164
+fst_front,setup_slack_ns,0.005024
+fst_front,synth_cells,24727
+fst_front,timed_endpoints,17264
+fst_front,wire_length_um,176599
 fst_top,bench_activity_from_ns,907.7
 fst_top,bench_activity_to_ns,6238.9
 fst_top,bench_bank_desc_per_cycle,0.4961

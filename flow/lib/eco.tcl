@@ -16,15 +16,15 @@ proc read_corner_spef {spef} {
 }
 
 # The kit's threshold-voltage twins share every pin and metal shape and differ only in their implant layers, so a
-# swap between them moves nothing and needs no new route
+# swap between them moves nothing and keeps every wire
 proc eco_vt_twins {old new} {
   set pattern {_ASAP7_75t_(SL|L|R)$}
   return [expr {[regsub $pattern $old {}] eq [regsub $pattern $new {}]}]
 }
 
-# A resize into another cell family needs its nets routed again, and the incremental router can stop on a pin that
-# the round never touched (DRT-1231 on the bank's scan enable). Each such cell is tried as its old cell's twin at
-# the new threshold voltage, then as its old cell, and left so while setup and hold keep their margins (ps).
+# A resize into another cell family moves the cell, and the incremental router can stop on a pin near it that the
+# round never touched (DRT-1231 on the bank's scan enable). Each such cell is tried as its old cell, then as the
+# old cell's twin at the new threshold voltage, and left so while setup and hold keep their margins (ps).
 proc eco_keep_footprints {before setup_margin hold_margin} {
   set kept 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -34,7 +34,7 @@ proc eco_keep_footprints {before setup_margin hold_margin} {
     set master [$inst getMaster]
     if {[eco_vt_twins $old [$master getName]]} continue
     regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt
-    foreach candidate [list [regsub {_ASAP7_75t_(SL|L|R)$} $old _ASAP7_75t_$vt] $old] {
+    foreach candidate [list $old [regsub {_ASAP7_75t_(SL|L|R)$} $old _ASAP7_75t_$vt]] {
       set twin [[ord::get_db] findMaster $candidate]
       if {$twin eq "NULL"} continue
       $inst swapMaster $twin
@@ -52,7 +52,7 @@ proc eco_keep_footprints {before setup_margin hold_margin} {
 # Repair round on the parasitics that a separate session extracted from this database. Setup, slew and hold are
 # repaired with every unchanged cell locked, the wires of each net on a new, resized or moved cell (but not one only
 # swapped to its threshold-voltage twin) are taken out, and those nets are routed again incrementally. Returns the
-# number of rerouted nets, 0 when nothing needed repair.
+# number of rerouted nets, 0 when nothing needed repair or routing.
 proc eco_repair {spef} {
   global eco_hold_margin eco_setup_margin eco_delay_cells slew_margin hold_cells hold_setup_margin
   read_corner_spef $spef
@@ -110,20 +110,36 @@ proc eco_repair {spef} {
     $inst setPlacementStatus PLACED
   }
 
+  # Nets of new, resized and moved cells, and of cells only swapped to a threshold-voltage twin
   set nets {}
+  set twin_nets {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [eco_vt_twins [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]
-        && [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list $master [$inst getLocation]]} {
       continue
     }
+    set twin [expr {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]
+      && [eco_vt_twins [lindex [dict get $before $name] 0] $master]}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {$twin} {
+        dict set twin_nets [$net getName] $net
+      } else {
         dict set nets [$net getName] $net
       }
     }
   }
+
+  # The global router's incremental end takes out the wires of every net that the repair touched, those of a
+  # threshold-voltage swap too. A round of such swaps alone therefore keeps its wires and skips both routes, and
+  # any other round routes the swapped cells' nets as well.
+  if {![dict size $nets]} {
+    puts "eco: [dict size $twin_nets] nets on threshold-voltage swaps keep their wires, no net to route again"
+    return 0
+  }
+  set nets [dict merge $nets $twin_nets]
   foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -132,9 +148,7 @@ proc eco_repair {spef} {
   }
   puts "eco: [dict size $nets] nets to route again"
   global_route -end_incremental
-  if {[dict size $nets]} {
-    eco_detailed_route $::env(BUILD)/reports/6_final.drc.rpt $nets
-  }
+  eco_detailed_route $::env(BUILD)/reports/6_final.drc.rpt $nets
   return [dict size $nets]
 }
 
