@@ -70,9 +70,8 @@ Partitions
 
 The bank's first synthesis in this checkout, before ``drained`` was added,
 gave 18,710 cells, as in Release 1.2. With the new output left open in the
-bank's ``fst_link_tx`` it gave 17,612: the logic is the same, but ABC maps a
-structure that reaches it in a different order. The front end synthesised
-to 24,727 cells.
+bank's ``fst_link_tx`` it gave 17,612. The logic is the same, and why ABC's
+mapping moved was not examined. The front end synthesised to 24,727 cells.
 
 The front end was built twice, because an exception list added to the flow
 library's scan swap changed an input of every partition stage while the
@@ -88,9 +87,8 @@ The bank's extracted route missed setup:
 
 The worst path starts at ``b_saturate``, runs through three buffers that
 drive 26, 18 and 23 loads, and ends at ``w_data[373]`` with 53 ps of clock
-skew against it. The
-global route's estimate had been +10.0 ps. The ECO round then failed in four
-ways before it passed:
+skew against it. The global route's estimate had been +10.0 ps. The ECO
+stage failed six times before it passed:
 
 - ``repair_design`` judged every net on wire-load models, since the stage
   estimates no parasitics (EST-0027), and inserted 38 buffers in 35 nets that
@@ -103,16 +101,28 @@ ways before it passed:
   enable net again and stayed at 851 violations for 60 iterations. It was
   stopped by hand, and so was a second retry that also took out the round's
   own nets (2,355 violations after the first iteration, as before).
-- Without the buffers, the round was five threshold-voltage swaps, four of
-  them in place, and still two nets to route, and the same pin stopped that
-  route too.
+- Without the buffers, the round was four threshold-voltage swaps and one
+  hold buffer resized to a ``BUFx2`` and moved 5.5 um, whose two nets
+  stopped the route on the same pin.
+- With threshold-voltage swaps kept in place and the hold buffer back in its
+  own footprint, the round routed nothing, but the global router's
+  incremental end had taken out the wires of the swapped cells' nets: sign-off
+  found ten open nets in each partition (``hold3451/A on M1 ... does not
+  reach port req_data[120]``).
+- Routing those ten nets stopped on the same pin again, though the nearest
+  change was 15 um away.
 
+A swap by ``swapMaster`` alone keeps the net's wire whole (the same total
+capacitance in a fresh extraction of the bank with ``place1164`` swapped).
 The ECO stage now runs the design repair only on slew misses of the
-extracted route, keeps a swap to a threshold-voltage twin in place with its
-wires (the kit's LEF gives the twins the same pins and metal), and tries a
-resize into another cell family as the old cell's twin or the old cell
-first. The bank's round was then five swaps in place and no route, and the
-front end's round routed nothing either.
+extracted route, keeps a swap to a threshold-voltage twin in place (the
+kit's LEF gives the twins the same pins and metal), tries a resize into
+another cell family as the old cell and then as its twin first, and ends the
+global router's incremental mode only when there are nets to route, in
+which case the swapped cells' nets are routed too. The bank's round was then
+four swaps in place and the front end's one, with no route. An ECO round of
+the bank that must route will still stop on that pin; its cause in the
+router was not found.
 
 .. list-table::
    :header-rows: 1

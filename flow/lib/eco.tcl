@@ -71,6 +71,17 @@ proc eco_repair {spef} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
+  # The global router's incremental mode takes out the wire of every net that the repair touches, a net of a
+  # threshold-voltage swap too, which keeps its wire whole without it. Every signal wire is set aside over the
+  # repair and put back after it.
+  set kept_wires [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set wire [$net getWire]
+    $wire detach
+    dict set kept_wires [$net getName] $wire
+  }
+
   # New and resized nets are estimated from placement, the rest keep their extracted parasitics. The design repair
   # runs only on slew misses of the extracted route: without them it judges the unchanged nets on wire-load models
   # and buffered 35 nets of the bank that the extracted route passes.
@@ -108,6 +119,15 @@ proc eco_repair {spef} {
   detailed_placement {*}[legalizer_reach]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+
+  dict for {name wire} $kept_wires {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy $wire
+    } else {
+      $wire attach $net
+    }
   }
 
   # Nets of new, resized and moved cells, and of cells only swapped to a threshold-voltage twin
