@@ -10,13 +10,13 @@ fst_bank,core_area_um2,14615.5
 fst_bank,die_area_um2,15142.4
 fst_bank,excepted_endpoints,0
 fst_bank,exceptions,2
-fst_bank,hold_slack_ns,0.0081
+fst_bank,hold_slack_ns,0.010639
 fst_bank,period_ns,0.952
-fst_bank,power_mw,31.4056
-fst_bank,setup_slack_ns,0.005798
+fst_bank,power_mw,31.4092
+fst_bank,setup_slack_ns,0.004602
 fst_bank,synth_cells,17612
 fst_bank,timed_endpoints,15184
-fst_bank,wire_length_um,199458
+fst_bank,wire_length_um,199957
 fst_front,bench_activity_from_ns,907.7
 fst_front,bench_activity_to_ns,6238.9
 fst_front,bench_bank_desc_per_cycle,0.4961
@@ -30,11 +30,11 @@ fst_front,excepted_endpoints,0
 fst_front,exceptions,2
 fst_front,hold_slack_ns,0.011111
 fst_front,period_ns,0.952
-fst_front,power_mw,15.5164
-fst_front,setup_slack_ns,0.005024
+fst_front,power_mw,15.5165
+fst_front,setup_slack_ns,0.005023
 fst_front,synth_cells,24727
 fst_front,timed_endpoints,17264
-fst_front,wire_length_um,176599
+fst_front,wire_length_um,176659
 fst_top,bench_activity_from_ns,907.7
 fst_top,bench_activity_to_ns,6238.9
 fst_top,bench_bank_desc_per_cycle,0.4961

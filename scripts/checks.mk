@@ -11,11 +11,11 @@ CHECKS_MAKE = $(MAKE) --no-print-directory -f scripts/checks.mk
 
 .PHONY: script-checks script-checks-bad xcheck xcheck-bad scan-check scan-check-bad flat-timing flat-timing-bad \
 	vt-share vt-share-bad clock-report clock-report-bad fst_top-bumps bump-map ir-shares ir-split ir-split-bad \
-	spare-check spare-check-bad
+	spare-check spare-check-bad input-budget input-budget-bad
 
 # Every check to its end, each with its own log
 CHECK_RUNS := xcheck scan-check:fst_bank scan-check:fst_front scan-check:fst_top flat-timing vt-share clock-report ir-split \
-	spare-check:fst_bank spare-check:fst_front spare-check:fst_top
+	spare-check:fst_bank spare-check:fst_front spare-check:fst_top input-budget
 
 script-checks:
 	@mkdir -p $(CHECKS)
@@ -25,7 +25,8 @@ script-checks:
 		else echo "FAIL  $$run, see $$log"; status=1; fi; \
 	done; exit $$status
 
-script-checks-bad: xcheck-bad scan-check-bad flat-timing-bad vt-share-bad clock-report-bad ir-split-bad spare-check-bad
+script-checks-bad: xcheck-bad scan-check-bad flat-timing-bad vt-share-bad clock-report-bad ir-split-bad spare-check-bad \
+	input-budget-bad
 
 # Expect a check to fail on a bad input, and for the reason given: make target, log, pattern
 define expect_failure
@@ -302,3 +303,25 @@ spare-check-bad:
 	@test $$(grep -c '^SPARES FAIL.*dont_touch' $(CHECKS)/bad/spares_database.log) -eq 3 \
 		|| { grep '^SPARES FAIL.*dont_touch' $(CHECKS)/bad/spares_database.log; echo "spare-check judged dont_touch on more than the planted cells"; exit 1; }
 	@echo "spare-check found every planted fault in the database: $$(grep -c '^SPARES FAIL ' $(CHECKS)/bad/spares_database.log) findings"
+
+# Partition inputs that top ports drive with no register between: a minimum input delay of 0 in each partition's
+# SDC, in both modes. The pins come from the top's synthesized netlist, the delays from each SDC as the timer reads it.
+BUDGET_OUT ?= $(CHECKS)/input_budget
+BUDGET_TOP ?= build/fst_top/1_synth.v
+BUDGET_SDC_fst_front ?= constraints/fst_front.sdc
+BUDGET_SDC_fst_bank ?= constraints/fst_bank.sdc
+
+input-budget:
+	@mkdir -p $(BUDGET_OUT)
+	@test -f $(BUDGET_TOP) || { echo "BUDGET FAIL missing $(BUDGET_TOP)"; exit 1; }
+	@for level in fst_front fst_bank; do for mode in func shift; do \
+		sdc=$(BUDGET_SDC_fst_front); test $$level = fst_bank && sdc=$(BUDGET_SDC_fst_bank); \
+		LEVEL=$$level NETLIST=build/$$level/1_synth.v SDC=$$sdc MODE=$$mode OUT=$(BUDGET_OUT)/$$level.$$mode.sdc \
+			$(STA) scripts/input_budget.tcl > $(BUDGET_OUT)/$$level.$$mode.log 2>&1 \
+			|| { tail -5 $(BUDGET_OUT)/$$level.$$mode.log; echo "BUDGET FAIL $$level $$mode: the timer did not write its SDC"; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/input_budget.py $(BUDGET_TOP) $(foreach level,fst_front fst_bank,$(foreach mode,func shift,$(level):$(mode):$(BUDGET_OUT)/$(level).$(mode).sdc))
+
+input-budget-bad:
+	$(call expect_failure,input-budget BUDGET_SDC_fst_front=tests/cases/checks/input_budget/fst_front_all_registered.sdc \
+		BUDGET_OUT=$(CHECKS)/bad/input_budget,$(CHECKS)/bad/input_budget.log,BUDGET fst_front func: desc_data)
