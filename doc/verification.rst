@@ -223,7 +223,9 @@ another run.
      - Shifts a pattern through every chain of a level's netlist.
      - Passes at every level on the final netlists. The top's eight chains of
        2,836 and 2,837 flops run through the partitions' segments and shift
-       2,901 bits intact. Fails on a tied scan enable and on an open link.
+       2,901 bits intact. At the top it also holds the sensor's ``cmd`` at
+       zero through shift and a capture of two cycles. Fails on a tied scan
+       enable, on an open link and on a chain flop driving ``cmd``.
    * - ``flat-timing``
      - Both levels' final netlists and SPEF in one STA session, SS and FF,
        both modes.
@@ -246,6 +248,14 @@ another run.
      - Passes: top 1.02% VDD, 0.92% VSS, 0.03% VDDA; sums 1.275% and
        1.159%. Fails on a share exceeded, a figure missing, a sum over 2%
        and a moved bump.
+   * - ``input-budget``
+     - Every partition pin that a top port drives with no register between
+       (in the top's synthesized netlist) has a minimum input delay of 0 in
+       its partition's SDC, in ``func`` and ``shift``.
+     - Passes on this checkout: 389 pins of the front end and 4 of bank 2.
+       Fails on the SDCs of bca59e6 (786 pins at 19.04 ps) and on an SDC
+       that gives every input 19.04 ps. Sign-off's ``sdc`` check passed the
+       old front-end SDC under the port entries that ask for 0.
    * - ``liberty-check``
      - The top's timing model against flat timing at its ports, SS and FF,
        within 8 ps below and 25 ps above.

@@ -605,6 +605,37 @@ marked so use the views of the signed-off partitions.
      - 0
      - 16.9%
 
+   * - r2-order
+     - dd67b89
+     - ``fst_bank`` (configuration order)
+     - final, sign-off and release run
+     - 0 (+4.6)
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 63.9%
+   * - r2-order
+     - dd67b89
+     - ``fst_front`` (configuration order)
+     - final, sign-off and release run
+     - 0 (+5.0)
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 54.9%
+   * - r2-order
+     - f936f54
+     - ``fst_top`` (configuration order)
+     - global route 193 over the limit of 100; rebuilt on the final partitions, running
+     - 0 (+15.1)
+     - 0
+     - +15.0
+     - 193
+     - 
+     - 
+
 Records of the runs that decided something:
 
 - First synthesis and the number of ways.
@@ -630,3 +661,4 @@ Records of the runs that decided something:
 - ECO 1: STATUS bit 1 and the sensor's quiet time as new cells on the routed top.
 - Release 1.2: make signoff from a clean clone, ECO 1 signed off.
 - Release 2.0: the next base with ECO 1 in the RTL and spare cells, development runs and the rebuilt top.
+- Configuration order: four faults mended in one new layout, and the partitions' ECO round on threshold-voltage swaps.

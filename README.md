@@ -21,8 +21,14 @@ bound on the sensor's latency (32 cycles, for the sensor's owners to
 confirm), and the partitions' reset is a gate on the pin register, so `rst_n`
 reaches no other register and the port skew of Release 1.1 comes back. Every
 level now carries spare cells in clusters near the logic most likely to change
-(plan, Spare cells), for a later metal-only change. The partitions' function
-is unchanged. Section Release 2.0 gives what has been run so far.
+(plan, Spare cells), for a later metal-only change. It also mends four faults
+found at the pins and in the constraints (record Configuration order): a
+descriptor waits in the front end until the top has handled every
+configuration packet ahead of it, `desc_ready` is low from the second cycle
+after `rst_n` falls, the sensor's `cmd` is held at zero in scan test, and the
+partition inputs that top ports drive have a minimum input delay of 0. Both
+partitions are signed off on these sources, and the top rebuilt on them is
+not signed off yet. Section Release 2.0 gives what has been run.
 
 Releases are named by commit, since a clone need not carry the tags: Release
 1.2 is a8553c8 (ECO 1 on the Release 1.1 top, whose patch, stage and sign-off
@@ -72,7 +78,20 @@ Closed on the sources of this checkout (Release 2.0):
   the partitions' reset as a gate on the pin register, in the RTL, with two
   independent reviews of the change and of the spare-cell plan (review rows
   B1 to B10) and their fixes.
-- The bench's twelve runs, among them the `sensor` run at the model's 20
+- The four mends of the record Configuration order, in the RTL of the front
+  end and the top, the partitions' constraints and the flow, each with a test
+  that fails on bca59e6 and passes here: the configuration-order cases in the
+  bench's `config` run, the `desc_ready` sweep in its `reset` run, the
+  `command_guard` run (RTL only, in CI, since `scan_en` shifts a netlist's
+  chains), the `cmd` check of the top's scan shift simulation (seen failing on
+  its bad netlist only, since no top netlist of bca59e6 was built), and the
+  own check `input-budget` (786 pins wrong on bca59e6's SDCs, none here).
+- Both partitions rebuilt on these sources (flow of dd67b89): SIGNOFF PASS
+  under `--record` (bank 28 checks, front end 27) and `--release` (29, 28),
+  bank setup +4.6 ps at SS and hold +10.6 ps at FF, front end +5.0 ps and
+  +11.1 ps. The partitions' ECO round now keeps threshold-voltage swaps in
+  place with their wires and routes nothing when that is all it changes.
+- The bench's runs, among them the `sensor` run at the model's 20
   cycles, at the bound of 32 and at the shortest latency of one, with resets
   swept cycle by cycle across a command, resets in mid-traffic and commands
   in the first cycle after a reset, and a check of the reset's depth on
@@ -84,8 +103,6 @@ Closed on the sources of this checkout (Release 2.0):
   their flops on the clock tree and the scan chains, and a check of each
   level's final database against the plan that fails on its bad input.
 - CI on a fresh clone of 22e9e65: 13 of 13 checks pass (8 min with 8 threads).
-- The partitions of Release 2.0 with their spares: SIGNOFF PASS under
-  `--record` and `--release` in the development run on cf2b6ab.
 - The causes of the first development top's three sign-off misses (the east
   edge trunk on M4, a capture bit between two wide M6 straps, an M5 strap
   ending beside a sensor driver's via stack), fixed in the flow, and the
@@ -102,13 +119,30 @@ Open:
   Release 1.2. Two runs were started on a fresh clone during this work and
   stopped by hand, when the development build met a flow error that the run
   would have met too (record Release 2.0); neither counts as a release run.
-- The rebuilt top is not signed off: two capture pins miss the 320 ps slew
-  limit (405.3 and 350.6 ps at SS), because the global router put their last
-  nets on M4 over bank 1 instead of M6. They stand in `signoff/pending`. Its
-  cause is known and its fix, guides on M6 for capture nets that the router
-  puts on M4, is not built yet; so `make signoff` does not pass on this
-  commit. This is the second attempt at the top's slew, after the supply
-  band that held bit 428 in the first build.
+- The top rebuilt on these sources is not signed off, so `make signoff` is
+  not known to pass on this commit. Its build was still running when this
+  commit landed (record Configuration order). Its route stage now plans M6
+  and M7 guides for the capture nets that the global router puts on M4 and
+  below for more than 60 um, the fix for the previous build's two slew misses
+  (405.3 and 350.6 ps at SS against 320 ps), which stand in
+  `signoff/pending` until a sign-off run judges it.
+- The rebuilt top's first global route reached an overflow of 193 (54 in the
+  previous build), with its bottleneck in the south-west corner where three
+  delay chains of the west edge tree, held to M6 and M7 like every clock net
+  that drives no register, meet 93 hold buffers of the capture inputs. The
+  route stage now lets up to 250 through to detailed routing, above the flow's
+  limit of 100; the short links of a delay chain were not moved off M6 and M7.
+- An ECO round of the bank that must route cannot: every incremental detailed
+  route of the bank stopped on DRT-1231 at a scan-enable pin that no change
+  touched, and the retry that routes that net again did not converge. This
+  release's round needed only threshold-voltage swaps, which now route
+  nothing. The router's cause was not found.
+- Sign-off's `sdc` check passed the front end's old SDC, with a 19.04 ps
+  minimum on the port-fed inputs, under port entries that ask for 0 there;
+  the own check `input-budget` stands in for that rule.
+- The three guard flops of the sensor's `cmd` (`u_sensor_port.guard_count`)
+  are left off the scan chains and are not scan-tested. A pattern of more
+  than seven capture cycles can put a command on `cmd` from its eighth.
 - The top's register clock skew at SS rose from 97.7 ps in Release 1.1 to
   167.6 ps in the rebuilt top (`clock-report`, latest register at 602.0 ps
   against a mean of 465.4 ps); the register concerned and the cause were not
@@ -138,8 +172,35 @@ Open:
 ## Release 2.0
 
 Nothing of Release 2.0 has been signed off by a release run yet. Its figures
-so far come from development builds in the working checkout (record Release
-2.0). The first, on the sources of cf2b6ab, signed off both partitions; its
+come from development builds in the working checkout.
+
+### The layout with the four mends
+
+Every level was built again from an empty build folder on the sources of
+this checkout, with the mends of the record Configuration order. The
+partitions' rows come from their sign-off runs on the final databases of the
+flow of dd67b89; the top's build on them had not finished when this commit
+landed.
+
+| Level | `signoff run --record` | `signoff run --release` | Setup at SS, hold at FF | Cells at synthesis, final | Power |
+|---|---|---|---|---|---|
+| `fst_bank` | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29) | +4.6 ps, +10.6 ps | 17,612, 21,715 | 31.4 mW |
+| `fst_front` | SIGNOFF PASS (27) | SIGNOFF PASS (28) | +5.0 ps, +11.1 ps | 24,727, 27,569 | 15.5 mW |
+| `fst_top` | not run | not run | | 21,372 at synthesis | |
+
+Coverage is 100% of lines and branches at both partitions, and the mutant
+scores are 93% and 100% (bank) and 97% and 95% (front end) under
+`--release`. The bank's timing and power rest on the SRAM's typical-only
+model and are estimates. The bank's cell count at synthesis fell from 18,710
+with the same logic (record Configuration order), so the whole block now
+synthesises to 116,547 cells against about 120,000. Own checks run on these
+sources: `xcheck` and `input-budget` pass, and the partitions' scan shift and
+spare checks are given in the record.
+
+### Previous development builds
+
+These builds came before the four mends (record Release 2.0). The first, on
+the sources of cf2b6ab, signed off both partitions; its
 top failed sign-off on port skew (56.1, 61.4 and 63.2 ps at SS, TT and FF
 against 47.6 ps), one capture pin's slew (424.5 ps against 320 ps) and one M5
 spacing marker beside the sensor. Their causes were found and fixed in the
@@ -288,7 +349,7 @@ Debian's packages for `make model`.
 | `make LEVEL-floorplan-picture` | A picture of the level's latest database with macros named, keep-outs hatched and cells coloured by group. |
 | `make model` | The rumur models, outside CI. |
 | `make bench` | The testbench with Verilator, every run. |
-| `make script-checks` | The project's own checks: four-state reset run, scan shift at every level, flat timing, Vt share, clock report, the IR split between levels and the spare check of every level. `make script-checks-bad` shows each failing on its bad input. |
+| `make script-checks` | The project's own checks: four-state reset run, scan shift at every level, flat timing, Vt share, clock report, the IR split between levels, the spare check of every level and the input budget of the partition pins that top ports drive. `make script-checks-bad` shows each failing on its bad input. |
 | `make spare-check LEVEL=NAME` | The level's final database against its spare-cell plan; `make spare-check-bad` shows it failing on a bad bank. |
 | `make counter-wrap` | The counters' wrap at 2^32 in Icarus with a preload; `make counter-wrap-bad` shows it failing on saturating counters. |
 | `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last) twice, first with `--record` and then with `--release`, then the project's own checks, whatever the levels' verdicts. The release run of Release 1.2, with ECO 1 beside the base, took 5 h 17 min on a fresh clone (record Release 1.2). |
