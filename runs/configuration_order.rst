@@ -185,6 +185,19 @@ Own checks
 ``xcheck`` passes on the RTL (0 unknown samples in 1,500 cycles after reset).
 ``input-budget`` passes (389 front-end pins and 4 of bank 2 at 0 in both
 modes) and fails on bca59e6's SDCs with all 786 at 19.04 ps. The scan shift
-passes on the bank's final netlist (four chains of 863 and 864 flops). The
-other own checks were not run on these builds when these records were
-written.
+passes on both partitions' final netlists (bank chains of 863 and 864 flops,
+front-end chains of 1,011), and ``scan-check-bad`` fails on all three bad
+netlists, the new one with ``cmd`` on a chain among them. The spare check
+passes on the front end (farthest register 17.8 um from a cluster, limit 23
+um) and fails on the bank:
+
+::
+
+  spares: issue, 27 registers, farthest 75.9 um from a cluster (a_forward\[2\]$_DFFE_PN_)
+  SPARES FAIL register a_forward\[2\]$_DFFE_PN_ of issue lies 75.9 um from the nearest cluster, over 35.0 um
+
+The issue group's four clusters lie between 25.3 and 68.9 um east and 7.9 and
+36.8 um north, and placement of this synthesis put one forward register far
+from all of them. The clusters are placed at the place stage, so the fix
+needs the bank's layout again from there. The other own checks were not run
+on these builds when these records were written.

@@ -140,6 +140,11 @@ Open:
 - Sign-off's `sdc` check passed the front end's old SDC, with a 19.04 ps
   minimum on the port-fed inputs, under port entries that ask for 0 there;
   the own check `input-budget` stands in for that rule.
+- The bank of this layout misses its spare reach: the forward register
+  `a_forward[2]` lies 75.9 um from the nearest cluster of the issue group,
+  over the plan's 35 um (`spare-check`, record Configuration order). The
+  clusters are placed at the place stage, so the fix needs the bank's layout
+  again from there.
 - The three guard flops of the sensor's `cmd` (`u_sensor_port.guard_count`)
   are left off the scan chains and are not scan-tested. A pattern of more
   than seven capture cycles can put a command on `cmd` from its eighth.
@@ -194,8 +199,9 @@ scores are 93% and 100% (bank) and 97% and 95% (front end) under
 model and are estimates. The bank's cell count at synthesis fell from 18,710
 with the same logic (record Configuration order), so the whole block now
 synthesises to 116,547 cells against about 120,000. Own checks run on these
-sources: `xcheck` and `input-budget` pass, and the partitions' scan shift and
-spare checks are given in the record.
+sources: `xcheck`, `input-budget`, the partitions' scan shift and the front
+end's spare check pass, and the bank's spare check fails on one register
+75.9 um from its group's clusters (limit 35 um).
 
 ### Previous development builds
 
