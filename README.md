@@ -103,6 +103,9 @@ Closed on the sources of this checkout (Release 2.0):
   their flops on the clock tree and the scan chains, and a check of each
   level's final database against the plan that fails on its bad input.
 - CI on a fresh clone of 22e9e65: 13 of 13 checks pass (8 min with 8 threads).
+  On a fresh clone of 7aefe9b, 13 of 14 pass (22 min with 4 threads beside
+  the top's build), among them the new `command_guard` run; the bank's
+  floorplan check fails on its spare reach (below).
 - The causes of the first development top's three sign-off misses (the east
   edge trunk on M4, a capture bit between two wide M6 straps, an M5 strap
   ending beside a sensor driver's via stack), fixed in the flow, and the
@@ -142,9 +145,10 @@ Open:
   the own check `input-budget` stands in for that rule.
 - The bank of this layout misses its spare reach: the forward register
   `a_forward[2]` lies 75.9 um from the nearest cluster of the issue group,
-  over the plan's 35 um (`spare-check`, record Configuration order). The
-  clusters are placed at the place stage, so the fix needs the bank's layout
-  again from there.
+  over the plan's 35 um (`spare-check`, record Configuration order). CI's
+  floorplan check of the placed bank fails on it too (75.8 um), so CI does
+  not pass on this commit. The clusters are placed at the place stage, so the
+  fix needs the bank's layout again from there.
 - The three guard flops of the sensor's `cmd` (`u_sensor_port.guard_count`)
   are left off the scan chains and are not scan-tested. A pattern of more
   than seven capture cycles can put a command on `cmd` from its eighth.
