@@ -197,7 +197,13 @@ um) and fails on the bank:
   SPARES FAIL register a_forward\[2\]$_DFFE_PN_ of issue lies 75.9 um from the nearest cluster, over 35.0 um
 
 The issue group's four clusters lie between 25.3 and 68.9 um east and 7.9 and
-36.8 um north, and placement of this synthesis put one forward register far
-from all of them. The clusters are placed at the place stage, so the fix
-needs the bank's layout again from there. The other own checks were not run
+36.8 um north, at the means of the group's cells. Placement of this
+synthesis put ``a_forward[1]`` and ``a_forward[2]`` at (59.3, 98.0) and
+(59.3, 103.7) um, among the forward multiplexers whose selects they drive,
+while the group's other registers stay by the issue logic in the south. A
+cluster site at a mean of cells does not bound its farthest register. The
+forward registers can leave the issue group as the SRAM address registers
+did, or the sites can be chosen to cover the farthest register, but either
+way the clusters are placed at the place stage, so the fix needs the bank's
+layout again from there, and it was not made in this session. The other own checks were not run
 on these builds when these records were written.
