@@ -205,5 +205,9 @@ cluster site at a mean of cells does not bound its farthest register. The
 forward registers can leave the issue group as the SRAM address registers
 did, or the sites can be chosen to cover the farthest register, but either
 way the clusters are placed at the place stage, so the fix needs the bank's
-layout again from there, and it was not made in this session. The other own checks were not run
+layout again from there, and it was not made in this session. Farthest-point
+seeds for the sites, tried on a scratch placement of the bank, still left
+``a_forward[2]`` 66.5 um from the nearest cluster, because the rounds of
+nearest-centre grouping pull the seed back among the other registers, and
+they were not kept. The other own checks were not run
 on these builds when these records were written.
