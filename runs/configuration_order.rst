@@ -176,8 +176,38 @@ hold buffers and 30 port flops of the capture inputs. The previous build had
 54. The route stage now lets up to 250 through, and the detailed route was
 started on that global route in a scratch copy (6,600 violations after its
 first iteration, 27 min). The top was then built again from its floorplan on
-the final partitions' views, and that build had not reached sign-off when
-these records were written.
+the final partitions' views (114 min): global route overflow 153, detailed
+route converged to no violation, extracted setup +28.7 ps and hold -1.0 ps,
+port skew 26.7 ps at SS and 27.1 ps at FF, and an ECO round of 18 cells and
+36 nets in one route attempt of 36.9 min. The capture planning gave M6 and M7
+guides to five nets, three of them for their runs of 135 to 183 um on M4 and
+below.
+
+Sign-off of that top under ``--record`` gave SIGNOFF FAIL with 27 checks
+passed, among them ``electrical`` (no slew miss, so the capture fix holds),
+``slack`` (setup +28.7 ps at SS, hold +3.8 ps at FF), ``clocks`` (port skew
+27.1 ps against 47.6 ps), ``ir``, ``bench``, ``coverage`` and ``gatesim``.
+It failed on three items of the power grid:
+
+::
+
+  fail shorts: 1 shorts: VDD to VSS on M7 at 187.790 224.120 um
+  fail rule/V7.AUX.1: 84 of 'V7 must be inside M7 and M8' at (263.30, 156.63) in fst_top ...
+
+The short is between the sensor's VSS bar (M7, x 187.376 to 187.920 um),
+which runs south out of the keep-out to the first M8 VSS strap at 222.64 um,
+and a core VDD M7 strap (x 187.660 to 188.204 um) that ends at 225.6 um, short
+of the keep-out. The V7 cuts join a VDD M7 strap that ends at 156.66 um, at
+bank 1's south halo, to the VDD M8 strap that starts at 156.64 um, an overlap
+of 20 nm, so the cuts lie outside both enclosures. Neither showed in the
+previous builds. The smaller bank of this synthesis moved the banks and the
+sensor against the top's strap pitch, and the grid scripts neither keep the
+core's M7 straps clear of the sensor's VSS bars outside the keep-out nor
+drop a V7 row whose M7 and M8 shapes overlap by less than a cut. Both are
+floorplan fixes, with the top built again after them, and were not made in
+this session. The three items stand in ``signoff/pending``. The run under
+``--release`` was not made.
+
 
 Own checks
 ----------

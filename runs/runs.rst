@@ -628,13 +628,23 @@ marked so use the views of the signed-off partitions.
    * - r2-order
      - f936f54
      - ``fst_top`` (configuration order)
-     - global route 193 over the limit of 100; rebuilt on the final partitions, running
+     - global route 193 over the limit of 100, stopped
      - 0 (+15.1)
      - 0
      - +15.0
      - 193
      - 
      - 
+   * - r2-order2
+     - f936f54
+     - ``fst_top`` (configuration order, final partitions)
+     - ECO stage, sign-off FAIL on a VDD to VSS short and 84 V7 cuts of the grid
+     - 0 (+28.7)
+     - 0
+     - +3.8
+     - 153
+     - 0 router markers; 84 V7 in sign-off's DRC
+     - 17.4%
 
 Records of the runs that decided something:
 

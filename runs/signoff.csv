@@ -38,21 +38,21 @@ fst_front,wire_length_um,176659
 fst_top,bench_activity_from_ns,907.7
 fst_top,bench_activity_to_ns,6238.9
 fst_top,bench_bank_desc_per_cycle,0.4961
-fst_top,bench_cycles,31866
+fst_top,bench_cycles,31870
 fst_top,bench_desc_per_cycle,1
 fst_top,bench_front_desc_per_cycle,1
-fst_top,cell_area_um2,3942.65
-fst_top,core_area_um2,98316.1
-fst_top,die_area_um2,101057
+fst_top,cell_area_um2,3940.89
+fst_top,core_area_um2,96494.6
+fst_top,die_area_um2,99211.4
 fst_top,excepted_endpoints,0
 fst_top,exceptions,3
-fst_top,hold_slack_ns,0.008578
+fst_top,hold_slack_ns,0.003831
 fst_top,period_ns,0.952
-fst_top,power_mw,161.879
-fst_top,setup_slack_ns,0.037813
-fst_top,synth_cells,21374
-fst_top,timed_endpoints,23042
-fst_top,wire_length_um,462340
+fst_top,power_mw,160.793
+fst_top,setup_slack_ns,0.028687
+fst_top,synth_cells,21372
+fst_top,timed_endpoints,23048
+fst_top,wire_length_um,463432
 fst_top_eco1,bench_activity_from_ns,909.6
 fst_top_eco1,bench_activity_to_ns,6240.8
 fst_top_eco1,bench_bank_desc_per_cycle,0.4961

@@ -11,7 +11,7 @@ and a temperature and voltage sensor sits among the banks on its own supply.
 It is built in ASAP7 at 1.05 GHz as a top level (`fst_top`) with a front-end
 partition (`fst_front`) and four instances of a bank partition (`fst_bank`).
 
-![Final top of the rebuilt Release 2.0 development top, M4 and M5, the partitions and the sensor framed in grey, the 14 spare clusters in red](runs/fst_top_r2b.png)
+![Final top rebuilt with the four mends of this checkout, M4 and M5, the partitions and the sensor framed in grey, the 14 spare clusters in red](runs/fst_top_r2c.png)
 
 **Release 2.0 is the next base, and its release run is still to be made.**
 It takes ECO 1 of Release 1.2 into the RTL and rebuilds every level: `STATUS`
@@ -27,8 +27,10 @@ descriptor waits in the front end until the top has handled every
 configuration packet ahead of it, `desc_ready` is low from the second cycle
 after `rst_n` falls, the sensor's `cmd` is held at zero in scan test, and the
 partition inputs that top ports drive have a minimum input delay of 0. Both
-partitions are signed off on these sources, and the top rebuilt on them is
-not signed off yet. Section Release 2.0 gives what has been run.
+partitions are signed off on these sources. The top rebuilt on them passes
+27 sign-off checks, timing, slew and port skew among them, and fails on two
+flaws of its power grid beside the sensor and bank 1. Section Release 2.0
+gives what has been run.
 
 Releases are named by commit, since a clone need not carry the tags: Release
 1.2 is a8553c8 (ECO 1 on the Release 1.1 top, whose patch, stage and sign-off
@@ -122,13 +124,17 @@ Open:
   Release 1.2. Two runs were started on a fresh clone during this work and
   stopped by hand, when the development build met a flow error that the run
   would have met too (record Release 2.0); neither counts as a release run.
-- The top rebuilt on these sources is not signed off, so `make signoff` is
-  not known to pass on this commit. Its build was still running when this
-  commit landed (record Configuration order). Its route stage now plans M6
-  and M7 guides for the capture nets that the global router puts on M4 and
-  below for more than 60 um, the fix for the previous build's two slew misses
-  (405.3 and 350.6 ps at SS against 320 ps), which stand in
-  `signoff/pending` until a sign-off run judges it.
+- The top rebuilt on these sources fails sign-off (`--record`: SIGNOFF FAIL,
+  27 passed), so `make signoff` does not pass on this commit. Its power grid
+  has a VDD to VSS short on M7 at (187.79, 224.12) um, where the sensor's VSS
+  bar leaves the keep-out and meets a core VDD M7 strap (`routing` and
+  `lvs`), and 84 V7 cuts at (263.3, 156.6) um where a VDD M7 strap ends 20 nm
+  inside the M8 strap at bank 1's south halo (`drc`). Both came with the
+  smaller bank's new position against the top's strap pitch, both are
+  floorplan fixes that need the top built again, and the three items stand
+  in `signoff/pending` (record Configuration order). The route stage's new
+  M6 and M7 guides for capture nets that the global router puts on M4 fixed
+  the previous build's two slew misses: `electrical` passes.
 - The rebuilt top's first global route reached an overflow of 193 (54 in the
   previous build), with its bottleneck in the south-west corner where three
   delay chains of the west edge tree, held to M6 and M7 like every clock net
@@ -188,14 +194,16 @@ come from development builds in the working checkout.
 Every level was built again from an empty build folder on the sources of
 this checkout, with the mends of the record Configuration order. The
 partitions' rows come from their sign-off runs on the final databases of the
-flow of dd67b89; the top's build on them had not finished when this commit
-landed.
+flow of dd67b89, the top's from its sign-off run on the build that followed
+(flow of f936f54 for its stages, on the partitions above). The top's port
+skew is 27.1 ps against 47.6 ps, its IR drop 1.08%, and its bench coverage
+100% of lines and branches with 90% of the mutants caught.
 
 | Level | `signoff run --record` | `signoff run --release` | Setup at SS, hold at FF | Cells at synthesis, final | Power |
 |---|---|---|---|---|---|
 | `fst_bank` | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29) | +4.6 ps, +10.6 ps | 17,612, 21,715 | 31.4 mW |
 | `fst_front` | SIGNOFF PASS (27) | SIGNOFF PASS (28) | +5.0 ps, +11.1 ps | 24,727, 27,569 | 15.5 mW |
-| `fst_top` | not run | not run | | 21,372 at synthesis | |
+| `fst_top` | SIGNOFF FAIL (27 passed; `routing`, `lvs`, `drc` failed on the power grid) | not run | +28.7 ps, +3.8 ps | 21,372, 27,917 | 160.8 mW |
 
 Coverage is 100% of lines and branches at both partitions, and the mutant
 scores are 93% and 100% (bank) and 97% and 95% (front end) under
