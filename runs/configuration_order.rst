@@ -241,3 +241,11 @@ seeds for the sites, tried on a scratch placement of the bank, still left
 nearest-centre grouping pull the seed back among the other registers, and
 they were not kept. The other own checks were not run
 on these builds when these records were written.
+
+On the rebuilt top, the scan shift passes through all eight chains (2,854 or
+2,855 flops each, 2,919 bits shifted intact) with the three guard flops
+reported as planned flops without scan, and ``SCAN sensor cmd held at zero
+through shift and a 2-cycle capture``: the test of the sensor guard on a
+real netlist. The top's spare check passes (farthest register 60.2 um from a
+cluster, limit 75 um), and the Vt share is 0 SLVT cells of 142,346. Flat
+timing, the clock report, the IR split and the liberty check were not run.

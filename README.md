@@ -86,7 +86,8 @@ Closed on the sources of this checkout (Release 2.0):
   bench's `config` run, the `desc_ready` sweep in its `reset` run, the
   `command_guard` run (RTL only, in CI, since `scan_en` shifts a netlist's
   chains), the `cmd` check of the top's scan shift simulation (seen failing on
-  its bad netlist only, since no top netlist of bca59e6 was built), and the
+  its bad netlist, since no top netlist of bca59e6 was built, and passing on
+  the rebuilt top), and the
   own check `input-budget` (786 pins wrong on bca59e6's SDCs, none here).
 - Both partitions rebuilt on these sources (flow of dd67b89): SIGNOFF PASS
   under `--record` (bank 28 checks, front end 27) and `--release` (29, 28),
@@ -211,9 +212,12 @@ scores are 93% and 100% (bank) and 97% and 95% (front end) under
 model and are estimates. The bank's cell count at synthesis fell from 18,710
 with the same logic (record Configuration order), so the whole block now
 synthesises to 116,547 cells against about 120,000. Own checks run on these
-sources: `xcheck`, `input-budget`, the partitions' scan shift and the front
-end's spare check pass, and the bank's spare check fails on one register
-75.9 um from its group's clusters (limit 35 um).
+sources: `xcheck`, `input-budget`, the scan shift at all three levels (at
+the top with the sensor's `cmd` held at zero through shift and capture), the
+spare check of the front end and the top and the Vt share (0 SLVT cells of
+142,346) pass, and the bank's spare check fails on one register 75.9 um from
+its group's clusters (limit 35 um). Flat timing, the clock report, the IR
+split and the liberty check were not run on this layout.
 
 ### Previous development builds
 
