@@ -47,31 +47,43 @@ proc spare_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Cluster sites (dbu) for count clusters over the cells: slices along the longer extent as seeds, then a few
-# rounds of nearest-centre grouping, so that each site sits in the middle of the cells it serves
+# Cluster sites (dbu) for count clusters, chosen to bring every register of the group close to a cluster, since
+# an ECO rewires the logic at a register. Seeds are taken farthest point first, and each site then moves to the
+# centre of the registers nearest it, which never lengthens the longest Manhattan distance. Means over all cells
+# left a few registers by the SRAM read data 76 um from every cluster in the bank. A group with fewer registers
+# than clusters is sited over all its cells.
 proc spare_sites {cells count} {
-  set points [lmap inst $cells {spare_centre $inst}]
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $points]
-  set total [llength $sorted]
-  set sites {}
-  for {set k 0} {$k < $count} {incr k} {
-    set slice [lrange $sorted [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
-    lappend sites [spare_mean $slice]
+  set registers [lmap inst $cells {expr {[spare_is_flop $inst] ? $inst : [continue]}}]
+  if {[llength $registers] < $count} {
+    set registers $cells
+  }
+  set points [lmap inst $registers {spare_centre $inst}]
+
+  # Farthest point seeds, starting from the point nearest the mean
+  set mean [spare_mean $points]
+  set sites [list [lindex $points [lindex [spare_nearest $mean $points] 0]]]
+  while {[llength $sites] < $count} {
+    set far_point ""
+    set far_distance -1
+    foreach point $points {
+      set distance [lindex [spare_nearest $point $sites] 1]
+      if {$distance > $far_distance} {
+        set far_point $point
+        set far_distance $distance
+      }
+    }
+    lappend sites $far_point
   }
 
-  for {set round 0} {$round < 10} {incr round} {
+  for {set round 0} {$round < 20} {incr round} {
     set groups [dict create]
     foreach point $points {
-      dict lappend groups [spare_nearest $point $sites] $point
+      dict lappend groups [lindex [spare_nearest $point $sites] 0] $point
     }
     set moved {}
     for {set k 0} {$k < $count} {incr k} {
       if {[dict exists $groups $k]} {
-        lappend moved [spare_mean [dict get $groups $k]]
+        lappend moved [spare_middle [dict get $groups $k]]
       } else {
         lappend moved [lindex $sites $k]
       }
@@ -80,6 +92,16 @@ proc spare_sites {cells count} {
     set sites $moved
   }
   return $sites
+}
+
+# Point of least Manhattan distance to the farthest of the points: the middle of their bounding box in the
+# coordinates turned by 45 degrees (x + y, x - y)
+proc spare_middle {points} {
+  set us [lmap point $points {expr {[lindex $point 0] + [lindex $point 1]}}]
+  set vs [lmap point $points {expr {[lindex $point 0] - [lindex $point 1]}}]
+  set u [expr {([tcl::mathfunc::min {*}$us] + [tcl::mathfunc::max {*}$us]) / 2}]
+  set v [expr {([tcl::mathfunc::min {*}$vs] + [tcl::mathfunc::max {*}$vs]) / 2}]
+  return [list [expr {($u + $v) / 2}] [expr {($u - $v) / 2}]]
 }
 
 proc spare_mean {points} {
@@ -92,15 +114,13 @@ proc spare_mean {points} {
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
-# Index of the site nearest a point
+# Index of the site nearest a point and its Manhattan distance
 proc spare_nearest {point sites} {
-  set best 0
-  set best_distance -1
+  set best {}
   for {set k 0} {$k < [llength $sites]} {incr k} {
-    set distance [expr {hypot([lindex $point 0] - [lindex $sites $k 0], [lindex $point 1] - [lindex $sites $k 1])}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $k
-      set best_distance $distance
+    set distance [expr {abs([lindex $point 0] - [lindex $sites $k 0]) + abs([lindex $point 1] - [lindex $sites $k 1])}]
+    if {![llength $best] || $distance < [lindex $best 1]} {
+      set best [list $k $distance]
     }
   }
   return $best
@@ -156,6 +176,23 @@ proc spare_box_free {box obstacles rows} {
   return [expr {$covered >= $y1 - $y0}]
 }
 
+# West edge (dbu) of a box moved sideways into the rows under it where they are narrower than the search step,
+# as in the bank's strip between its SRAMs
+proc spare_slide_into_rows {x0 y0 width height rows} {
+  set low ""
+  set high ""
+  foreach area $rows {
+    lassign $area ax0 ay0 ax1 ay1
+    if {$ay0 >= $y0 + $height || $ay1 <= $y0 || $ax1 <= $x0 || $ax0 >= $x0 + $width} continue
+    set low [expr {$low eq "" ? $ax0 : max($low, $ax0)}]
+    set high [expr {$high eq "" ? $ax1 : min($high, $ax1)}]
+  }
+  if {$low eq "" || $high - $low < $width} {
+    return $x0
+  }
+  return [expr {min(max($x0, $low), $high - $width)}]
+}
+
 # Lower left corner (dbu) of the free box of the given size nearest a point, found on rings of growing radius
 proc spare_clear_spot {x y width height {step_um 1.0} {reach_um 200.0}} {
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
@@ -168,8 +205,9 @@ proc spare_clear_spot {x y width height {step_um 1.0} {reach_um 200.0}} {
         if {max(abs($i), abs($j)) != $ring} continue
         set x0 [expr {$x + $i * $step - $width / 2}]
         set y0 [expr {$y + $j * $step - $height / 2}]
+        set x0 [spare_slide_into_rows $x0 $y0 $width $height $rows]
         if {![spare_box_free [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]] $obstacles $rows]} continue
-        set distance [expr {hypot($i, $j)}]
+        set distance [expr {hypot($x0 + $width / 2 - $x, $y0 + $height / 2 - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
           set best [list $distance $x0 $y0]
         }

@@ -119,11 +119,48 @@ lappend mesh_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] fin
   [expr {[$sensor_box yMin] - $keepout_margin - round($sensor_landing * $unit)}] \
   [expr {$corridor_east + round(0.072 * $unit)}] [expr {[$sensor_box yMin] - $keepout_margin + round(0.072 * $unit)}]]
 
+# The sensor's VSS bars leave the keep-out on M7 to the first M8 VSS strap beyond it (sensor_supply.tcl), so no
+# core M7 strap may run within one M8 pitch of the keep-out in line with a bar.
+set sensor_inst [$block findInst u_sensor]
+set bar_reach [expr {round(($mesh_m8_pitch + $mesh_m8_width) * $unit)}]
+set bar_margin [expr {round(0.2 * $unit)}]
+foreach mpin [[[$sensor_inst getMaster] findMTerm VSS] getMPins] {
+  foreach box [$mpin getGeometry] {
+    if {[[$box getTechLayer] getName] ne "M7"} continue
+    set bar_west [expr {[$sensor_box xMin] + [$box xMin] - $bar_margin}]
+    set bar_east [expr {[$sensor_box xMin] + [$box xMax] + $bar_margin}]
+    foreach {bar_south bar_north} [list \
+      [expr {[$sensor_box yMin] - $keepout_margin - $bar_reach}] [expr {[$sensor_box yMin] - $keepout_margin}] \
+      [expr {[$sensor_box yMax] + $keepout_margin}] [expr {[$sensor_box yMax] + $keepout_margin + $bar_reach}]] {
+      lappend mesh_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
+        $bar_west $bar_south $bar_east $bar_north]
+    }
+  }
+}
+
 pdngen
 
 foreach blockage $mesh_blockages {
   odb::dbObstruction_destroy $blockage
 }
+
+# Where an M7 strap ends less than a cut inside an M8 strap (at a partition's halo), pdngen still places a via
+# array there, with its cuts outside the M8 metal. Those arrays are removed, since each strap reaches M8 through
+# its other vias.
+set removed_vias 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} continue
+      set params [[$sbox getBlockVia] getViaParams]
+      if {min([$params getXBottomEnclosure], [$params getYBottomEnclosure], [$params getXTopEnclosure], \
+        [$params getYTopEnclosure]) >= 0} continue
+      odb::dbSBox_destroy $sbox
+      incr removed_vias
+    }
+  }
+}
+puts "power: $removed_vias via arrays with cuts outside their metal removed"
 
 source flow/blocks/fst_top/sensor_supply.tcl
 source flow/blocks/fst_top/bumps.tcl
