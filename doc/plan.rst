@@ -489,13 +489,18 @@ The place stage (``flow/lib/spares.tcl``) inserts the spares after global
 placement and before scan stitching. Each level lists its groups in
 ``flow/blocks/LEVEL/spares.tcl``: a group name, a regular expression on
 instance names and a number of clusters. Synthesis leaves the gates
-anonymous, so the patterns match the registers of the logic. For a group of n
-clusters, the matching cells are cut into n slices along their longer extent,
-and ten rounds of nearest-centre grouping move each site to the middle of the
-cells it serves. The cluster then takes the free box nearest its site that lies
-on rows, outside macros and their halos, hard placement blockages (the sensor
-keep-out at the top) and the clusters placed before it. Legal placement
-follows in the same stage.
+anonymous, so the patterns match the registers of the logic. The sites of a
+group's n clusters are chosen to keep every register of the group close to a
+cluster, since that is what the reach check measures. The first site is the
+register nearest the group's mean, and each further one the register farthest
+from the sites so far. Each site then moves to the point of least Manhattan
+distance to the farthest register of those nearest it, in up to 20 rounds,
+which never lengthens the longest distance. The cluster takes the free box
+nearest its site that lies on rows, outside macros and their halos, hard
+placement blockages (the sensor keep-out at the top) and the clusters placed
+before it. A box is slid sideways into rows narrower than the search step, as
+in the bank's 4.3 um strip between its middle SRAMs, where the forward
+registers of ways 1 and 2 stand. Legal placement follows in the same stage.
 
 Spares are named ``spare_GROUP_K_N`` (for example ``spare_issue_2_14``), and
 tie cells ``spare_GROUP_K_tie_low`` and ``spare_GROUP_K_tie_high``.
