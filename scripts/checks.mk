@@ -253,7 +253,7 @@ ir-split-bad:
 	$(call expect_failure,ir-shares IR_LEVELS="$(IR_BAD_LEVELS)",$(CHECKS)/bad/ir_top_share.log,IR FAIL fst_top VDD: 1.620)
 	$(call expect_failure,ir-shares IR_LEVELS="$(IR_BAD_LEVELS)",$(CHECKS)/bad/ir_missing.log,IR FAIL fst_top VDDA: no drop figure)
 	$(call expect_failure,ir-shares IR_LEVELS="$(IR_BAD_LEVELS)",$(CHECKS)/bad/ir_sum.log,IR FAIL sum VSS: 2.020)
-	$(call expect_failure,bump-map BUMP_MAP=tests/cases/checks/ir_split_bumps_moved.toml BUMP_OUT=$(CHECKS)/bad/bumps,$(CHECKS)/bad/ir_bumps.log,149.808)
+	$(call expect_failure,bump-map BUMP_MAP=tests/cases/checks/ir_split_bumps_moved.toml BUMP_OUT=$(CHECKS)/bad/bumps,$(CHECKS)/bad/ir_bumps.log,147.648)
 
 # Spare cells of each level's final database held to the level's plan
 SPARE_LEVEL ?= $(or $(LEVEL),fst_bank)

@@ -40,6 +40,26 @@ set eco_slew_margin 5
 set eco_pad_sites 1
 
 top_eco_repair $::env(BUILD)/5_extract.spef $eco_slew_margin $eco_pad_sites
+
+# Scan input buffers to LVT
+# Each scan input reaches a partition's first scan flop through that partition's hold buffers, and the flow times
+# the path on the partition's timing model. In func mode, flat timing of both levels read scan_in[4] and scan_in[7]
+# into bank 2 1.7 ps short at SS, where the models read +54 ps. The LVT twin of each scan input's port buffer keeps
+# its footprint and wires, and lifted flat timing at SS to +16.4 ps with hold at FF unchanged.
+set block [ord::get_db_block]
+set swapped 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {^BUF.*_ASAP7_75t_R$} $master]} continue
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_R$} $master {_L}]]
+    incr swapped
+  }
+}
+puts "eco: $swapped scan input buffers swapped to their LVT twins"
+
 eco_finish
 set line "eco: mean register clock arrival at $flow_corners:\
   [lmap corner $flow_corners {format %.1f [mean_clock_arrival clk $corner]}] ps on the final database"

@@ -15,7 +15,10 @@ module fst_link_tx
   // link pins
   output logic             link_valid,
   output logic [WIDTH-1:0] link_data,
-  input  logic             link_credit
+  input  logic             link_credit,
+
+  // every credit is back, so the receiver has taken every word sent
+  output logic             drained
 );
 
   localparam int COUNT_W = $clog2(LINK_FIFO_DEPTH + 1);
@@ -36,6 +39,10 @@ module fst_link_tx
   // A credit is usable in the cycle it arrives at the pin register.
   assign in_ready = (credits != '0) || credit_pin;
   assign send = in_valid && in_ready;
+
+  // The receiver returns a word's credit in the cycle after it takes the word from its FIFO. With every credit
+  // here or at the pin register, no word is on the link, in the receiver's FIFO or waiting for its credit.
+  assign drained = (credits == COUNT_W'(LINK_FIFO_DEPTH)) || ((credits == COUNT_W'(LINK_FIFO_DEPTH - 1)) && credit_pin);
 
   always_ff @(posedge clk) begin
     if (credit_pin && !send) begin
