@@ -11,20 +11,19 @@ tracker does at its pins is specified in the Flow-state tracker interface
 document. These notes cover what the chip needs to place, supply, clock, test
 and time it.
 
-Release 1.1 was signed off at every level by its release run, ``make
-signoff`` on a fresh clone at commit 4aa7c92 (record Release 1.1), and
-Release 1.2 (commit a8553c8) added ECO 1 to its top. Release 2.0, the next
-base, is described below where it differs. It has no release run yet, so
-figures marked [Release] still come from the run of Release 1.1 and are
-replaced by those of Release 2.0 when its run is made. Release 1.0 (commit
-14d2762) missed the port skew limit and the slew limit on 26 capture-bus
-pins.
+These notes describe Release 2.0, whose design is that of commit da8d46d.
+It was signed off at every level on the databases of its release run,
+``make signoff`` on a fresh clone (record Release 2.0: make signoff from a
+clean clone), and figures marked [Release] come from that run. Release 1.1
+(commit 4aa7c92) and Release 1.2 (a8553c8, ECO 1 on the Release 1.1 top)
+were signed off by their own runs. Release 1.0 (commit 14d2762) missed the
+port skew limit and the slew limit on 26 capture-bus pins.
 
 Outline and pins
 ----------------
 
-The die is 350.784 x 288.090 um, about 1.22 times as wide as tall, and is
-fixed from the RTL freeze on (plan, Sizes). All 1,591 signal pins are on M4 on
+The die is 348.624 x 284.580 um, about 1.23 times as wide as tall, within the
+outline fixed at the RTL freeze (plan, Sizes) [Release]. All 1,591 signal pins are on M4 on
 the west and east edges. The north and south edges have none.
 
 .. list-table::
@@ -73,7 +72,7 @@ side of the sensor's keep-out [Release]:
      - on the 20 um lattice, on VSS straps of M9
    * - VDDA
      - 2
-     - (179.808, 249.808) and (199.808, 249.808) um, on the sensor's west and
+     - (177.648, 246.304) and (197.648, 246.304) um, on the sensor's west and
        east edges inside its keep-out
 
 The feed points of every bump are listed in ``signoff/fst_top_bumps.toml``,
@@ -81,10 +80,10 @@ which is generated from the top database. VDDA must be connected only to its
 two bumps and must never be joined to VDD, neither on the chip's grid nor in
 the package. LVS counts any VDDA shape or label joined to VDD as a short.
 
-The tracker draws 165.4 mW in sign-off's power analysis of the workload run,
-146.4 mW of it in the partitions and the sensor [Release]. This is an
+The tracker draws 160.5 mW in sign-off's power analysis of the workload run,
+141.3 mW of it in the partitions and the sensor [Release]. This is an
 estimate, because every SRAM is counted at 3 mW from the kit's typical-only
-model. The top's static IR drop is 1.02% on VDD, 0.92% on VSS and 0.03% on
+model. The top's static IR drop is 1.03% on VDD, 0.87% on VSS and 0.03% on
 VDDA, within its 1.5% share of the 2% budget, with ideal supplies at the bump
 feed points [Release]. The chip's own grid and package drop come on top of
 that, so the chip must supply the bumps within what is left of its budget.
@@ -93,8 +92,8 @@ Sensor keep-out
 ---------------
 
 The sensor is a 20 x 20 um black box whose lower-left corner is at
-(179.808, 239.808) um, between banks 0 and 1 in the north row. Its keep-out
-is the 40 um square from (169.808, 229.808) to (209.808, 269.808) um, 10 um on
+(177.648, 236.304) um, between banks 0 and 1 in the north row. Its keep-out
+is the 40 um square from (167.648, 226.304) to (207.648, 266.304) um, 10 um on
 every side [Release]. Inside that square there are no standard cells, no
 routing on M1 to M7 except the sensor's own nets, and nothing on M8 and M9
 except VDDA. The chip must keep the same rules over the square, so that it
@@ -110,9 +109,9 @@ Clock and reset
 
 There is one clock, ``clk``, at 952 ps (1.05 GHz) in functional operation
 and 10 ns in scan shift. It enters on the west edge and drives the tracker's
-own tree, which reaches the top's registers at a mean of 457.9 ps at SS and
-273.0 ps at FF [Release]. The registers at the tracker's ports sit within
-35.7 ps of that mean at SS, 25.5 ps at TT and 28.6 ps at FF, against the
+own tree, which reaches the top's registers at a mean of 442.0 ps at SS and
+265.2 ps at FF [Release]. The registers at the tracker's ports sit within
+31.6 ps of that mean at SS, 37.0 ps at TT and 40.3 ps at FF, against the
 specification's 47.6 ps [Release]. At Release 1.0 they sat within 58.4 and
 72.7 ps, because the last flop of four scan chains, which drives
 ``scan_out``, stood inside the die; every chain now ends beside its port
@@ -141,7 +140,7 @@ Scan
 The block has eight scan chains, from ``scan_in[7:0]`` on the west edge to
 ``scan_out[7:0]`` on the east edge. Each chain runs through the top's own
 flops and the partitions' segments, four segments from each partition, and
-holds 2,836 or 2,837 flops, 22,692 flops in all [Release]. The partitions'
+holds 2,854 or 2,855 flops, 22,838 flops in all [Release]. The partitions'
 segments are chained in the RTL, and the top's own flops are stitched into
 the chains by location after placement, so the order is found in the final
 netlist. No scan DEF is handed off.
@@ -187,7 +186,7 @@ floorplan, and the north half passes the keep-out on its nearer free side
 owner fixes the latency, so the chip may neither add a stage inside the
 tracker's budget nor remove one. Both ends get 475 ps of the period at the
 tracker's pins. The bus meets setup and hold, and no pin of the tracker
-exceeds 320 ps of slew (worst 302.1 ps at SS) [Release]. At Release 1.0, 26
+exceeds 320 ps of slew (worst 302.3 ps at SS) [Release]. At Release 1.0, 26
 nets from a repeater in the gap to the second stage, for bits 400 to 455
 north of the spine, ran round the die's south edge and reached up to 873 ps;
 the route stage now plans the route of such nets in the second stage's
@@ -204,7 +203,7 @@ plan (section Budgets), with a ``BUFx4_ASAP7_75t_R`` driving every input and
 with a ``-reference_pin``, the register clock pin nearest the mean arrival at
 SS. A descriptor input of 430 ps, for example, means that the data may arrive
 at the pin up to 430 ps after the clock edge reaches that register, which is
-about 458 ps after it reaches the ``clk`` pin at SS [Release].
+about 442 ps after it reaches the ``clk`` pin at SS [Release].
 
 Inside the tracker every partition port has 70% of the period outside it and
 30% inside, counted from the partition's own mean register arrival, as the

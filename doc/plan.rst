@@ -286,7 +286,8 @@ halos, keep-outs and the plain channels, which hold no rows. Each level's core
 is sized at the floorplan from its synthesized cell area at the target
 utilization. Scan flops and taps add to the figure at the floorplan, and
 placement, the clock tree and hold repair add more, so the later figures are
-given beside it. These outlines are fixed as targets from the RTL freeze on.
+given beside it. The top's outline at the RTL freeze (350.784 x 288.090 um) is
+the limit that later builds stay within.
 
 .. list-table::
    :header-rows: 1
@@ -297,23 +298,24 @@ given beside it. These outlines are fixed as targets from the RTL freeze on.
      - Utilization: floorplan, placed, routed
      - Signal pins by edge
    * - ``fst_bank``
-     - 121.392 x 126.090
-     - 119.232 x 123.930
-     - 53.6%, 55.0%, 63.3% (target 52%)
+     - 121.392 x 124.740
+     - 119.232 x 122.580
+     - 53.4%, 55.2%, 63.8% (target 52%)
      - 299 south
    * - ``fst_front``
-     - 38.610 x 216.000
-     - 36.450 x 213.840
-     - 50.7%, 51.5%, 54.1% (target 50%)
+     - 36.612 x 216.000
+     - 34.452 x 213.840
+     - 50.7%, 52.1%, 54.9% (target 50%)
      - 386 west, 617 east
    * - ``fst_top``
-     - 350.784 x 288.090 (aspect 1.22)
-     - 346.464 x 283.770
-     - 14.1%, 15.1% of the area that the partitions leave
+     - 348.624 x 284.580 (aspect 1.23)
+     - 344.304 x 280.260
+     - 14.7%, 15.8%, 17.4% of the area that the partitions leave
      - 925 west, 666 east
 
-The partition figures are from the runs in the record Closure of the routed
-partitions, and the top's from its placement on those partitions' views. The
+The figures are from the Release 2.0 run (record Release 2.0: make signoff
+from a clean clone). The outlines follow the synthesized cell area, so they
+came out below those of the RTL freeze. The
 top's utilization is low because its cells are few beside the partitions, and
 the wide east spine adds area that its FIFOs need for routing rather than for
 cells. The widest area of the top without top logic must stay within 12 um,
@@ -521,16 +523,16 @@ and are left out of the issue group.
        ``a_clear``, ``a_forward``, ``a_set``, ``write_phase``, ``table_ready``
        (27)
      - 4
-     - (8.3, 9.6), (20.6, 31.3), (23.3, 12.3), (69.8, 38.7)
+     - (33.8, 21.2), (60.3, 101.2), (87.2, 35.0), (32.2, 8.2)
    * - ``update``
      - compare and update control ``b_*`` flags and ``b_set``, ``x_set``,
        ``x_kind``, ``sts_*`` (43)
      - 4
-     - (24.2, 9.7), (26.1, 7.3), (32.0, 17.3), (57.8, 2.6)
+     - (41.6, 6.3), (57.8, 2.8), (33.7, 15.0), (39.3, 17.0)
    * - ``purge``
      - ``u_issue.purge*``, ``purging``, ``purge_start``, ``threshold`` (34)
      - 3
-     - (11.0, 11.2), (15.3, 11.1), (24.2, 4.7)
+     - (31.6, 5.7), (21.6, 13.5), (22.3, 1.9)
 
 In the front end the groups follow the steering into each bank's queue and
 sender, and the configuration decode.
@@ -546,25 +548,25 @@ sender, and the configuration decode.
      - ``g_bank[0].u_queue`` count and pointers, ``g_bank[0].u_send`` credits,
        valid and credit pin (12)
      - 2
-     - (20.1, 100.5), (29.4, 121.3)
+     - (27.3, 134.5), (23.2, 118.9)
    * - ``steer_bank1``
      - the same for bank 1 (12)
      - 2
-     - (18.5, 108.2), (24.9, 157.0)
+     - (27.4, 142.0), (25.5, 172.3)
    * - ``steer_bank2``
      - the same for bank 2 (12)
      - 2
-     - (22.6, 65.0), (20.8, 92.5)
+     - (27.4, 87.7), (23.4, 138.1)
    * - ``steer_bank3``
      - the same for bank 3 (12)
      - 2
-     - (26.3, 72.7), (18.1, 87.5)
+     - (25.1, 144.0), (29.5, 62.8)
    * - ``config``
      - ``u_config``, ``u_hash.out_side``, ``out_valid``, ``out_below``,
        ``threshold``, ``sts_*`` (190)
      - 6
-     - (34.7, 105.6), (19.1, 110.3), (33.2, 111.7), (17.7, 119.0),
-       (18.5, 136.9), (22.2, 178.9)
+     - (15.7, 153.0), (32.5, 107.0), (16.9, 178.1), (27.2, 164.8),
+       (31.8, 141.7), (22.8, 110.0)
 
 At the top the groups follow control and status, reset, the sensor port, the
 export merge with its output buffer in the east column, and both capture-bus
@@ -580,33 +582,33 @@ columns.
    * - ``control``
      - ``u_control`` (953)
      - 5
-     - (66.1, 144.2), (180.1, 149.2), (194.1, 167.1), (210.4, 154.7),
-       (207.4, 139.5)
+     - (178.4, 140.3), (54.1, 139.8), (91.7, 143.5), (203.8, 145.7),
+       (187.2, 164.3)
    * - ``reset``
-     - ``u_reset`` (8)
+     - ``u_reset`` (9)
      - 1
-     - (78.2, 144.4)
+     - (157.2, 145.0)
    * - ``sensor_port``
-     - ``u_sensor_port`` (42)
+     - ``u_sensor_port`` (45)
      - 1
-     - (211.5, 157.4), south of the keep-out
+     - (197.9, 150.2), south of the keep-out
    * - ``merge``
      - ``u_merge`` grant, lane grant, arrival and export state, and each
        receive FIFO's count, pointers and credit (100)
      - 2
-     - (188.2, 139.0), (242.6, 141.8)
+     - (236.1, 142.1), (188.0, 147.1)
    * - ``merge_output``
      - ``u_merge.u_output`` (259)
      - 1
-     - (323.2, 141.1)
+     - (295.0, 142.6)
    * - ``capture_west``
      - ``u_capture_west``, stage 1 (528)
      - 2
-     - (22.4, 16.9), (22.4, 267.5)
+     - (20.6, 264.9), (20.6, 16.5)
    * - ``capture_east``
      - ``u_capture_east``, stage 2 (528)
      - 2
-     - (341.4, 60.9), (341.4, 222.7)
+     - (339.2, 60.8), (339.2, 220.4)
 
 Reach
 ~~~~~
@@ -626,9 +628,9 @@ the top's single keep-out. Macros and their halos are not routed round, so a
 wire over an SRAM is measured as if the SRAM were not there.
 
 Each level's limit is set in ``flow/blocks/LEVEL/spare_limits.tcl``, about 25%
-over the figure measured on the clock tree database (``4_cts.odb``). The bank
-and front-end figures are from databases placed on the current sources, and
-the top was placed on the partition views of Release 1.1.
+over the figure first measured on the clock tree database (``4_cts.odb``).
+The figures below, like the centres above, come from the final databases of
+the Release 2.0 run.
 
 .. list-table::
    :header-rows: 1
@@ -638,20 +640,21 @@ the top was placed on the partition views of Release 1.1.
      - Farthest register
      - Limit
    * - ``fst_bank``
-     - 28.3 um
-     - ``a_forward[2]``
+     - 8.8 um
+     - ``a_forward[0]``
      - 35 um
    * - ``fst_front``
-     - 18.2 um
-     - ``g_bank[1].u_send.link_valid``
+     - 18.8 um
+     - ``g_bank[3].u_queue.read_ptr[0]``
      - 23 um
    * - ``fst_top``
-     - 60.2 um
-     - ``u_capture_east.out_data[0]``
+     - 62.2 um
+     - ``u_merge.u_output.out_valid``
      - 75 um
 
-The capture columns set the top's figure, since two clusters serve a column
-the height of the die.
+The export merge's output buffer and the capture columns set the top's
+figure: one cluster serves the output buffer's 259 registers along the east
+column, and two serve each capture column the height of the die.
 
 Routing room
 ~~~~~~~~~~~~

@@ -204,9 +204,9 @@ previous builds. The smaller bank of this synthesis moved the banks and the
 sensor against the top's strap pitch, and the grid scripts neither keep the
 core's M7 straps clear of the sensor's VSS bars outside the keep-out nor
 drop a V7 row whose M7 and M8 shapes overlap by less than a cut. Both are
-floorplan fixes, with the top built again after them, and were not made in
-this session. The three items stand in ``signoff/pending``. The run under
-``--release`` was not made.
+floorplan fixes that need the top built again. The run under ``--release``
+was not made on this top. The fixes and the next build are in the record
+Release 2.0: make signoff from a clean clone.
 
 
 Own checks
@@ -235,12 +235,12 @@ cluster site at a mean of cells does not bound its farthest register. The
 forward registers can leave the issue group as the SRAM address registers
 did, or the sites can be chosen to cover the farthest register, but either
 way the clusters are placed at the place stage, so the fix needs the bank's
-layout again from there, and it was not made in this session. Farthest-point
-seeds for the sites, tried on a scratch placement of the bank, still left
-``a_forward[2]`` 66.5 um from the nearest cluster, because the rounds of
-nearest-centre grouping pull the seed back among the other registers, and
-they were not kept. The other own checks were not run
-on these builds when these records were written.
+layout again from there. Farthest-point seeds for the sites, tried on a
+scratch placement of the bank, still left ``a_forward[2]`` 66.5 um from the
+nearest cluster. The same 66.5 um came back later with a site among the
+forward registers themselves, because the search for a free box stepped
+over the narrow strip of rows where they stand. The record Release 2.0:
+make signoff from a clean clone gives the fix. The other own checks were not run on these builds.
 
 On the rebuilt top, the scan shift passes through all eight chains (2,854 or
 2,855 flops each, 2,919 bits shifted intact) with the three guard flops

@@ -645,6 +645,36 @@ marked so use the views of the signed-off partitions.
      - 153
      - 0 router markers; 84 V7 in sign-off's DRC
      - 17.4%
+   * - r2-release
+     - da8d46d
+     - ``fst_bank`` (Release 2.0 run)
+     - final, sign-off and release run
+     - 0 (+10.2)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 63.8%
+   * - r2-release
+     - da8d46d
+     - ``fst_front`` (Release 2.0 run)
+     - final, sign-off and release run
+     - 0 (+3.6)
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 54.9%
+   * - r2-release
+     - da8d46d
+     - ``fst_top`` (Release 2.0 run)
+     - final; sign-off FAIL on three stale pending rows, PASS at a44657a on the same databases
+     - 0 (+54.0)
+     - 0
+     - +3.6
+     - 151
+     - 0 router markers; 0 in sign-off's DRC
+     - 17.4%
 
 Records of the runs that decided something:
 
@@ -672,3 +702,4 @@ Records of the runs that decided something:
 - Release 1.2: make signoff from a clean clone, ECO 1 signed off.
 - Release 2.0: the next base with ECO 1 in the RTL and spare cells, development runs and the rebuilt top.
 - Configuration order: four faults mended in one new layout, and the partitions' ECO round on threshold-voltage swaps.
+- Release 2.0: make signoff from a clean clone, with the top's grid and the bank's spare sites mended.
