@@ -91,7 +91,7 @@ estimates. Flat timing reads every level's own netlist and parasitics.
 
 Closed in Release 2.0:
 
-- Every level signed off from one build of a fresh clone, as above, with
+- Every level passes the sign-off command on one build of a fresh clone, with
   the two grid faults of the previous top's build mended in the flow: the
   core's M7 straps keep clear of the sensor's VSS bars outside the keep-out,
   and the grid drops via arrays whose cuts lie outside their metal. The
@@ -118,6 +118,9 @@ Open:
   stage swaps the eight scan input buffers to their LVT twins, which read
   +16.4 ps on a scratch copy of the run's netlists. No build with the swap
   has been signed off, and no figure here comes from one.
+- `make handoff` was not run on the Release 2.0 build, so this release's
+  hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC and port budgets)
+  have not been written.
 - The top's global route overflow is 151, with its bottleneck
   in the south-west corner, where three delay chains of the west edge tree,
   held to M6 and M7 like every clock net that drives no register, meet the
