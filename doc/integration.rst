@@ -317,8 +317,8 @@ at most 8 ps below flat timing and 25 ps above it, for input setup and hold
 and for clock-to-output (plan, Hand-off views). The model written on the
 partitions' models failed on the top of Release 1.0, by up to 48 ps on
 ``scan_in[7:0]`` and 29.2 ps on ``desc_ready``. The model from
-flat timing passes: inputs within 0.0 ps, outputs 13.3 to 17.7 ps above
-flat timing at SS and 6.3 to 7.6 ps at FF [Release]. The same comparison of each partition's own model with its final
+flat timing passes: inputs within 0.0 ps, outputs 13.2 to 17.4 ps above
+flat timing at SS and 6.3 to 7.5 ps at FF [Release]. The same comparison of each partition's own model with its final
 database (partition build of commit 6005eb3) agreed within 0.1 ps at every
 input. At the outputs the models read 9.2 to 16.8 ps above flat timing at SS
 and 4.4 to 7.2 ps at FF for the front end, and 6.3 to 17.3 ps and 3.1 to

@@ -204,10 +204,8 @@ from their RTL beneath it. The partitions' own runs simulate their netlists.
 Own checks
 ----------
 
-Figures from the release run of Release 1.2 (record Release 1.2), which gave
-the same figures as Release 1.1's for the base top, until Release 2.0 has its
-own release run, unless a row names
-another run.
+Figures from the release run of Release 2.0 (record Release 2.0: make
+signoff from a clean clone), unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -222,31 +220,33 @@ another run.
    * - ``scan-check``
      - Shifts a pattern through every chain of a level's netlist.
      - Passes at every level on the final netlists. The top's eight chains of
-       2,836 and 2,837 flops run through the partitions' segments and shift
-       2,901 bits intact. At the top it also holds the sensor's ``cmd`` at
+       2,854 and 2,855 flops run through the partitions' segments and shift
+       2,919 bits intact. At the top it also holds the sensor's ``cmd`` at
        zero through shift and a capture of two cycles. Fails on a tied scan
        enable, on an open link and on a chain flop driving ``cmd``.
    * - ``flat-timing``
      - Both levels' final netlists and SPEF in one STA session, SS and FF,
        both modes.
-     - Passes: setup +22.6 ps at SS and hold +8.7 ps at FF in ``func``,
-       +2,718.1 ps and +8.7 ps in ``shift``, every register with a clock
+     - Fails: setup -1.7 ps at SS in ``func`` on ``scan_in[4]`` and
+       ``scan_in[7]`` into bank 2's first scan flops, hold +3.6 ps at FF;
+       +3,127.1 ps and +3.6 ps in ``shift``; every register with a clock
        arrival. Fails on an unannotated net and on a gated clock.
    * - ``vt-share``
      - SLVT share of cells at most 25%.
-     - Passes: 0 of 147,738 cells over the hierarchy. Fails on a netlist of
+     - Passes: 0 of 141,981 cells over the hierarchy. Fails on a netlist of
        half SLVT cells.
    * - ``clock-report``
      - Insertion delay and skew of each level.
-     - Bank 267.2 / 158.0 ps mean insertion at SS / FF, skew 53.5 /
-       38.5 ps; front end 163.2 / 97.9 ps, 23.2 / 18.5 ps; top 468.9 /
-       278.4 ps, 97.7 / 68.4 ps. Fails on a clock pin without arrival.
+     - Bank 257.0 / 150.5 ps mean insertion at SS / FF, skew 41.4 /
+       36.6 ps; front end 164.5 / 99.0 ps, 23.8 / 21.6 ps; top 451.9 /
+       269.9 ps, 174.7 / 112.5 ps, set by eight spare flops at the die's
+       corners. Fails on a clock pin without arrival.
    * - ``ir-split``
      - Each level's static IR drop within its share (0.5% per partition, 1.5%
        at the top) and their sum within 2%, on VDD, VSS and VDDA, and the
        bump map equal to the top database's bumps.
-     - Passes: top 1.02% VDD, 0.92% VSS, 0.03% VDDA; sums 1.275% and
-       1.159%. Fails on a share exceeded, a figure missing, a sum over 2%
+     - Passes: top 1.03% VDD, 0.87% VSS, 0.03% VDDA; sums 1.323% and
+       1.122%. Fails on a share exceeded, a figure missing, a sum over 2%
        and a moved bump.
    * - ``input-budget``
      - Every partition pin that a top port drives with no register between
@@ -259,8 +259,8 @@ another run.
    * - ``liberty-check``
      - The top's timing model against flat timing at its ports, SS and FF,
        within 8 ps below and 25 ps above.
-     - Passes; inputs within 0.0 ps, clock-to-output +13.3 to +17.7 ps at SS
-       and +6.3 to +7.6 ps at FF. Fails on a model with a setup 40 ps low and
+     - Passes; inputs within 0.0 ps, clock-to-output +13.2 to +17.4 ps at SS
+       and +6.3 to +7.5 ps at FF. Fails on a model with a setup 40 ps low and
        a clock-to-output 40 ps high.
    * - ``counter-wrap``
      - Icarus run of the top's RTL with four event counters preloaded near
@@ -275,8 +275,9 @@ another run.
        mix, tie cells, inputs tied and outputs open, spare flops clocked and
        on a chain, dont_touch, and the reach from the groups' registers to
        the nearest cluster.
-     - Passes on the clock-tree databases of a development run. Fails on a
-       bad bank DEF with each of its planted faults.
+     - Passes on the final databases: farthest register 8.8 um (bank), 18.8
+       um (front end) and 62.2 um (top) from a cluster. Fails on a bad bank
+       DEF and database with each of their planted faults.
    * - Stage gate (``flow/stage_gate.tcl``)
      - Unmatched constraint queries, check_timing findings, illegal macros,
        open supplies.
@@ -293,8 +294,10 @@ another run.
 Misses
 ------
 
-No run fails on the current sources. The ``sensor`` run failed on Release
-1.1 (review row I21), whose top is no longer built from this checkout.
+Flat timing fails on the Release 2.0 build by 1.7 ps (above), and stands in
+``signoff/pending``. No bench run fails on the current sources. The
+``sensor`` run failed on Release 1.1 (review row I21), whose top is no
+longer built from this checkout.
 
 Not checked yet
 ---------------
