@@ -11,10 +11,11 @@ tracker does at its pins is specified in the Flow-state tracker interface
 document. These notes cover what the chip needs to place, supply, clock, test
 and time it.
 
-These notes describe Release 2.0, whose design is that of commit da8d46d.
-It was signed off at every level on the databases of its release run,
-``make signoff`` on a fresh clone (record Release 2.0: make signoff from a
-clean clone), and figures marked [Release] come from that run. Release 1.1
+These notes describe Release 2.0, whose design is that of commit 625d244.
+It was signed off by ``make signoff``: a run on a fresh clone of da8d46d,
+then a run at 625d244 on the same clone, which swapped the top's scan input
+buffers to LVT in the top's ECO stage (record Release 2.0: make signoff from
+a clean clone). Figures marked [Release] come from those runs. Release 1.1
 (commit 4aa7c92) and Release 1.2 (a8553c8, ECO 1 on the Release 1.1 top)
 were signed off by their own runs. Release 1.0 (commit 14d2762) missed the
 port skew limit and the slew limit on 26 capture-bus pins.

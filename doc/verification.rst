@@ -227,10 +227,11 @@ signoff from a clean clone), unless a row names another run.
    * - ``flat-timing``
      - Both levels' final netlists and SPEF in one STA session, SS and FF,
        both modes.
-     - Fails: setup -1.7 ps at SS in ``func`` on ``scan_in[4]`` and
-       ``scan_in[7]`` into bank 2's first scan flops, hold +3.6 ps at FF;
-       +3,127.1 ps and +3.6 ps in ``shift``; every register with a clock
-       arrival. Fails on an unannotated net and on a gated clock.
+     - Passes at 625d244: setup +16.4 ps at SS and hold +3.6 ps at FF in
+       ``func``, +3,127.1 ps and +3.6 ps in ``shift``, every register with a
+       clock arrival. At da8d46d it failed by 1.7 ps at SS on ``scan_in[4]``
+       and ``scan_in[7]`` into bank 2. Fails on an unannotated net and on a
+       gated clock.
    * - ``vt-share``
      - SLVT share of cells at most 25%.
      - Passes: 0 of 141,981 cells over the hierarchy. Fails on a netlist of
@@ -294,8 +295,8 @@ signoff from a clean clone), unless a row names another run.
 Misses
 ------
 
-Flat timing fails on the Release 2.0 build by 1.7 ps (above), and stands in
-``signoff/pending``. No bench run fails on the current sources. The
+No run fails on the current sources. Flat timing failed on the build of
+da8d46d by 1.7 ps and passes since the scan input swap of 625d244. The
 ``sensor`` run failed on Release 1.1 (review row I21), whose top is no
 longer built from this checkout.
 

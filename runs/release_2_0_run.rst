@@ -308,8 +308,89 @@ the func mode's 476 ps input budget. On a scratch copy of this run's final
 netlists, with the eight scan input buffers of the top swapped to their LVT
 twins (same footprint and pins, so the SPEF stands), flat timing read +16.4
 ps at SS in func and +3.6 ps of hold at FF in both modes. That swap is now a
-step of the top's ECO stage (625d244). No build or sign-off with it is part
-of this record.
+step of the top's ECO stage (625d244), and the next section gives the run
+with it.
+
+The scan input swap
+-------------------
+
+625d244 adds the swap to the top's ECO stage, after the repair round and
+before fill, and mends the two stale bad inputs. On the same clone, pulled
+to 625d244, one ``make -k -j3 signoff`` with the same thread count then
+rebuilt what those changes reach and ran every sign-off and own check
+again. Make found the content of the top ECO stage's inputs changed and
+nothing else, so the partitions and the top's stages up to extraction are
+those of the run at da8d46d. A start with ``-j2`` at 03:44 was stopped
+after a minute, before any stage ended, because the top's ECO stage would
+have waited behind both partitions' sign-off runs, and was started again
+with ``-j3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (UTC)
+     - What happened
+   * - 03:45
+     - ``make -k -j3 signoff`` started at 625d244.
+   * - 03:45 to 04:12
+     - Bank's and front end's sign-off runs again on their final databases.
+   * - 03:45 to 04:40
+     - Top ECO stage: the same repair round as at da8d46d (17 cells, 34
+       nets, route 51.2 min in one attempt beside the sign-off runs), then
+       ``eco: 8 scan input buffers swapped to their LVT twins``, fill,
+       extraction and GDS.
+   * - 04:40 to 05:10
+     - Top's sign-off runs, ``--record`` to 04:54, then ``--release``.
+   * - 05:10 to 06:09
+     - Own checks with their bad inputs, the liberty check and
+       ``counter-wrap``.
+   * - 06:09
+     - ``signoff: levels exit 0, own checks exit 0``; make's exit status 0
+       after 2 h 24 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``--record``
+     - ``--release``
+   * - ``fst_bank``
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+   * - ``fst_front``
+     - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 28 passed
+   * - ``fst_top``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+
+The partitions' figures are those above. The top's setup at SS is now +56.1
+ps, on a path inside the export merge, and every other figure of its
+sign-off equals the run at da8d46d: hold +3.6 ps at FF, 160.5 mW, IR drop
+1.029%, port skew 31.6, 37.0 and 40.3 ps, worst slew 302.3 ps. Flat timing
+of this build:
+
+::
+
+   FLAT func SS setup: worst slack 16.4 ps, total negative slack 0.0 ps
+   FLAT func FF hold: worst slack 3.6 ps, total negative slack 0.0 ps
+   FLAT shift SS setup: worst slack 3127.1 ps, total negative slack 0.0 ps
+   FLAT shift FF hold: worst slack 3.6 ps, total negative slack 0.0 ps
+
+The path from ``scan_in[4]`` now has +26.2 ps (its port buffer 64.6 ps in
+place of 86.0 ps), and the worst setup path at SS runs inside bank 3, from
+``a_forward[2]`` to ``b_saturate``. Every other own check passed with the
+figures of the run at da8d46d, and every own check failed on each of its
+bad inputs for the expected reason, ``xcheck-bad`` and ``ir-split-bad``
+among them:
+
+::
+
+   xcheck-bad: caught as expected, XCHECK cycle 33: desc_ready is unknown
+   bump-map BUMP_MAP=tests/cases/checks/ir_split_bumps_moved.toml BUMP_OUT=build/checks/bad/bumps failed on its bad input as expected: >   ["M9", 147.648, 240.304],
+
+This run of ``make signoff`` at 625d244 reused the clone's build of
+da8d46d. It is not a run from a fresh clone at 625d244, which was not made.
 
 Other runs on these sources
 ---------------------------

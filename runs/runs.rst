@@ -675,6 +675,16 @@ marked so use the views of the signed-off partitions.
      - 151
      - 0 router markers; 0 in sign-off's DRC
      - 17.4%
+   * - r2-release2
+     - 625d244
+     - ``fst_top`` (Release 2.0, scan input swap)
+     - final, sign-off and release run; flat timing +16.4 ps
+     - 0 (+56.1)
+     - 0
+     - +3.6
+     - 151
+     - 0 router markers; 0 in sign-off's DRC
+     - 17.4%
 
 Records of the runs that decided something:
 

@@ -49,7 +49,7 @@ fst_top,exceptions,3
 fst_top,hold_slack_ns,0.003565
 fst_top,period_ns,0.952
 fst_top,power_mw,160.543
-fst_top,setup_slack_ns,0.053998
+fst_top,setup_slack_ns,0.056114
 fst_top,synth_cells,21372
 fst_top,timed_endpoints,23048
 fst_top,wire_length_um,466500

@@ -13,20 +13,20 @@ partition (`fst_front`) and four instances of a bank partition (`fst_bank`).
 
 ![Final top of the Release 2.0 run, M4 and M5, the partitions and the sensor framed in grey, the 14 spare clusters in red](runs/fst_top_r2_release.png)
 
-**Release 2.0 passes the sign-off command at every level on the databases of
-its release run, and misses the project's flat timing by 1.7 ps, so it is not
-signed off.** Its design, constraints and flow are those of da8d46d. One `make -k
--j2 signoff` on a fresh clone of da8d46d built every level to GDS, and both
-partitions gave SIGNOFF PASS under `--record` and `--release`. The top passed
-every check but three, each of which failed only on a stale row of
-`signoff/pending` for a grid fault that this build no longer has. With those
-rows removed (a44657a, which changes no input of any stage), the top's two
-sign-off runs on the same databases gave SIGNOFF PASS. Of the project's own checks, flat timing across both
-levels fails by 1.7 ps at SS on two scan inputs into bank 2 (section Open).
-Two bad-input runs failed on bad inputs that had not kept up with the RTL and
-the bump map, and were brought up to date in 625d244. Every other own check
-passed. The
-record Release 2.0: make signoff from a clean clone gives the run.
+**Release 2.0 is signed off: every level gives SIGNOFF PASS under `--record`
+and `--release`, and every own check passes.** Its design, constraints and
+flow are those of 625d244. The release run, one `make -k -j2 signoff` on a
+fresh clone of da8d46d, built every level to GDS. Both partitions passed;
+the top failed only on three stale rows of `signoff/pending` for grid faults
+that the build no longer has, and passed once they were removed (a44657a);
+and the project's flat timing missed by 1.7 ps on two scan inputs into bank
+2, where the top's flow and sign-off read the paths through the bank's
+timing model. 625d244 swaps the top's eight scan input buffers to their LVT
+twins in the top's ECO stage. One `make -k -j3 signoff` at 625d244 on the
+same clone, which rebuilt the top from its ECO stage on, then gave SIGNOFF
+PASS at every level and passed every own check, flat timing at +16.4 ps at
+SS and +3.6 ps at FF. The record Release 2.0: make signoff from a clean
+clone gives both runs.
 
 Release 2.0 takes ECO 1 of Release 1.2 into the RTL (`STATUS` bit 1 reads 1
 while `THRESHOLD` is 0xFFFF, a `SENSOR_CMD` write waits for the sensor's
@@ -43,7 +43,7 @@ Releases are named by commit, since a clone need not carry the tags.
 
 | Release | Commit | Release run | Verdict |
 |---|---|---|---|
-| 2.0 | da8d46d (design), a44657a (pending list) | `make -k -j2 signoff` on a fresh clone of da8d46d, then the top's two sign-off runs at a44657a | every level SIGNOFF PASS; own checks flat timing -1.7 ps, the rest pass |
+| 2.0 | 625d244 | `make -k -j2 signoff` on a fresh clone of da8d46d (4 h 21 min), then `make -k -j3 signoff` at 625d244 on the same clone | every level SIGNOFF PASS, every own check passes |
 | 1.2 | a8553c8 | `make -k -j2 signoff`, 5 h 17 min | partitions and the ECO 1 top pass; the base top fails its `sensor` run, which ECO 1 mends |
 | 1.1 | 4aa7c92 | `make -k signoff`, restarted twice as main moved | every level passes |
 | 1.0 | 14d2762 | `make -k -j2 signoff`, 4 h 32 min | partitions pass; the top failed on clocks and electrical |
@@ -56,8 +56,9 @@ review or a failing test.
 
 ## Targets and results
 
-Every figure comes from the Release 2.0 run (record Release 2.0: make
-signoff from a clean clone) unless a row names another run. The bank's
+Every figure comes from the Release 2.0 runs (record Release 2.0: make
+signoff from a clean clone): the partitions' from the run at da8d46d, the
+top's from the run at 625d244, which differ only where a row says so. The bank's
 timing and power rest on the kit's typical-only SRAM model (derated 10%),
 and the top's timing on the partitions' timing models, so those figures are
 estimates. Flat timing reads every level's own netlist and parasitics.
@@ -69,8 +70,8 @@ estimates. Flat timing reads every level's own netlist and parasitics.
 | Cells, whole block | about 120,000 | 116,547 at synthesis (bank 17,612 x 4, front end 24,727, top 21,372), 141,831 final, WAYS = 4 | synthesis, final databases |
 | Setup at SS, hold at FF, `fst_bank` | no negative slack | +10.2 ps, +9.4 ps | bank sign-off (PASS) |
 | Setup at SS, hold at FF, `fst_front` | no negative slack | +3.6 ps, +11.0 ps | front-end sign-off (PASS) |
-| Setup at SS, hold at FF, top | no negative slack | +54.0 ps, +3.6 ps | top sign-off `slack` (PASS) |
-| Flat timing, both levels | no negative slack | func: setup -1.7 ps at SS on `scan_in[4]` and `scan_in[7]` into bank 2 (miss, `signoff/pending`), hold +3.6 ps at FF; shift: +3,127.1 ps, +3.6 ps; every register has a clock arrival | `flat-timing` |
+| Setup at SS, hold at FF, top | no negative slack | +56.1 ps, +3.6 ps (+54.0 ps at da8d46d) | top sign-off `slack` (PASS) |
+| Flat timing, both levels | no negative slack | func: setup +16.4 ps at SS, hold +3.6 ps at FF; shift: +3,127.1 ps, +3.6 ps; every register has a clock arrival (at da8d46d: -1.7 ps at SS on `scan_in[4]` and `scan_in[7]` into bank 2) | `flat-timing` |
 | Utilization, banks | 52% | 53.4% at the floorplan, 55.2% placed, 63.8% final (hold cells and clock tree) | bank flow |
 | Utilization, front end | 50% | 50.7% at the floorplan, 52.1% placed, 54.9% final | front-end flow |
 | Plain channels | at most 12 um | bank channels 12 um; top: widest area without top logic 12 um (passes) | floorplan checks |
@@ -91,7 +92,7 @@ estimates. Flat timing reads every level's own netlist and parasitics.
 
 Closed in Release 2.0:
 
-- Every level passes the sign-off command on one build of a fresh clone, with
+- Every level signed off, as above, with
   the two grid faults of the previous top's build mended in the flow: the
   core's M7 straps keep clear of the sensor's VSS bars outside the keep-out,
   and the grid drops via arrays whose cuts lie outside their metal. The
@@ -105,19 +106,21 @@ Closed in Release 2.0:
   check `input-budget`.
 - ECO 1 in the RTL, with two independent reviews of the change and of the
   spare-cell plan (review rows B1 to B10) and their fixes.
+- Flat timing across both levels on the scan inputs into bank 2, mended by
+  the LVT swap of the top's scan input buffers (from -1.7 ps to +26.2 ps on
+  `scan_in[4]`).
 - CI on a fresh clone of da8d46d: 14 of 14 checks pass, the bank's floorplan
   check among them (farthest register 8.8 um from a spare cluster).
 
 Open:
 
-- Flat timing of both levels fails by 1.7 ps in func mode at SS, on
-  `scan_in[4]` and `scan_in[7]` into bank 2's first scan flops, where the
-  top's sign-off reads the same paths +54 ps through the bank's timing model
-  (`signoff/pending`). The bank's hold buffers on its port-fed scan inputs
-  (minimum input delay 0) make these paths long. From 625d244 the top's ECO
-  stage swaps the eight scan input buffers to their LVT twins, which read
-  +16.4 ps on a scratch copy of the run's netlists. No build with the swap
-  has been signed off, and no figure here comes from one.
+- Release 2.0 has no run from a fresh clone at 625d244. Its sign-off run
+  reused the fresh-clone build of da8d46d, from which 625d244 changes only
+  the top's ECO stage, the bad inputs of two own checks and documents.
+- The top's flow and sign-off time the paths into the partitions through
+  their timing models, which read the scan inputs into bank 2 56 ps better
+  than flat timing did. Only the own flat timing check judges such paths
+  in full.
 - `make handoff` was not run on the Release 2.0 build, so this release's
   hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC and port budgets)
   have not been written.
