@@ -411,8 +411,10 @@ threads): 14 of 14 checks pass, among them the bank's floorplan check
 Not run
 -------
 
-``make handoff`` was not run on this build, and the top's hand-off views
-(LEF, Liberty, netlist, SPEF and SDC) were not written from it. The top's
+``make handoff`` ran on the same clone after the run at 625d244 (06:14 to
+06:18) and wrote 38 files to ``build/handoff`` with their manifest: the
+top's GDS, the three netlists, LEF, Liberty and SPEF of each level at SS, TT
+and FF, SDC by mode, the port budgets and the sensor's views. The top's
 floorplan check and sensor check are not part of ``make signoff``; they were
 run by hand on this run's placed top and passed (die 348.624 x 284.580 um,
 aspect 1.23, widest area without top logic 12 um, eight chains, keep-out

@@ -109,6 +109,10 @@ Closed in Release 2.0:
 - Flat timing across both levels on the scan inputs into bank 2, mended by
   the LVT swap of the top's scan input buffers (from -1.7 ps to +26.2 ps on
   `scan_in[4]`).
+- The hand-off views of Release 2.0: `make handoff` on the same clone after
+  the run at 625d244 wrote 38 files (GDS, netlists, LEF, Liberty and SPEF at
+  SS, TT and FF, SDC by mode, port budgets and the sensor's views) with a
+  manifest of their checksums.
 - CI on a fresh clone of da8d46d: 14 of 14 checks pass, the bank's floorplan
   check among them (farthest register 8.8 um from a spare cluster).
 
@@ -121,9 +125,6 @@ Open:
   their timing models, which read the scan inputs into bank 2 56 ps better
   than flat timing did. Only the own flat timing check judges such paths
   in full.
-- `make handoff` was not run on the Release 2.0 build, so this release's
-  hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC and port budgets)
-  have not been written.
 - The top's global route overflow is 151, with its bottleneck
   in the south-west corner, where three delay chains of the west edge tree,
   held to M6 and M7 like every clock net that drives no register, meet the
