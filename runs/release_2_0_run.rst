@@ -408,8 +408,8 @@ CI on a fresh clone of da8d46d (``.ci/run`` with an empty HOME and 4
 threads): 14 of 14 checks pass, among them the bank's floorplan check
 (farthest register 8.8 um from a spare cluster).
 
-Not run
--------
+Outside make signoff
+--------------------
 
 ``make handoff`` ran on the same clone after the run at 625d244 (06:14 to
 06:18) and wrote 38 files to ``build/handoff`` with their manifest: the
