@@ -489,9 +489,14 @@ first and the packet follows in the next cycle. A write to ``THRESHOLD`` in
 that cycle therefore replaces the raised value, the report keeps the raised
 value, and the purge that has started runs on against the written one.
 
-A read needs a status entry for its answer. Three of the four entries can hold
-read answers, and the fourth is kept for a threshold report. A raise itself
-waits until an entry is free, so a report is never lost. While the export link
+A read needs a status entry for its answer. It is handled only while at least
+two of the four entries are free, whatever they hold, so one entry is always
+left for a threshold report. A raise itself waits until an entry is free, so a
+report is never lost. For example, with the link stalled just before a raise,
+the two-entry output buffer behind the merge takes the report and the first
+answer, and the queue takes three more answers. The fifth read then waits, and
+the next raise takes the last entry, so its report leaves after exactly four
+answers. While the export link
 is stalled, a read can therefore wait at the top for an entry. Every packet
 and descriptor behind it waits in order, so the descriptor input stops. No
 answer is lost.

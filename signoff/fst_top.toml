@@ -48,6 +48,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
+# A read that may take the status entry kept for a threshold report changes the order of status words, which the
+# status run checks on a stalled link
+[[fault]]
+patch = "tests/cases/faults/read_limit_four.patch"
+fails = "bench"
+
 [[coverage.exclude]]
 module = "fst_link_rx"
 text = ["if (pop && !send_credit) begin"]

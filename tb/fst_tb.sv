@@ -97,6 +97,10 @@ module fst_tb;
   int exp_ready_percent;
   bit exp_stall;
   longint accepted_total;
+
+  // order of status words at the port, R for an answer and T for a report, while a run logs it
+  bit status_log_on;
+  string status_log;
   longint flows_accepted;
   logic [31:0] stamp_counter;
 
@@ -707,6 +711,8 @@ module fst_tb;
     if (fair_on) check_fairness(word);
     if ($test$plusargs("trace")) $display("TRACE cycle %0d export %032h", cycle, word);
     if (kind == KIND_STATUS) begin
+      if (status_log_on && word[125:122] == STATUS_READ) status_log = {status_log, "R"};
+      if (status_log_on && word[125:122] == STATUS_RAISE) status_log = {status_log, "T"};
       case (word[125:122])
         STATUS_READ: check_read_answer(word);
         STATUS_RAISE: check_report(word);
@@ -2203,9 +2209,34 @@ module fst_tb;
     int bank;
     int reports_before;
     int raise_first;
+    logic [15:0] tags [$];
 
     expect_status(32'd0, "from reset");
     wait_clear();
+
+    // The entry kept for a report, on an empty table and a link stalled before the first raise. The
+    // output buffer takes the first report and one answer, the queue then takes answers until two of
+    // its entries are left, and the second raise, at the end of the first purge, takes one of them.
+    // So the second report leaves after exactly four answers.
+    post_write(REG_THRESHOLD, 32'hE000);
+    wait_quiet();
+    status_log = "";
+    status_log_on = 1'b1;
+    exp_stall = 1'b1;
+    post_write(REG_HIGH_WATER, 32'd0);
+    for (int i = 0; i < 8; i++) tags.push_back(post_read(REG_CAPACITY));
+    idle(3000);
+    exp_stall = 1'b0;
+    foreach (tags[i]) collect(tags[i], value);
+    status_log_on = 1'b0;
+    wait_purge_done();
+    wait_quiet();
+    if (status_log != "TRRRRTRRRR") begin
+      fail($sformatf("status words left as %s on a stalled link, expected TRRRRTRRRR", status_log));
+    end
+    post_write(REG_HIGH_WATER, 32'(HIGH_WATER_RESET));
+    post_write(REG_THRESHOLD, 32'd0);
+    wait_quiet();
 
     // raises that reach 0xFFFF by saturating and exactly, and one that stays below it
     raise_from(16'hF800, 16'hFFFF, "a saturating raise");
