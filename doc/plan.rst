@@ -884,6 +884,12 @@ within two sites of it. VDDA has its two bumps on M9 straps on the sensor's
 west and east edges, with M8 over the sensor's three VDDA bars, and its
 0.57 mA drops 0.2 mV. The sensor's VSS bars run on M7 north and south out of
 the keep-out to the first M8 VSS strap, since VSS may not use M8 inside it.
+That strap can lie almost two M8 pitches out, because pdngen leaves out a strap
+that passes close to the keep-out. The core's M7 straps in line with a bar
+therefore stop 8.96 um (two pitches and a strap) beyond the keep-out, and the
+floorplan stage stops with an error if any core M7 strap comes within 0.2 um of
+a bar. A strap that met a bar would bend the M7 shape and put two via arrays
+onto one M8 strap closer than the V7 spacing.
 
 .. list-table::
    :header-rows: 1

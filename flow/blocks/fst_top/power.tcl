@@ -120,9 +120,10 @@ lappend mesh_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] fin
   [expr {$corridor_east + round(0.072 * $unit)}] [expr {[$sensor_box yMin] - $keepout_margin + round(0.072 * $unit)}]]
 
 # The sensor's VSS bars leave the keep-out on M7 to the first M8 VSS strap beyond it (sensor_supply.tcl), so no
-# core M7 strap may run within one M8 pitch of the keep-out in line with a bar.
+# core M7 strap may run in line with a bar as far as that strap. pdngen leaves out an M8 strap that passes close to
+# the keep-out, and the bar then runs on to the next VSS strap, so the gap spans two M8 pitches and a strap.
 set sensor_inst [$block findInst u_sensor]
-set bar_reach [expr {round(($mesh_m8_pitch + $mesh_m8_width) * $unit)}]
+set bar_reach [expr {round((2 * $mesh_m8_pitch + $mesh_m8_width) * $unit)}]
 set bar_margin [expr {round(0.2 * $unit)}]
 foreach mpin [[[$sensor_inst getMaster] findMTerm VSS] getMPins] {
   foreach box [$mpin getGeometry] {

@@ -130,6 +130,25 @@ foreach bar [sensor_pin_boxes $sensor_inst VSS] {
     incr vss_vias [fill_vias $vss_wire VIA78 [overlap $strap $m8_strap] 0.078]
   }
 }
+# A bar that meets a core M7 strap makes a bent M7 shape and two via arrays closer than the V7 spacing
+set m7 [$supply_tech findLayer M7]
+set bar_clearance [dbu 0.2]
+foreach bar [$vss_wire getWires] {
+  if {[$bar isVia] || [$bar getTechLayer] ne $m7} continue
+  foreach net [list $vss [$supply_block findNet VDD]] {
+    foreach swire [$net getSWires] {
+      if {$swire eq $vss_wire} continue
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $m7} continue
+        if {[$sbox xMax] + $bar_clearance <= [$bar xMin] || [$sbox xMin] - $bar_clearance >= [$bar xMax]} continue
+        if {[$sbox yMax] + $bar_clearance <= [$bar yMin] || [$sbox yMin] - $bar_clearance >= [$bar yMax]} continue
+        error [format "sensor supply: the M7 VSS bar at x %.3f um comes within 0.2 um of a %s strap at (%.3f, %.3f)" \
+          [um [$bar xMin]] [$net getName] [um [$sbox xMin]] [um [$sbox yMin]]]
+      }
+    }
+  }
+}
+
 puts "sensor supply: VDDA on [llength $vdda_straps] M9 and 3 M8 straps with $vdda_vias V8 cuts, VSS bars on M7 to\
   the M8 VSS straps at [format %.3f [um [lindex $south_strap 1]]] and [format %.3f [um [lindex $north_strap 1]]] um\
   with $vss_vias V7 cuts"
