@@ -7,15 +7,17 @@ IVERILOG ?= iverilog -g2012
 OPENROAD_CHECK ?= openroad -exit -no_splash -threads 4
 STA ?= sta -no_splash -exit -threads 4
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f scripts/checks.mk
 
 .PHONY: script-checks script-checks-bad xcheck xcheck-bad scan-check scan-check-bad flat-timing flat-timing-bad \
 	vt-share vt-share-bad clock-report clock-report-bad fst_top-bumps bump-map ir-shares ir-split ir-split-bad \
-	spare-check spare-check-bad input-budget input-budget-bad
+	spare-check spare-check-bad input-budget input-budget-bad layout-gaps layout-gaps-bad
 
 # Every check to its end, each with its own log
 CHECK_RUNS := xcheck scan-check:fst_bank scan-check:fst_front scan-check:fst_top flat-timing vt-share clock-report ir-split \
-	spare-check:fst_bank spare-check:fst_front spare-check:fst_top input-budget
+	spare-check:fst_bank spare-check:fst_front spare-check:fst_top input-budget layout-gaps:fst_bank layout-gaps:fst_front \
+	layout-gaps:fst_top
 
 script-checks:
 	@mkdir -p $(CHECKS)
@@ -26,7 +28,7 @@ script-checks:
 	done; exit $$status
 
 script-checks-bad: xcheck-bad scan-check-bad flat-timing-bad vt-share-bad clock-report-bad ir-split-bad spare-check-bad \
-	input-budget-bad
+	input-budget-bad layout-gaps-bad
 
 # Expect a check to fail on a bad input, and for the reason given: make target, log, pattern
 define expect_failure
@@ -325,3 +327,20 @@ input-budget:
 input-budget-bad:
 	$(call expect_failure,input-budget BUDGET_SDC_fst_front=tests/cases/checks/input_budget/fst_front_all_registered.sdc \
 		BUDGET_OUT=$(CHECKS)/bad/input_budget,$(CHECKS)/bad/input_budget.log,BUDGET fst_front func: desc_data)
+
+# Cut spacing and straight wires over the whole die of a level's GDS. Sign-off's drc reads a sample of the windows
+# of a large die, and its deck passes some cuts that overlap or nearly touch.
+LAYOUT_GDS ?= build/$(or $(LEVEL),fst_top)/6_final.gds
+
+layout-gaps:
+	@test -f $(LAYOUT_GDS) || { echo "layout gaps: missing file $(LAYOUT_GDS)"; exit 1; }
+	$(PYTHON_KLAYOUT) scripts/layout_gaps.py $(LAYOUT_GDS)
+
+layout-gaps-bad:
+	@mkdir -p $(CHECKS)/bad
+	$(PYTHON_KLAYOUT) tests/cases/checks/layout_gaps_case.py $(CHECKS)/bad/layout_gaps_case.gds
+	$(call expect_failure,layout-gaps LAYOUT_GDS=$(CHECKS)/bad/layout_gaps_case.gds,$(CHECKS)/bad/layout_gaps.log,V7 cuts 0 nm apart)
+	@grep -q 'V7 cuts 40 nm apart' $(CHECKS)/bad/layout_gaps.log || { echo "layout-gaps missed the corner gap"; exit 1; }
+	@grep -q 'M7 shape with a bend' $(CHECKS)/bad/layout_gaps.log || { echo "layout-gaps missed the bend"; exit 1; }
+	@! grep -q 'at (1.078, 1.000)' $(CHECKS)/bad/layout_gaps.log || { echo "layout-gaps flagged the legal pair"; exit 1; }
+	@echo "layout-gaps found the three planted faults and passed the legal pair"
