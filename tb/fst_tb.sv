@@ -2215,8 +2215,8 @@ module fst_tb;
     wait_clear();
 
     // The entry kept for a report, on an empty table and a link stalled before the first raise. The
-    // output buffer takes the first report and one answer, the queue then takes answers until two of
-    // its entries are left, and the second raise, at the end of the first purge, takes one of them.
+    // output buffer takes the first report and one answer, the queue then takes answers while two of
+    // its entries are free, and the second raise, at the end of the first purge, takes the last one.
     // So the second report leaves after exactly four answers.
     post_write(REG_THRESHOLD, 32'hE000);
     wait_quiet();
