@@ -11,14 +11,16 @@ tracker does at its pins is specified in the Flow-state tracker interface
 document. These notes cover what the chip needs to place, supply, clock, test
 and time it.
 
-These notes describe Release 2.0, whose design is that of commit 625d244.
-It was signed off by ``make signoff``: a run on a fresh clone of da8d46d,
-then a run at 625d244 on the same clone, which swapped the top's scan input
-buffers to LVT in the top's ECO stage (record Release 2.0: make signoff from
-a clean clone). Figures marked [Release] come from those runs. Release 1.1
-(commit 4aa7c92) and Release 1.2 (a8553c8, ECO 1 on the Release 1.1 top)
-were signed off by their own runs. Release 1.0 (commit 14d2762) missed the
-port skew limit and the slew limit on 26 capture-bus pins.
+These notes describe Release 2.1, whose design is that of commit 40744b9.
+It was signed off by one ``make signoff`` run on a checkout with an empty
+build folder (record Release 2.1: the sensor's VSS bar and the kept status
+entry). It differs from Release 2.0 (625d244) in the top's M7 straps next to
+the sensor's VSS bars, where Release 2.0's GDS breaks the kit's rules, and in
+the bench. Every figure that both runs measured is the same, and figures
+marked [Release] come from the Release 2.1 run. Release 1.1 (commit 4aa7c92)
+and Release 1.2 (a8553c8, ECO 1 on the Release 1.1 top) were signed off by
+their own runs. Release 1.0 (commit 14d2762) missed the port skew limit and
+the slew limit on 26 capture-bus pins.
 
 Outline and pins
 ----------------

@@ -313,8 +313,8 @@ the limit that later builds stay within.
      - 14.7%, 15.8%, 17.4% of the area that the partitions leave
      - 925 west, 666 east
 
-The figures are from the Release 2.0 run (record Release 2.0: make signoff
-from a clean clone). The outlines follow the synthesized cell area, so they
+The figures are from the Release 2.1 run (record Release 2.1: the sensor's
+VSS bar and the kept status entry), equal to those of Release 2.0. The outlines follow the synthesized cell area, so they
 came out below those of the RTL freeze. The
 top's utilization is low because its cells are few beside the partitions, and
 the wide east spine adds area that its FIFOs need for routing rather than for

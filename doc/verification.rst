@@ -98,6 +98,9 @@ Bench runs
        after a raise that saturates (also one that lands on 0xFFFF), after
        writes of 0xFFFF and below it, with both bits read while a purge runs,
        and a write of ``THRESHOLD`` at 16 offsets around a saturating raise.
+       The status entry kept for a report: with the link stalled before a
+       raise and eight reads behind it, the second raise's report must leave
+       after exactly four answers (``TRRRRTRRRR``).
    * - ``command_guard``
      - ``scan_en`` raised for four cycles in function, with ``SENSOR_CMD``
        writes swept across it. A write whose command would reach ``cmd``
@@ -120,6 +123,12 @@ link (``room``), and a purge under full load within 256 x 129 slots
 Each review row with a bench test, and each counterexample of the rumur
 models, has its run in the Design review document and in the Protocol models
 document.
+
+Sign-off's ``faults`` check plants ``tests/cases/faults/read_limit_four.patch``
+in a copy of the project, which lets a read take the status entry kept for a
+threshold report, and the top's bench must then fail. The ``status`` run
+fails on it, with the second report after five answers (``TRRRRRTRRR``). The
+check runs in CI and in every whole run of the top.
 
 Coverage and mutants
 --------------------
@@ -204,8 +213,8 @@ from their RTL beneath it. The partitions' own runs simulate their netlists.
 Own checks
 ----------
 
-Figures from the release run of Release 2.0 (record Release 2.0: make
-signoff from a clean clone), unless a row names another run.
+Figures from the run of Release 2.1 (record Release 2.1: the sensor's VSS
+bar and the kept status entry), unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +288,17 @@ signoff from a clean clone), unless a row names another run.
      - Passes on the final databases: farthest register 8.8 um (bank), 18.8
        um (front end) and 62.2 um (top) from a cluster. Fails on a bad bank
        DEF and database with each of their planted faults.
+   * - ``layout-gaps`` (each level)
+     - Every pair of distinct cuts on V1 to V8 against the kit's spacing,
+       corner to corner, with overlapping cuts at 0 nm (18 nm on V1 to V3,
+       the shortest of their bounds), and every merged M4 to M7 shape a
+       rectangle within the layer's largest width across its direction, over
+       the whole die of the final GDS.
+     - Passes at every level, with 5,968,423 V1 and 883,778 V7 cuts in the
+       top's GDS. Fails on the case of
+       ``tests/cases/checks/layout_gaps_case.py`` (overlapping cuts, a 40 nm
+       corner gap and a bend), and on a top floorplan with the grid of
+       Release 2.0, with 21 V7 pairs at 0 to 44 nm and the bent M7 bar.
    * - Stage gate (``flow/stage_gate.tcl``)
      - Unmatched constraint queries, check_timing findings, illegal macros,
        open supplies.

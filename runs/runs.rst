@@ -685,6 +685,16 @@ marked so use the views of the signed-off partitions.
      - 151
      - 0 router markers; 0 in sign-off's DRC
      - 17.4%
+   * - r2.1-release
+     - 40744b9
+     - ``fst_top`` (Release 2.1, core M7 straps clear of the sensor's VSS bars)
+     - final, sign-off and release run; ``layout-gaps`` 0 faults on the whole die
+     - 0 (+56.1)
+     - 0
+     - +3.6
+     - 151
+     - 0 router markers; 0 in sign-off's DRC, default draw and ``--seed 1``
+     - 17.4%
 
 Records of the runs that decided something:
 
@@ -713,3 +723,4 @@ Records of the runs that decided something:
 - Release 2.0: the next base with ECO 1 in the RTL and spare cells, development runs and the rebuilt top.
 - Configuration order: four faults mended in one new layout, and the partitions' ECO round on threshold-voltage swaps.
 - Release 2.0: make signoff from a clean clone, with the top's grid and the bank's spare sites mended.
+- Release 2.1: the sensor's VSS bar and the kept status entry.

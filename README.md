@@ -11,39 +11,43 @@ and a temperature and voltage sensor sits among the banks on its own supply.
 It is built in ASAP7 at 1.05 GHz as a top level (`fst_top`) with a front-end
 partition (`fst_front`) and four instances of a bank partition (`fst_bank`).
 
-![Final top of the Release 2.0 run, M4 and M5, the partitions and the sensor framed in grey, the 14 spare clusters in red](runs/fst_top_r2_release.png)
+![Final top of Release 2.1, M4 and M5, the partitions and the sensor framed in grey, the 14 spare clusters in red](runs/fst_top_r2_release.png)
 
-**Release 2.0 is signed off: every level gives SIGNOFF PASS under `--record`
-and `--release`, and every own check passes.** Its design, constraints and
-flow are those of 625d244. The release run, one `make -k -j2 signoff` on a
-fresh clone of da8d46d, built every level to GDS. Both partitions passed;
-the top failed only on three stale rows of `signoff/pending` for grid faults
-that the build no longer has, and passed once they were removed (a44657a);
-and the project's flat timing missed by 1.7 ps on two scan inputs into bank
-2, where the top's flow and sign-off read the paths through the bank's
-timing model. 625d244 swaps the top's eight scan input buffers to their LVT
-twins in the top's ECO stage. One `make -k -j3 signoff` at 625d244 on the
-same clone, which rebuilt the top from its ECO stage on, then gave SIGNOFF
-PASS at every level and passed every own check, flat timing at +16.4 ps at
-SS and +3.6 ps at FF. The record Release 2.0: make signoff from a clean
-clone gives both runs.
+**Release 2.1 (40744b9) is signed off: every level gives SIGNOFF PASS under
+`--record` and `--release`, and every own check passes** (record Release
+2.1: the sensor's VSS bar and the kept status entry). Its run was one
+`make -k -j3 signoff` on a new checkout with an empty `build/`,
+after the partitions had been built by their own make targets from the same
+inputs. The picture above is the final top of the Release 2.0 run; this
+run's picture of M4 and M5 is the same file byte for byte.
 
-Release 2.0 takes ECO 1 of Release 1.2 into the RTL (`STATUS` bit 1 reads 1
-while `THRESHOLD` is 0xFFFF, a `SENSOR_CMD` write waits for the sensor's
-quiet time after a reset, and the partitions' reset is a gate on the pin
-register), puts spare cells at every level for a later metal-only change,
-and mends four faults found at the pins and in the constraints (record
-Configuration order): a descriptor waits in the front end until the top has
-handled every configuration packet ahead of it, `desc_ready` is low from the
-second cycle after `rst_n` falls, the sensor's `cmd` is held at zero in scan
-test, and the partition inputs that top ports drive have a minimum input
-delay of 0.
+Release 2.1 mends two faults of Release 2.0. Its top GDS broke the kit's
+rules where a core M7 strap met the sensor's middle VSS bar north of the
+keep-out (a bent M7 shape and overlapping V7 cuts), which sign-off's `drc`
+did not show, since it reads a fifth of the top's windows and its deck merges
+overlapping cuts. The core's M7 straps now stop two M8 pitches and a strap
+beyond the keep-out in line with a bar, the floorplan stage stops if a strap
+comes within 0.2 um of a bar, and the own check `layout-gaps` reads every
+cut and every M4 to M7 wire of each level's whole die. A read limit of four
+at the top's control, which lets reads fill the status entry kept for a
+threshold report, passed every bench run. The bench's `status` run now
+checks the order of answers and reports on a stalled link, and sign-off's
+`faults` check plants that limit and sees the bench fail.
+
+Release 2.0 (625d244) took ECO 1 of Release 1.2 into the RTL (`STATUS` bit 1
+reads 1 while `THRESHOLD` is 0xFFFF, a `SENSOR_CMD` write waits for the
+sensor's quiet time after a reset, and the partitions' reset is a gate on the
+pin register), put spare cells at every level for a later metal-only change,
+and mended four faults found at the pins and in the constraints (record
+Configuration order). Its top GDS carries the bar fault above, so it stands
+as signed off by the command but not as clean layout.
 
 Releases are named by commit, since a clone need not carry the tags.
 
 | Release | Commit | Release run | Verdict |
 |---|---|---|---|
-| 2.0 | 625d244 | `make -k -j2 signoff` on a fresh clone of da8d46d (4 h 21 min), then `make -k -j3 signoff` at 625d244 on the same clone | every level SIGNOFF PASS, every own check passes |
+| 2.1 | 40744b9 | partitions by their make targets, then `make -k -j3 signoff` on the same checkout, empty `build/` | every level SIGNOFF PASS, every own check passes |
+| 2.0 | 625d244 | `make -k -j2 signoff` on a fresh clone of da8d46d (4 h 21 min), then `make -k -j3 signoff` at 625d244 on the same clone | every level SIGNOFF PASS, every own check of that time passes; the top's GDS breaks M7.AUX.3, M7.W.2 and V7.S.1-2-3 at the sensor's north bar |
 | 1.2 | a8553c8 | `make -k -j2 signoff`, 5 h 17 min | partitions and the ECO 1 top pass; the base top fails its `sensor` run, which ECO 1 mends |
 | 1.1 | 4aa7c92 | `make -k signoff`, restarted twice as main moved | every level passes |
 | 1.0 | 14d2762 | `make -k -j2 signoff`, 4 h 32 min | partitions pass; the top failed on clocks and electrical |
@@ -56,9 +60,9 @@ review or a failing test.
 
 ## Targets and results
 
-Every figure comes from the Release 2.0 runs (record Release 2.0: make
-signoff from a clean clone): the partitions' from the run at da8d46d, the
-top's from the run at 625d244, which differ only where a row says so. The bank's
+Every figure comes from the Release 2.1 run (record Release 2.1: the
+sensor's VSS bar and the kept status entry), whose sign-off figures equal
+those of the Release 2.0 runs, unless a row names another run. The bank's
 timing and power rest on the kit's typical-only SRAM model (derated 10%),
 and the top's timing on the partitions' timing models, so those figures are
 estimates. Flat timing reads every level's own netlist and parasitics.
@@ -70,13 +74,14 @@ estimates. Flat timing reads every level's own netlist and parasitics.
 | Cells, whole block | about 120,000 | 116,547 at synthesis (bank 17,612 x 4, front end 24,727, top 21,372), 141,831 final, WAYS = 4 | synthesis, final databases |
 | Setup at SS, hold at FF, `fst_bank` | no negative slack | +10.2 ps, +9.4 ps | bank sign-off (PASS) |
 | Setup at SS, hold at FF, `fst_front` | no negative slack | +3.6 ps, +11.0 ps | front-end sign-off (PASS) |
-| Setup at SS, hold at FF, top | no negative slack | +56.1 ps, +3.6 ps (+54.0 ps at da8d46d) | top sign-off `slack` (PASS) |
-| Flat timing, both levels | no negative slack | func: setup +16.4 ps at SS, hold +3.6 ps at FF; shift: +3,127.1 ps, +3.6 ps; every register has a clock arrival (at da8d46d: -1.7 ps at SS on `scan_in[4]` and `scan_in[7]` into bank 2) | `flat-timing` |
+| Setup at SS, hold at FF, top | no negative slack | +56.1 ps, +3.6 ps | top sign-off `slack` (PASS) |
+| Flat timing, both levels | no negative slack | func: setup +16.4 ps at SS, hold +3.6 ps at FF; shift: +3,127.1 ps, +3.6 ps; every register has a clock arrival | `flat-timing` |
 | Utilization, banks | 52% | 53.4% at the floorplan, 55.2% placed, 63.8% final (hold cells and clock tree) | bank flow |
 | Utilization, front end | 50% | 50.7% at the floorplan, 52.1% placed, 54.9% final | front-end flow |
 | Plain channels | at most 12 um | bank channels 12 um; top: widest area without top logic 12 um (passes) | floorplan checks |
 | Top outline | about 1.2 wide to tall, within the RTL-freeze outline | 348.624 x 284.580 um, 1.23, within the RTL freeze's 350.784 x 288.090 um | top floorplan check |
 | SLVT share | at most 25% | 0% at every level (0 of 141,981 cells over the hierarchy) | `vt-share` |
+| Layout rules | the kit's rules, no class of error beyond a stock block's | sign-off `drc`: 0 markers beyond the stock classes in 203 of the top's 1,015 windows, and in the draw of `--seed 1` (a review run, which covers the window of Release 2.0's fault); `layout-gaps`: no cut pair under the spacing and no bent or over-wide M4 to M7 wire, whole die, every level | sign-off `drc` (PASS), `layout-gaps` |
 | Routing layers | partitions M5, top M7 | partitions M5, top M7; no marker after any level's detailed route or ECO route | flow, sign-off `routing` |
 | Static IR drop | 0.5% per partition, 1.5% top, 2% in all | bank 0.294% / 0.250%, front end 0.171% / 0.182% (VDD / VSS); top 1.029%, 0.872%, VDDA 0.032%; sums 1.323% on VDD and 1.122% on VSS | sign-off `ir`, `ir-split` |
 | Sensor keep-out, VDDA apart | clear, clean in LVS | keep-out clear (no cell centre and no net inside) and VDDA joined to no other net on the placed top; top `lvs` finds 0 shorts | `fst_top-check`, sign-off `lvs` |
@@ -90,14 +95,17 @@ estimates. Flat timing reads every level's own netlist and parasitics.
 
 ## What is closed and what is open
 
-Closed in Release 2.0:
+Closed in Release 2.1:
 
-- Every level signed off, as above, with
-  the two grid faults of the previous top's build mended in the flow: the
-  core's M7 straps keep clear of the sensor's VSS bars outside the keep-out,
-  and the grid drops via arrays whose cuts lie outside their metal. The
-  spare sites now bound the distance of every register of a group, which
-  brought the bank's farthest register from 75.9 um to 8.8 um.
+- Every level signed off, as above. The core's M7 straps keep clear of the
+  sensor's VSS bars outside the keep-out, on both nets, and the floorplan
+  stage stops if one comes within 0.2 um of a bar. The grid drops via arrays
+  whose cuts lie outside their metal. `layout-gaps` finds no cut pair under
+  the kit's spacing and no bent or over-wide M4 to M7 wire on any level's
+  whole die.
+- The status entry kept for a threshold report is tested at the pins (bench
+  `status`), and sign-off's `faults` check sees the bench fail on a read
+  limit of four, in CI and in every whole run of the top.
 - The four mends of the record Configuration order, each with a test that
   fails on bca59e6 and passes here: the configuration-order cases in the
   bench's `config` run, the `desc_ready` sweep in its `reset` run, the
@@ -106,21 +114,26 @@ Closed in Release 2.0:
   check `input-budget`.
 - ECO 1 in the RTL, with two independent reviews of the change and of the
   spare-cell plan (review rows B1 to B10) and their fixes.
-- Flat timing across both levels on the scan inputs into bank 2, mended by
-  the LVT swap of the top's scan input buffers (from -1.7 ps to +26.2 ps on
-  `scan_in[4]`).
-- The hand-off views of Release 2.0: `make handoff` on the same clone after
-  the run at 625d244 wrote 38 files (GDS, netlists, LEF, Liberty and SPEF at
-  SS, TT and FF, SDC by mode, port budgets and the sensor's views) with a
-  manifest of their checksums.
-- CI on a fresh clone of da8d46d: 14 of 14 checks pass, the bank's floorplan
-  check among them (farthest register 8.8 um from a spare cluster).
+- Flat timing across both levels on the scan inputs into bank 2, by the LVT
+  swap of the top's scan input buffers (+26.2 ps on `scan_in[4]`).
+- The hand-off views of Release 2.1: `make handoff` after the run wrote 38
+  files (GDS, netlists, LEF, Liberty and SPEF at SS, TT and FF, SDC by mode,
+  port budgets and the sensor's views) with a manifest of their checksums.
+- CI on a fresh clone of 40744b9: 15 of 15 checks pass, `faults` and
+  `layout-gaps-bad` among them.
 
 Open:
 
-- Release 2.0 has no run from a fresh clone at 625d244. Its sign-off run
-  reused the fresh-clone build of da8d46d, from which 625d244 changes only
-  the top's ECO stage, the bad inputs of two own checks and documents.
+- Sign-off's `drc` reads 203 of the top's 1,015 windows of 10 um (36 or a
+  fifth of any large die), and the flow's deck merges overlapping cuts before
+  it measures their spacing. This is a limit of the command (tool), and it
+  is not a pending row, since `drc` passes on what it reads. `layout-gaps`
+  stands in for cut spacing on V1 to V8 (with 18 nm, the shortest of the
+  bounds, on V1 to V3) and for straight M4 to M7 wires over the whole die.
+  Every other rule is judged on the drawn windows only, and on this run's top
+  also on the draw of `--seed 1`.
+- Release 2.1 ran on a new checkout with an empty `build/`, not on
+  a fresh clone.
 - The top's flow and sign-off time the paths into the partitions through
   their timing models, which read the scan inputs into bank 2 56 ps better
   than flat timing did. Only the own flat timing check judges such paths
@@ -156,9 +169,9 @@ Open:
   route. A tree with matched wire on every branch was not built.
 - The flow's hold on paths from input ports reads about 6 ps below
   sign-off's at FF, so the top's ECO adds hold buffers that sign-off does
-  not need (review row I20, record Top ECO); it added 17 cells in this run.
+  not need (review row I20, record Top ECO); it added 17 cells in the Release 2.1 run.
 - Each round of the top's timing ECO costs two passes of the detailed router
-  over the whole die, however few nets it changes (35.2 min in this run).
+  over the whole die, however few nets it changes (32.6 min in the Release 2.1 run).
 - Mutant survivors that no test at the pins reaches, listed in
   [doc/verification.rst](doc/verification.rst), and the bench's listed gaps
   there (Not checked yet).
@@ -172,7 +185,7 @@ Debian's packages for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | What every landing runs (22 min on a fresh clone of da8d46d with 4 threads beside the release run): generated files, sign-off `lock,design,bench,mutants,coverage` on every level, the bank's flow through placement with its stage gate and floorplan check, and `signoff --early` on every level. `.ci/run` installs what it needs and calls it. |
+| `make ci` | What every landing runs (about 21 min on a fresh clone of 40744b9 with 4 threads beside the release run's own checks): generated files, sign-off `lock,design,bench,mutants,coverage,faults` on every level, `layout-gaps-bad`, the bank's flow through placement with its stage gate and floorplan check, and `signoff --early` on every level. `.ci/run` installs what it needs and calls it. |
 | `make LEVEL-STAGE` | One flow stage of a partition (`synth`, `floorplan`, `place`, `cts`, `route`, `detail`, `extract`, `eco`, `gds`, `abstract`, `picture`), restarting from the stage whose inputs changed. |
 | `make fst_top-STAGE` | The top's stages (`synth` to `eco` as above, with `repair` before `route`), `fst_top-gds` with the partitions' and the sensor's GDS, and `fst_top-bumps`, which writes the bump map that the top's sign-off reads. |
 | `make handoff` | The top's LEF and SS, TT, FF Liberty, then every view of the final databases in `build/handoff` with a manifest. Needs each level's sign-off run on its final database. |
@@ -180,10 +193,10 @@ Debian's packages for `make model`.
 | `make LEVEL-floorplan-picture` | A picture of the level's latest database with macros named, keep-outs hatched and cells coloured by group. |
 | `make model` | The rumur models, outside CI. |
 | `make bench` | The testbench with Verilator, every run. |
-| `make script-checks` | The project's own checks: four-state reset run, scan shift at every level, flat timing, Vt share, clock report, the IR split between levels, the spare check of every level and the input budget of the partition pins that top ports drive. `make script-checks-bad` shows each failing on its bad input. |
+| `make script-checks` | The project's own checks: four-state reset run, scan shift at every level, flat timing, Vt share, clock report, the IR split between levels, the spare check of every level, the input budget of the partition pins that top ports drive, and `layout-gaps` (cut spacing and straight M4 to M7 wires over each level's whole die). `make script-checks-bad` shows each failing on its bad input. |
 | `make spare-check LEVEL=NAME` | The level's final database against its spare-cell plan; `make spare-check-bad` shows it failing on a bad bank. |
 | `make counter-wrap` | The counters' wrap at 2^32 in Icarus with a preload; `make counter-wrap-bad` shows it failing on saturating counters. |
-| `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last) twice, first with `--record` and then with `--release`, then the project's own checks, whatever the levels' verdicts. The Release 2.0 run took 4 h 21 min on a fresh clone with 7 OpenROAD threads a stage and two jobs at a time (record Release 2.0: make signoff from a clean clone). |
+| `make signoff` | Every level from a clean checkout to GDS and views, the sign-off command on each level (the top last) twice, first with `--record` and then with `--release`, then the project's own checks, whatever the levels' verdicts. The Release 2.1 run took 2 h 58 min with three jobs at a time and 7 OpenROAD threads a stage, after the partitions' 55 min build (record Release 2.1: the sensor's VSS bar and the kept status entry). |
 
 `build/` holds every database, netlist and log. It is never committed.
 
